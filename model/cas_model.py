@@ -274,8 +274,12 @@ def unpack_samples(word):
     return [(signed8(word), signed8(word >> 8)), (signed8(word >> 16), signed8(word >> 24))]
 
 
-def capture_bursts(feed_words, carrier):
-    """Bursts of one carrier, from a boundary on; over-long and one-word bursts are dropped."""
+def capture_bursts(feed_words, carrier, waiting=True):
+    """Bursts of one carrier, from a boundary on; over-long and one-word bursts are dropped.
+
+    waiting is true after the carrier is written or capture is enabled: words are then ignored
+    up to and including the next last word of the carrier.
+    """
     bursts = []
     current = []
     overlong = False
@@ -283,6 +287,9 @@ def capture_bursts(feed_words, carrier):
         if (word >> 32) & 7 != carrier:
             continue
         last = (word >> 35) & 1
+        if waiting:
+            waiting = not last
+            continue
         if not overlong:
             current.append(word)
             if len(current) > MAX_SYMBOLS:
