@@ -320,9 +320,10 @@ carrier's words up to and including the next word of its carrier marked last:
 - a write to ``CONTROL`` that changes ``CAPTURE`` from 0 to 1;
 - the end of a soft reset.
 
-Since ``CAPTURE`` resets to 0, a copy always comes out of a core reset taking
-nothing, and its first burst is the first whole one after capture is
-enabled.
+Since ``CAPTURE`` resets to 0, a copy comes out of a core reset taking
+nothing. Enabling capture then skips to the end of the next burst of its
+carrier, even on an idle feed, so the first burst taken is the one after
+that.
 
 Lengths and drops
 ~~~~~~~~~~~~~~~~~
