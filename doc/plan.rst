@@ -1,0 +1,372 @@
+Suleja-CAS
+==========
+
+Suleja-CAS is the code-aided timing and carrier smoother of the return-link
+burst demodulator. It is hardened once as an IHP SG13G2 macro at 115 MHz, and
+the chip places eight copies in a row, one per return carrier. Each copy loads
+a burst of up to 512 QPSK symbols from a sample feed that passes through all
+eight, runs four smoothing iterations on it, and sends the corrected symbols
+to the decoder after each iteration. The decoder returns two 6-bit LLRs per
+symbol, which steer the next iteration.
+
+The copy is about 32,000 cells around five SRAM macros, with three
+update-engine multipliers (``MUL_COUNT`` = 3). The top module is
+``suleja_cas``, and every other module carries the prefix ``cas_``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - unit
+     - module
+     - job
+   * - feed port
+     - ``cas_feed_port``
+     - input and copy registers, skid buffer, carrier match, packs two feed
+       words into one buffer word, counts the burst length
+   * - burst buffer
+     - ``cas_burst_buffer``
+     - owns the two 256x64 macros. The load side writes one while the
+       iteration side reads the other
+   * - interpolator
+     - ``cas_interpolator``
+     - cubic Farrow on a four-sample window, value and derivative at the
+       fractional position, for the forward and output passes
+   * - rotator, detector
+     - ``cas_rotator``, ``cas_detector``
+     - sine and cosine table, de-rotation of value and derivative,
+       piecewise-linear tanh of each LLR, timing and phase errors
+   * - update engine
+     - ``cas_update_engine``
+     - forward Kalman filter on two tracks on ``MUL_COUNT`` shared
+       multipliers and one reciprocal, writes means and covariances
+   * - smoother
+     - ``cas_smoother``
+     - backward Rauch-Tung-Striebel pass on the same multipliers, writes
+       smoothed means in place
+   * - output pass
+     - ``cas_output_pass``
+     - reads smoothed means, interpolates and de-rotates one symbol every two
+       cycles, drives ``sym_out``
+   * - soft-symbol store
+     - ``cas_llr_store``
+     - takes the decoder's LLR pairs into the 512x16
+   * - sequencer, registers
+     - ``cas_sequencer``, ``cas_reg_port``, ``cas_regfile``
+     - burst and iteration control, LLR wait and time-out, soft reset,
+       register port and its crossing, configuration and status
+   * - wrappers
+     - ``cas_clock_gate``, ``cas_sync``, ``cas_reset_sync``, SRAM wrappers
+     - the only modules that instantiate kit cells and macros
+
+
+Data flow
+---------
+
+- The feed port registers every feed word and passes it east. Words of the
+  copy's carrier are packed in pairs and written to a free burst buffer.
+- In the forward pass, for each symbol in order, the interpolator reads the
+  sample window at the predicted timing, the rotator de-rotates it by the
+  predicted phase, and the detector forms timing and phase errors against the
+  expected symbol. The update engine then updates both tracks and writes the
+  means to ``u_means`` and the covariances to ``u_covs``.
+- The backward pass runs from symbol N-1 to 0 over the stored trajectory and
+  writes the smoothed means back in place.
+- The output pass reads the smoothed means, interpolates and de-rotates each
+  symbol again, and sends it on ``sym_out``.
+- The decoder's reply goes into ``u_llrs``, and the next forward pass reads
+  it to form the expected symbols.
+
+Phase is a binary angle of one turn wherever it appears, and its sums wrap.
+Timing, rate and frequency saturate. Stored covariances are 10-bit floating
+values. The algorithm notes fix every format.
+
+
+Iterations
+----------
+
+A burst runs four iterations, numbered 0 to 3. Each is a forward pass, a
+backward pass and an output pass.
+
+- Iteration 0 has no LLRs yet, so the detector takes the sign of the
+  de-rotated sample at full expectation. It starts from the programmed prior.
+- Iterations 1 to 3 use the expectations of the LLRs returned for the
+  iteration before. Each starts from the previous smoothed state at symbol 0
+  and the programmed covariance.
+- After the output passes of iterations 0 to 2, the copy waits for the
+  decoder's reply. The next iteration starts when the reply is complete. A
+  wrong count or a time-out ends the burst early.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - instance
+     - kit macro
+     - size (um)
+     - contents
+   * - ``u_burst0``, ``u_burst1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - ping-pong burst buffers, two symbols (four samples) a word
+   * - ``u_means``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - timing, rate, phase and frequency, 16 bits each
+   * - ``u_covs``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - three 10-bit covariance terms per track
+   * - ``u_llrs``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.80 x 191.34
+     - two 6-bit LLRs per symbol
+
+A 256x64 buffer holds 16,384 bits, which is 1,024 samples of 16 bits, so one
+burst of 512 symbols. Each macro stands behind its wrapper, which ties the bit
+masks high, the BIST inputs low and A_DLY high. Read data are valid from a
+capture register two cycles after the address. An address is read only after
+it was written in the same burst, and samples beyond the burst are masked to
+zero, so the contents after power-up never reach an output.
+
+Read setup
+~~~~~~~~~~
+
+The 512-word macros set the clock. At the slow corner the Liberty gives
+6.42 ns from clock to data and the datasheet 6.48 ns. We derate the larger by
+5% to 6.80 ns (derating the Liberty figure gives 6.74 ns).
+
+- Period less setup uncertainty: 8.695 - 0.26 = 8.435 ns.
+- Left after the derated read: 8.435 - 6.80 = 1.63 ns.
+
+That 1.63 ns must cover the capture flop's setup and the short wire from the
+macro pin. No logic may stand between a macro output and its capture register,
+and the capture registers are placed at the macro pins. The architecture plan
+(Memories) puts the result at about 1.3 ns. The macro clock pins arrive at the
+early end of the skew window, which helps. The routed slack is pending the
+timing run.
+
+Write hold
+~~~~~~~~~~
+
+The slow Liberty asks 1.05 ns of hold on A_DIN and 0.97 ns on A_ADDR, while a
+scan flop at the pin launches in about 0.37 ns. Each of the roughly 315 data
+and address inputs therefore gets one or two delay cells, about 600 cells and
+10,000 um2 in the channels, which the area budget counts. The routed hold
+figures are pending the timing run at the slow and fast corners.
+
+
+Clocks, resets and test
+-----------------------
+
+core_clk (115 MHz, 8.695 ns) clocks the datapath and the five macros. cfg_clk
+(50 MHz, 20 ns) clocks only the register port front end. The two are
+asynchronous. In the shift mode both run at 25 MHz.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. It also enters the other domain through a
+two-flop synchronizer, where it is used only as a synchronous clear of the
+register port handshake. ``core_rst_n`` is the row's reset. One copy is
+restarted by its soft reset bit, which leaves the pass-through running. Each
+reset is at least 100 ns long, as derived in the interface notes.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``cas_clock_gate``, one per unit
+and per register bank with an enable, with the test enable on ``scan_en``.
+Every flop is a scan flop. Eight chains are stitched by location after the
+first global placement: seven on core_clk and one on cfg_clk. No chain
+crosses a domain or ends on the first stage of a synchronizer. ``test_mode``
+takes both resets straight from their pins past the synchronizers.
+
+
+Budgets
+-------
+
+Forward loop
+~~~~~~~~~~~~
+
+The forward pass holds two recursions, and each must close within 10 cycles
+per symbol. Each shared multiplier is a pipelined 16x16 unit with a registered
+operand select ahead of it and a registered round and saturate after it, and
+these carry the critical paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - recursion
+     - path
+     - cycles per symbol
+   * - state
+     - predicted timing and phase, interpolator, rotator, detector, four
+       update products, next prediction
+     - 10
+   * - covariance
+     - S, reciprocal (4 or fewer), the squares formed meanwhile,
+       P_f = P_p - [p00\ :sup:`2`, p00 p01, p01\ :sup:`2`] / S per track,
+       prediction, next S
+     - 5 + 4 = 9
+   * - limit
+     - the partition hand-off sheet (Known risks)
+     - 10
+
+The algorithm notes give the cycle reservation tables of both recursions and
+of the backward pass at ``MUL_COUNT`` 2, 3 and 4.
+
+Iteration
+~~~~~~~~~
+
+An iteration of 512 symbols must take 11,000 cycles or fewer. The output pass
+takes two cycles a symbol (see Changes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - pass, cycles per symbol
+     - ``MUL_COUNT`` 3
+     - ``MUL_COUNT`` 4
+     - ``MUL_COUNT`` 2
+   * - forward
+     - 10
+     - 10
+     - 11 or 12
+   * - backward (24 products, 2 reciprocals)
+     - 8
+     - 6
+     - 12
+   * - output
+     - 2
+     - 2
+     - 2
+   * - 512 symbols
+     - 10,240
+     - 9,216
+     - 12,800 or 13,312
+   * - turnarounds and LLR wait
+     - 400
+     - 400
+     - 400
+   * - iteration
+     - 10,640
+     - 9,616
+     - 13,200 or 13,712
+   * - limit
+     - 11,000
+     - 11,000
+     - 13,000
+
+At three multipliers the iteration leaves 360 cycles (3.3%). The 400 cycles of
+turnarounds and LLR wait are the allowance of the architecture plan, with a
+decoder that returns each pair within 8 cycles of its symbol. A burst takes
+four iterations, about 42,600 cycles or 370 us, so one carrier can deliver a
+512-symbol burst about every 370 us without a drop, one loading while the
+other iterates.
+
+The workload run measures the iteration and prints
+``FIGURE iteration_cycles N``. N is the largest interval, over the workload's
+512-symbol bursts, between the transfers of symbol 0 of two successive
+iterations of a burst. That interval holds one output pass, one LLR wait, and
+one forward and one backward pass with their turnarounds, so it measures the
+same sum as the table. The figure is pending the workload run.
+
+Feed hop
+~~~~~~~~
+
+Both halves of an abutted hop are budgeted at 4.5 ns outside. Each copy keeps
+its half within 8.695 - 0.26 - 4.5 = 3.935 ns, so the hop takes at most
+7.87 ns of the 8.435 ns that uncertainty leaves. The remaining 0.565 ns is
+what the chip may spend on clock arrival differences between neighbouring
+copies. Inside the copy, a word crosses the die from the input register to the
+output register along the burst channel in about 0.6 ns (an estimate), with a
+whole cycle available.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+Let e0 be the cfg_clk edge at which the input register first holds
+``reg_req`` high.
+
+- At e1 the cfg side raises its request level and captures the held address
+  and data.
+- The core sees the level after two core_clk edges and performs the access
+  at the third, 17.4 to 26.1 ns after e1 (one more edge, 34.8 ns, if the
+  first flop resolves late). It raises its acknowledge level at the same
+  edge.
+- The cfg side sees the acknowledge after two cfg_clk edges and raises
+  ``reg_ack`` at the third (one edge later if its first flop resolves late).
+
+The acknowledge level changes between e0 + 37.4 ns and e0 + 54.8 ns, so
+``reg_ack`` rises at e0 + 80, 100 or 120 ns, that is at edge e0+4, e0+5 or
+e0+6. With a master that answers in one cycle, the next e0 follows five edges
+after ``reg_ack`` rises, so an access takes 9 to 11 cfg_clk cycles, about
+200 ns. The held words are stable for at least one core_clk cycle before the
+core uses them, which the constraints bound with a maximum delay of one core
+period on every crossing path.
+
+
+Changes
+-------
+
+Output pass at two cycles a symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The architecture plan (Forward loop and throughput) had the output pass
+pipelined at one symbol per cycle. We take two cycles a symbol instead. The
+cubic interpolator needs a window of four consecutive samples, and at two
+samples a symbol that window starts anywhere in the 64-bit buffer word of four
+samples, so in general it spans two words. A single-port buffer macro gives
+one word a cycle. One symbol a cycle would need a sliding window whose refetch
+rules depend on the smoothed timing, which drifts and can step the window
+back. Two reads a symbol need no such rules.
+
+At three multipliers this costs 512 cycles an iteration, and
+512 x (10 + 8 + 2) = 10,240 cycles plus turnarounds still meets 11,000. The
+forward pass already has ten cycles a symbol for its two reads.
+
+``MUL_COUNT`` 2 not offered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At two multipliers the backward pass takes 12 cycles a symbol and the forward
+pass 11 or 12, as the reservation tables fix. Even at 11,
+512 x (11 + 12 + 2) = 12,800 cycles leaves only 200 cycles for turnarounds
+and the LLR wait under the 13,000 allowed, against the 400 allowed for at
+three multipliers. At 12 the passes alone take 13,312. We therefore offer
+``MUL_COUNT`` 3 and 4 only, and elaboration fails at 2.
+
+Ready inputs
+~~~~~~~~~~~~
+
+The architecture plan (Ports) registers every port. ``feed_out_ready`` and
+``sym_out_ready`` instead drive only the load enables of the output register
+and skid buffer behind their port, as in any skid buffer. A registered ready
+would tell the sender of a transfer one cycle after it happened, and by then
+the sender would have offered the same word again. Both
+paths still end at a flop within the cycle, and no path runs from an input to
+an output.
+
+
+The specification
+-----------------
+
+This plan is the top of the specification. The other documents are:
+
+- `Suleja-CAS interface <interface.rst>`__: ports, formats, bursts, the LLR
+  wait, registers and resets, and the outcome wherever requests meet;
+- `algorithm notes <algorithm.rst>`__: number formats and the cycle
+  reservation tables of the forward and backward passes;
+- `floorplan <floorplan.rst>`__: outline, macro and pin placement, channels,
+  power grid and clock tree;
+- `Integration notes <integration.rst>`__: what the chip provides and may rely
+  on;
+- `Design review <design_review.rst>`__: the faults found in the plan, their
+  fixes, and the tests that cover them.
+
+The requirements are the partition hand-off sheet, and this plan refines the
+architecture plan.
