@@ -1,0 +1,133 @@
+Design review
+=============
+
+Each row is a fault of the plan, shown by a concrete case, with its fix and
+the bench run or flow run that covers it. Bench runs are named as in the
+testbench. Runs marked pending have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A burst starts at 3.0 rad and turns at +0.002 rad a symbol. A
+       saturating phase clamps at pi near symbol 71, the frequency estimate
+       runs away, and decisions slip a quadrant about 390 symbols later. The
+       smoother's difference across the seam also saturates.
+     - high
+     - Phase is a binary angle of one turn in the state, prediction, smoother
+       difference and rotator input, and its sums wrap. Only timing, rate and
+       frequency saturate.
+     - dr1 (bursts at +0.49 and -0.49 turn, both signs of frequency, phase
+       error checked on every symbol)
+   * - DR-2
+     - Phase track with a wide prior: the frequency variance falls by a
+       factor of about 2,600 over 512 symbols. A 10-bit fixed term rounds to
+       zero from symbol 307, the stored covariance stops being positive
+       definite, and a smoother gain passes one.
+     - high
+     - Stored covariance terms are 10-bit floating values, and the engine
+       keeps covariances wide enough for the register ranges.
+     - model sweep over the register ranges, and dr2 at the widest prior
+   * - DR-3
+     - The forward covariance update is a second recursion. In the two-level
+       form it takes 11 to 12 cycles a symbol, and the iteration exceeds
+       11,000 cycles.
+     - high
+     - One-level form with the squares formed while the reciprocal runs.
+       The covariance loop takes 9 cycles a symbol or fewer, inside the 10 of
+       the state loop.
+     - reservation tables in the algorithm notes, workload (``FIGURE
+       iteration_cycles``)
+   * - DR-4
+     - One copy alone is reset while another carrier's burst passes. Its
+       pass-through empties and words are lost. If one was a last word, the
+       other copy joins two bursts into one.
+     - high
+     - ``core_rst_n`` is the row's reset, asserted to all copies with the feed
+       idle. One copy restarts by soft reset, which keeps the pass-through
+       running.
+     - dr4 (soft reset in mid-traffic, every passed word checked), resets
+       (core reset in mid-traffic)
+   * - DR-5
+     - The decoder returns 511 of 512 pairs, and the copy waits for ever.
+       Its buffers fill and a blocking feed would stop all eight carriers.
+       With 513 pairs, or stale pairs, every later burst is one symbol off
+       and nothing flags it.
+     - high
+     - LLR pairs carry last. ``llr_in_ready`` is always high, pairs outside a
+       wait are discarded and counted, and a wrong count or a time-out ends
+       the burst with a status bit. ``feed_in_ready`` ignores the copy's
+       buffers, and a burst with no free buffer is dropped and counted.
+     - dr5 (N-1, N+1, stale and silent decoders), stalls
+   * - DR-6
+     - A core reset during a read: the cfg side still sees the acknowledge
+       for up to two cycles and raises ``reg_ack``. A cfg reset during a
+       write: the core's synchronizer still carries the request and the
+       write proceeds while its words are cleared.
+     - medium
+     - Held address, data and read data are not reset, each reset clears the
+       other side's receiving synchronizer, and the outcome in each cycle of
+       the handshake is specified.
+     - resetx (each reset swept across every cycle of a read and a write),
+       registers
+   * - DR-7
+     - A copy leaves reset, or has its carrier written, in the middle of a
+       burst of its carrier. It loads the tail as a short burst, with symbols
+       flagged first in the wrong place.
+     - medium
+     - A copy starts a burst only at a boundary. After a carrier write or a
+       capture enable it skips to the next last word of its carrier.
+     - dr7 (carrier write and capture enable in mid-burst), carriers
+   * - DR-8
+     - The means and covariance macros share one 80 um channel. About 272
+       bus nets cross its mouth, using over 70% of the horizontal tracks
+       before straps and local wiring.
+     - medium
+     - Each 512x64 macro has its own channel, and no Metal5 strap runs along
+       a channel.
+     - global routing with the channel registers placed, overflow read per
+       layer at the channel mouths (pending)
+   * - DR-9
+     - The slow Liberty asks about 1 ns of write hold at the SRAM data and
+       address pins, and a flop at the pin launches in about 0.37 ns. About
+       315 endpoints miss hold.
+     - medium
+     - Macro clock pins at the early end of the skew window, and one or two
+       delay cells per input, counted in the channel area.
+     - hold at the slow and fast corners on the routed design, SRAM inputs
+       reported (pending)
+   * - DR-10
+     - An LLR wait times out, and the decoder's reply for that burst then
+       arrives. The next burst's wait takes it as its own. If the count
+       happens to match, the next iteration runs on the wrong LLRs with
+       nothing flagged.
+     - high
+     - ``OWED`` counts the replies owed after a time-out, or a soft reset
+       that cut a wait. Every pair is discarded through each owed last.
+       ``OWED`` is kept through soft reset, cleared by core reset, and
+       writable.
+     - owed (late replies after a time-out and after a soft reset)
+   * - DR-11
+     - A reset of one domain clears a flop of the other domain
+       asynchronously. Its release is not aligned to that domain's clock, so
+       the flop can leave reset a cycle apart from its neighbours or go
+       metastable.
+     - medium
+     - Each reset enters the other domain only through a two-flop
+       synchronizer, and is used there only as a synchronous clear.
+     - resetx, and the clock-domain crossing check
+   * - DR-12
+     - A single-port buffer macro gives one 64-bit word of four samples a
+       cycle. A symbol's four-sample window spans two words in general, so
+       the planned output pass of one cycle a symbol cannot be built without
+       a sliding window.
+     - medium
+     - Output pass at two cycles a symbol, which leaves 10,640 cycles an
+       iteration at three multipliers. ``MUL_COUNT`` 2 is not offered.
+     - workload, ``FIGURE iteration_cycles`` against 11,000
