@@ -347,9 +347,8 @@ The architecture plan (Ports) registers every port. ``feed_out_ready`` and
 ``sym_out_ready`` instead drive only the load enables of the output register
 and skid buffer behind their port, as in any skid buffer. A registered ready
 would tell the sender of a transfer one cycle after it happened, and by then
-the sender would have offered the same word again. Both
-paths still end at a flop within the cycle, and no path runs from an input to
-an output.
+the sender would have offered the same word again. Both paths still end at a
+flop within the cycle, and no path runs from an input to an output.
 
 
 The specification
