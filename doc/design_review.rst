@@ -24,7 +24,7 @@ testbench. Runs marked pending have not been made yet.
        difference and rotator input, and its sums wrap. Only timing, rate and
        frequency saturate.
      - dr1 (bursts at +0.49 and -0.49 turn, both signs of frequency, phase
-       error checked on every symbol)
+       error checked on each symbol)
    * - DR-2
      - Phase track with a wide prior: the frequency variance falls by a
        factor of about 2,600 over 512 symbols. A 10-bit fixed term rounds to
@@ -57,7 +57,7 @@ testbench. Runs marked pending have not been made yet.
    * - DR-5
      - The decoder returns 511 of 512 pairs, and the copy waits for ever.
        Its buffers fill and a blocking feed would stop all eight carriers.
-       With 513 pairs, or stale pairs, every later burst is one symbol off
+       With 513 pairs, or stale pairs, all later bursts are one symbol off
        and nothing flags it.
      - high
      - LLR pairs carry last. ``llr_in_ready`` is always high, pairs outside a
@@ -74,7 +74,7 @@ testbench. Runs marked pending have not been made yet.
      - Held address, data and read data are not reset, each reset clears the
        other side's receiving synchronizer, and the outcome in each cycle of
        the handshake is specified.
-     - resetx (each reset swept across every cycle of a read and a write),
+     - resetx (each reset swept across each cycle of a read and a write),
        registers
    * - DR-7
      - A copy leaves reset, or has its carrier written, in the middle of a
@@ -109,7 +109,7 @@ testbench. Runs marked pending have not been made yet.
        nothing flagged.
      - high
      - ``OWED`` counts the replies owed after a time-out, or a soft reset
-       that cut a wait. Every pair is discarded through each owed last.
+       that cut a wait. All pairs are discarded through each owed last.
        ``OWED`` is kept through soft reset, cleared by core reset, and
        writable.
      - owed (late replies after a time-out and after a soft reset)

@@ -3,9 +3,9 @@ Integration notes
 
 The demodulator places eight copies of the Suleja-CAS macro in a row, one per
 return carrier, abutted west to east. The sample feed enters the west edge of
-the first copy, passes through every copy, and leaves the east edge of the
-last. Each copy has its own decoder streams on the south edge and its own
-register port on the north edge. These notes give what the chip must provide
+the first copy, passes through all of them, and leaves the east edge of the
+last. Each copy has decoder streams on the south edge and a register port on the
+north edge. These notes give what the chip must provide
 and what it may rely on. The behaviour at the ports is specified in the
 `interface notes <interface.rst>`__.
 
@@ -16,13 +16,13 @@ The row
 - The feed pins ``feed_in_*`` on the west edge and ``feed_out_*`` on the east
   edge stand at identical offsets and on the same layer, so abutted copies
   join pin to pin without routing. The LEF gives the offsets.
-- Each copy passes every word on, whatever its carrier. A hop takes two
+- Each copy passes all words on, whatever its carrier. A hop takes two
   core_clk cycles, so a word entering the first copy at edge t reaches the
   eighth at edge t+14 and leaves the row at edge t+16.
 - Each copy holds up to two words in its skid buffer, because its
   ``feed_in_ready`` is a flop and falls one cycle late.
-- ``feed_in_ready`` depends only on the pass-through, never on the copy's
-  buffers or iterations, so a busy copy never stops the row. A copy that
+- ``feed_in_ready`` depends only on the pass-through, not on the copy's
+  buffers or iterations, so a busy copy does not stop the row. A copy that
   cannot take a burst drops it and counts it. The row stalls only when the
   east end stops taking words.
 - The east end needs a sink, or ``feed_out_ready`` of the last copy tied high.
@@ -31,7 +31,7 @@ Feed hop timing
 ~~~~~~~~~~~~~~~
 
 Both halves of an abutted hop are budgeted at 4.5 ns outside, so each copy
-keeps its own half within 8.695 - 0.26 - 4.5 = 3.935 ns. The two halves
+keeps its half within 8.695 - 0.26 - 4.5 = 3.935 ns. The two halves
 together take at most 7.87 ns of the 8.435 ns that the clock uncertainty
 leaves, which leaves 0.565 ns. That margin is what the chip may spend on the
 difference in core_clk arrival between the clock pins of neighbouring copies.
@@ -77,7 +77,7 @@ Clocks
    * - core_clk
      - 115 MHz
      - 25 MHz
-     - datapath, the five SRAMs, every stream port
+     - datapath, the five SRAMs, all stream ports
    * - cfg_clk
      - 50 MHz
      - 25 MHz
@@ -88,7 +88,7 @@ through its register port. Both clock pins enter at the middle of the north
 edge.
 
 Inside the copy, insertion delay is at most 2.7 ns and skew at most 0.6 ns at
-every corner, over every flop and SRAM clock pin. Port budgets count from the
+all corners, over all flops and SRAM clock pins. Port budgets count from the
 mean clock arrival at the port registers, and the Liberty models carry the
 insertion delay in their port arcs. Port timing therefore does not depend on
 which slot of the row a copy takes, and the chip balances the eight core_clk
@@ -165,9 +165,9 @@ Pins, layers and power
 - The power grid uses Metal5 and TopMetal1. The supply pins are on TopMetal1.
 - TopMetal2 is left free over the whole macro for the chip.
 
-The static IR drop limit of 3% per rail holds from the macro's own supply
+The static IR drop limit of 3% per rail holds from the macro's supply
 pins inward. The chip's drop up to those pins adds to it, so the chip's grid
-must keep its own share within whatever the chip allows in total less the
+must keep its share within whatever the chip allows in total less the
 macro's measured drop. The macro's drop was estimated well under 1% at about
 30 mW. The measured figure is pending the drop run.
 
@@ -178,7 +178,7 @@ The decoder
 Each copy's decoder must:
 
 - take the symbols of ``sym_out``. It may hold ``sym_out_ready`` low at any
-  time, which stalls that copy's output pass but never the feed;
+  time, which stalls that copy's output pass but not the feed;
 - answer each of iterations 0 to 2 whose symbol 0 it took with one reply of
   N LLR pairs in symbol order, the final pair marked last;
 - deliver the final pair within ``LLR_TIMEOUT`` x 16 core_clk cycles of the
@@ -213,7 +213,7 @@ The host
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds all views from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ The Makefile builds every view from a clean checkout.
        TopMetal2 free
    * - Liberty
      - slow (1.08 V, 125 C), typical and fast corners. Port arcs agree with
-       the macro's own extracted timing within 3%
+       the macro's extracted timing within 3%
    * - netlist
      - final Verilog netlist with scan chains stitched
    * - SPEF

@@ -4,7 +4,7 @@ Suleja-CAS interface
 A Suleja-CAS copy takes the bursts of one return carrier from a sample feed
 that runs through all eight copies of the row, smooths timing and carrier
 phase over each burst in four iterations, and sends the corrected symbols of
-every iteration to the decoder. The decoder answers iterations 0 to 2 with two
+each iteration to the decoder. The decoder answers iterations 0 to 2 with two
 LLRs per symbol, which steer the next iteration. A host sets the copy up and
 reads its status through a request/acknowledge register port on the
 configuration clock.
@@ -17,9 +17,8 @@ number formats inside the datapath and the expected symbol values are in the
 Ports
 -----
 
-Every input goes straight into a flop and every output comes straight from
-one, with the exception of the two ready inputs described under Handshakes.
-No path runs from an input to an output. Budgets are the outside delay (the
+Inputs go straight into flops and outputs come straight from flops, except
+for the two ready inputs described under Handshakes. No path runs from an input to an output. Budgets are the outside delay (the
 maximum, the minimum being 0) counted from the mean clock arrival at the port
 registers.
 
@@ -162,15 +161,15 @@ registers.
 
 core_clk runs at 115 MHz (8.695 ns) and cfg_clk at 50 MHz (20 ns), and the
 two are asynchronous. In scan shift (``scan_en`` high) both clocks run at
-25 MHz, and every port has a 16 ns budget. ``test_mode`` is low in functional
+25 MHz, and all ports have a 16 ns budget. ``test_mode`` is low in functional
 operation. When high, it takes both resets straight from their pins past the
 reset synchronizers. Until the chains are stitched after placement, the RTL
 holds ``scan_out`` at 0.
 
 ``reg_rdata`` is meaningful only while ``reg_ack`` is high after a read, and
 the data outputs of the streams only while their valid is high. None of these
-is reset, so in simulation they can be unknown before their first use. Every
-valid, ready and acknowledge output has a defined value from the start of
+is reset, so in simulation they can be unknown before their first use. The
+valid, ready and acknowledge outputs have defined values from the start of
 either reset.
 
 
@@ -179,13 +178,13 @@ Handshakes
 
 The four streams are valid/ready. A word is transferred at a rising edge of
 core_clk at which valid and ready are both high. The copy follows these rules
-on its own outputs, and the testbench checks them:
+on its outputs, and the testbench checks them:
 
 - Once ``feed_out_valid`` or ``sym_out_valid`` is high, it stays high with
   stable data until the transfer. The only exceptions are a core reset, which
   clears both, and a soft reset, which clears ``sym_out_valid``.
-- ``feed_in_ready`` depends only on the space in the copy's own pass-through.
-  It never depends on capture, the burst buffers or the iterations.
+- ``feed_in_ready`` depends only on the space in the pass-through.
+  It does not depend on capture, the burst buffers or the iterations.
 - ``llr_in_ready`` is high whenever the core is out of reset, soft reset
   included.
 - The copy accepts any behaviour of valid on its inputs. A sender may drop
@@ -336,7 +335,7 @@ in ``DROP_COUNT``, in two cases:
   is set.
 
 After a drop the copy skips its carrier's words up to and including the
-burst's last word. A dropped burst never produces a symbol, and the buffer it
+burst's last word. A dropped burst produces no symbols, and the buffer it
 had started to fill is free again.
 
 Buffers and order
@@ -407,13 +406,13 @@ wait.
 A pair is discarded, and counts 1 in ``DISCARD_COUNT``, when no wait is open
 or when ``OWED`` is above 0. A discarded pair marked last subtracts 1 from
 ``OWED``, if it is above 0. A pair transferred at edge t sees the ``OWED``
-left by a pair at edge t-1, so after a time-out every pair is discarded up to
+left by a pair at edge t-1, so after a time-out all pairs are discarded up to
 and including each owed last.
 
 ``OWED`` counts the replies that the decoder still owes for bursts the copy
 has given up. It adds 1 at each time-out, and at a soft reset that cuts an
 open wait. It saturates at 15, is kept through a soft reset, is cleared by a
-core reset, and can be written. A decoder that finishes every reply it owes
+core reset, and can be written. A decoder that finishes each reply it owes
 needs no host action. If the decoder flushes a reply instead, the host writes
 ``OWED`` with the number still owed, as the
 `integration notes <integration.rst>`__ describe.
@@ -544,7 +543,7 @@ Variance registers use a 16-bit floating format (RF16). With E = bits [15:10]
 and f = bits [9:0], the value is (1024 + f) x 2\ :sup:`E-58` for E from 1 to
 63, and 0 for E = 0. E = 48 covers [1, 2), and the range runs from
 2\ :sup:`-47` to just under 2\ :sup:`16`. The sequencer converts each
-register to the engine's internal format at every iteration start.
+register to the engine's internal format at each iteration start.
 
 
 Register port
@@ -566,7 +565,7 @@ registers, which are not reset, and sends a request level to the core through
 a two-flop synchronizer. The core performs the access in one cycle, captures
 read data into a held register, and returns an acknowledge level through a
 two-flop synchronizer. The cfg side lowers its request level as it raises
-``reg_ack``, so the core never repeats an access that was acknowledged. It
+``reg_ack``, so the core does not repeat an access that was acknowledged. It
 takes the next request only after the acknowledge level has fallen again.
 
 Let e0 be the cfg_clk edge at which ``reg_req`` is first sampled high.
@@ -590,7 +589,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` returns the whole core to reset: registers, counters, ``OWED``,
-both buffers, the sequencer and every pass. The pass-through is emptied, and
+both buffers, the sequencer and all passes. The pass-through is emptied, and
 words in it are lost. While the core is in reset, ``feed_in_ready``,
 ``feed_out_valid``, ``sym_out_valid`` and ``llr_in_ready`` are low. The ready
 outputs rise within four core_clk cycles after ``core_rst_n`` rises. The feed
@@ -624,11 +623,11 @@ Soft reset
 
 - the sequencer, the update engine, the smoother, the output pass and the
   LLR wait are held clear;
-- both buffers are free, every burst that was loading, loaded or iterating is
+- both buffers are free, any burst that was loading, loaded or iterating is
   abandoned without being counted, and no word is captured;
 - ``sym_out_valid`` falls even without a transfer, so the decoder sees a
   burst without its last symbol;
-- ``llr_in_ready`` stays high and every pair is discarded.
+- ``llr_in_ready`` stays high and all pairs are discarded.
 
 If a wait was open when the soft reset began, ``OWED`` adds 1. Registers,
 counters and ``OWED`` are kept, and the pass-through runs on. When
@@ -638,7 +637,7 @@ Minimum length and clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 100 ns (5 cfg_clk cycles, 11.5
-core_clk cycles), with both clocks running. Assertion clears the own domain at
+core_clk cycles), with both clocks running. Assertion clears its domain at
 once. The other domain needs up to three of its edges to see the reset
 through its synchronizer and one more to apply the clear. For a core reset
 seen by the cfg side that is at most 4 x 20 = 80 ns, and for a cfg reset seen
@@ -659,8 +658,7 @@ Register access cut by a reset
 
 With e0 as under Register port, e1 is the next edge, at which the port
 passes the request on if both sides are out of reset, and a0 is the edge at
-which ``reg_ack`` rises. A write is never performed
-partly, and ``reg_ack`` rises at most once for each request.
+which ``reg_ack`` rises. No write is performed in part, and ``reg_ack`` rises at most once for each request.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +692,8 @@ Other cases
    * - case
      - outcome
    * - LLR pair outside a wait, or while ``OWED`` > 0
-     - Discarded and counted. A pair marked last subtracts 1 from ``OWED``.
+     - Discarded and counted. A pair marked last subtracts 1 from ``OWED``
+       if it is above 0.
    * - Late pairs of a burst abandoned by a time-out or soft reset
      - Discarded through each owed last, so the next reply is aligned.
    * - ``CARRIER`` written during a load

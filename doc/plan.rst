@@ -11,7 +11,7 @@ symbol, which steer the next iteration.
 
 The copy is about 32,000 cells around five SRAM macros, with three
 update-engine multipliers (``MUL_COUNT`` = 3). The top module is
-``suleja_cas``, and every other module carries the prefix ``cas_``.
+``suleja_cas``, and the other modules carry the prefix ``cas_``.
 
 Units
 -----
@@ -66,7 +66,7 @@ Units
 Data flow
 ---------
 
-- The feed port registers every feed word and passes it east. Words of the
+- The feed port registers each feed word and passes it east. Words of the
   copy's carrier are packed in pairs and written to a free burst buffer.
 - In the forward pass, for each symbol in order, the interpolator reads the
   sample window at the predicted timing, the rotator de-rotates it by the
@@ -82,7 +82,7 @@ Data flow
 
 Phase is a binary angle of one turn wherever it appears, and its sums wrap.
 Timing, rate and frequency saturate. Stored covariances are 10-bit floating
-values. The algorithm notes fix every format.
+values. The algorithm notes fix the formats.
 
 
 Iterations
@@ -134,7 +134,7 @@ burst of 512 symbols. Each macro stands behind its wrapper, which ties the bit
 masks high, the BIST inputs low and A_DLY high. Read data are valid from a
 capture register two cycles after the address. An address is read only after
 it was written in the same burst, and samples beyond the burst are masked to
-zero, so the contents after power-up never reach an output.
+zero, so the contents after power-up cannot reach an output.
 
 Read setup
 ~~~~~~~~~~
@@ -179,7 +179,7 @@ reset is at least 100 ns long, as derived in the interface notes.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``cas_clock_gate``, one per unit
 and per register bank with an enable, with the test enable on ``scan_en``.
-Every flop is a scan flop. Eight chains are stitched by location after the
+All flops are scan flops. Eight chains are stitched by location after the
 first global placement: seven on core_clk and one on cfg_clk. No chain
 crosses a domain or ends on the first stage of a synchronizer. ``test_mode``
 takes both resets straight from their pins past the synchronizers.
@@ -308,7 +308,7 @@ e0+6. With a master that answers in one cycle, the next e0 follows five edges
 after ``reg_ack`` rises, so an access takes 9 to 11 cfg_clk cycles, about
 200 ns. The held words are stable for at least one core_clk cycle before the
 core uses them, which the constraints bound with a maximum delay of one core
-period on every crossing path.
+period on all crossing paths.
 
 
 Changes
@@ -343,7 +343,7 @@ three multipliers. At 12 the passes alone take 13,312. We therefore offer
 Ready inputs
 ~~~~~~~~~~~~
 
-The architecture plan (Ports) registers every port. ``feed_out_ready`` and
+The architecture plan (Ports) registers all ports. ``feed_out_ready`` and
 ``sym_out_ready`` instead drive only the load enables of the output register
 and skid buffer behind their port, as in any skid buffer. A registered ready
 would tell the sender of a transfer one cycle after it happened, and by then
@@ -354,18 +354,18 @@ flop within the cycle, and no path runs from an input to an output.
 The specification
 -----------------
 
-This plan is the top of the specification. The other documents are:
+This plan is the top of the specification, which holds these documents:
 
-- `Suleja-CAS interface <interface.rst>`__: ports, formats, bursts, the LLR
-  wait, registers and resets, and the outcome wherever requests meet;
-- `algorithm notes <algorithm.rst>`__: number formats and the cycle
-  reservation tables of the forward and backward passes;
-- `floorplan <floorplan.rst>`__: outline, macro and pin placement, channels,
-  power grid and clock tree;
-- `Integration notes <integration.rst>`__: what the chip provides and may rely
-  on;
-- `Design review <design_review.rst>`__: the faults found in the plan, their
-  fixes, and the tests that cover them.
+- `Suleja-CAS interface <interface.rst>`__ gives the ports, formats, bursts,
+  LLR wait, registers and resets, and the outcome wherever requests meet.
+- The `algorithm notes <algorithm.rst>`__ give the number formats and the
+  cycle reservation tables of the forward and backward passes.
+- The `floorplan <floorplan.rst>`__ places the macros, pins, channels, power
+  grid and clock tree in the outline.
+- The `Integration notes <integration.rst>`__ give what the chip provides and
+  may rely on.
+- The `Design review <design_review.rst>`__ lists the faults found in the
+  plan, their fixes, and the tests that cover them.
 
 The requirements are the partition hand-off sheet, and this plan refines the
 architecture plan.
