@@ -18,9 +18,9 @@ Ports
 -----
 
 Inputs go straight into flops and outputs come straight from flops, except
-for the two ready inputs described under Handshakes. No path runs from an input to an output. Budgets are the outside delay (the
-maximum, the minimum being 0) counted from the mean clock arrival at the port
-registers.
+for the two ready inputs described under Handshakes. No path runs from an
+input to an output. Budgets are the outside delay (the maximum, the minimum
+being 0) counted from the mean clock arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
