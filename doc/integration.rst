@@ -4,9 +4,9 @@ Integration notes
 The demodulator places eight copies of the Suleja-CAS macro in a row, one per
 return carrier, abutted west to east. The sample feed enters the west edge of
 the first copy, passes through all of them, and leaves the east edge of the
-last. Each copy has decoder streams on the south edge and a register port on the
-north edge. These notes give what the chip must provide
-and what it may rely on. The behaviour at the ports is specified in the
+last. Each copy has decoder streams on the south edge and a register port on
+the north edge. These notes give what the chip must provide and what it may
+rely on. The behaviour at the ports is specified in the
 `interface notes <interface.rst>`__.
 
 
@@ -30,11 +30,10 @@ The row
 Feed hop timing
 ~~~~~~~~~~~~~~~
 
-Both halves of an abutted hop are budgeted at 4.5 ns outside, so each copy
-keeps its half within 8.695 - 0.26 - 4.5 = 3.935 ns. The two halves
-together take at most 7.87 ns of the 8.435 ns that the clock uncertainty
-leaves, which leaves 0.565 ns. That margin is what the chip may spend on the
-difference in core_clk arrival between the clock pins of neighbouring copies.
+Both halves of an abutted hop are budgeted at 4.5 ns outside. As the
+`plan <plan.rst>`__ derives, the hop then leaves 0.565 ns of the cycle, which
+is what the chip may spend on the difference in core_clk arrival between the
+clock pins of neighbouring copies.
 Hold across the hop depends on the minimum delays of both halves, which the
 chip checks with the Liberty arcs. The figure is pending the Liberty models.
 
@@ -205,8 +204,8 @@ The host
 - Set the priors, variances, ``LLR_TIMEOUT`` and ``CARRIER``, then set
   ``CONTROL.CAPTURE``. The copy skips to the end of the next burst of its
   carrier and takes the bursts after it.
-- Each access takes about 10 cfg_clk cycles (200 ns), so the register port
-  suits set-up and status, not data.
+- An access takes about 200 ns, so the register port suits set-up and
+  status, not data.
 - The counters saturate at 0xFFFF and are cleared by any write.
 
 
