@@ -128,6 +128,6 @@ testbench. Runs marked pending have not been made yet.
        the planned output pass of one cycle a symbol cannot be built without
        a sliding window.
      - medium
-     - Output pass at two cycles a symbol, which leaves 10,640 cycles an
+     - Output pass at two cycles a symbol, which gives 10,640 cycles an
        iteration at three multipliers. ``MUL_COUNT`` 2 is not offered.
      - workload, ``FIGURE iteration_cycles`` against 11,000
