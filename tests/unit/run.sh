@@ -43,7 +43,7 @@ declare -A files=(
   [cas_reg_port]="cas_reg_port cas_sync cas_clock_gate"
   [cas_regfile]="cas_regfile cas_clock_gate"
 )
-order=(cas_sync cas_reset_sync cas_clock_gate cas_sram cas_feed_port cas_burst_buffer)
+order=(cas_sync cas_reset_sync cas_clock_gate cas_sram cas_feed_port cas_burst_buffer cas_llr_store)
 
 if [ $# -gt 0 ]; then
   order=("$@")
