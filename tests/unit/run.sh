@@ -40,10 +40,10 @@ declare -A files=(
   [cas_feed_port]="cas_feed_port cas_clock_gate"
   [cas_burst_buffer]="cas_burst_buffer cas_sram_256x64 cas_clock_gate"
   [cas_llr_store]="cas_llr_store cas_sram_512x16 cas_clock_gate"
-  [cas_reg_port]="cas_reg_port cas_sync cas_clock_gate"
+  [cas_reg_port]="cas_reg_port cas_sync cas_reset_sync cas_clock_gate"
   [cas_regfile]="cas_regfile cas_clock_gate"
 )
-order=(cas_sync cas_reset_sync cas_clock_gate cas_sram cas_feed_port cas_burst_buffer cas_llr_store)
+order=(cas_sync cas_reset_sync cas_clock_gate cas_sram cas_feed_port cas_burst_buffer cas_llr_store cas_reg_port cas_regfile)
 
 if [ $# -gt 0 ]; then
   order=("$@")
