@@ -254,8 +254,10 @@ module cas_regfile #(
       ADDR_BURST_COUNT: access_rdata = burst_count;
       ADDR_OWED: access_rdata = {12'd0, owed};
       default: begin
-        if (access_addr >= ADDR_CONFIG && access_addr < ADDR_CONFIG + 8'(CONFIG_COUNT)) begin
-          access_rdata = config_word[4'(access_addr - ADDR_CONFIG)];
+        for (int index = 0; index < CONFIG_COUNT; index++) begin
+          if (access_addr == ADDR_CONFIG + 8'(index)) begin
+            access_rdata = config_word[index];
+          end
         end
       end
     endcase

@@ -19,7 +19,13 @@ module cas_reset_sync (
     end
   end
 
-  // Scan tests control the reset from the pin, past both flops.
-  assign rst_n = test_mode ? rst_n_pin : stage_second;
+  // Scan tests control the reset from the pin, past both flops. A mux cell
+  // is placed so that the reset cannot glitch through a gate-built select.
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_n),
+    .A0 (stage_second),
+    .A1 (rst_n_pin),
+    .S  (test_mode)
+  );
 
 endmodule
