@@ -326,8 +326,9 @@ module tb_cas_front_end;
     logic [11:0] pair;
     int          count;
     int          now;
+    int          cut;
 
-    read_values(file, header, 4);
+    read_values(file, header, 5);
     count = header[0];
     load_buffer(file);
     for (int symbol = 0; symbol < count; symbol++) begin
@@ -345,8 +346,12 @@ module tb_cas_front_end;
     predict_position = 16'($urandom);
     repeat (7 + $urandom_range(0, 3)) @(negedge clk);
 
+    cut = header[4];
     for (int predict = 0; predict < header[3]; predict++) begin
       read_values(file, fields, 14);
+      if (cut >= 0 && predict > cut) begin
+        continue;
+      end
       @(negedge clk);
       now = cycle;
       predict_valid = 1'b1;
@@ -364,6 +369,18 @@ module tb_cas_front_end;
       predict_symbol = 9'($urandom);
       predict_position = 16'($urandom);
       predict_phase = 16'($urandom);
+      if (predict == cut) begin
+        @(negedge clk);
+        soft_reset = 1'b1;
+        @(negedge clk);
+        soft_reset = 1'b0;
+        for (int later = now + 4; later <= now + 8; later++) begin
+          expect_phase.delete(later);
+          expect_pair.delete(later);
+          expect_rotated.delete(later);
+          expect_error.delete(later);
+        end
+      end
       repeat (fields[13] - 2) @(negedge clk);
     end
     repeat (12) @(negedge clk);
@@ -374,6 +391,9 @@ module tb_cas_front_end;
   logic        counting = 1'b0;
   int          started_count;
   int          done_count;
+  int          started_cycle;
+  int          done_cycle;
+  int          last_taken_cycle;
   logic        held_valid = 1'b0;
   logic [23:0] held_data;
 
@@ -385,6 +405,13 @@ module tb_cas_front_end;
       end
       if (sym_out_valid && sym_out_ready) begin
         sent.push_back(sym_out_data);
+        last_taken_cycle = cycle;
+      end
+      if (output_started) begin
+        started_cycle = cycle;
+      end
+      if (output_done) begin
+        done_cycle = cycle;
       end
       held_valid = sym_out_valid && !sym_out_ready;
       held_data = sym_out_data;
@@ -472,6 +499,11 @@ module tb_cas_front_end;
       if (sent.size() != count || done_count != 1 || started_count != 1) begin
         $error("case %0d: %0d words, %0d done, %0d started; expected %0d words", number, sent.size(),
                done_count, started_count, count);
+        errors++;
+      end
+      if (started_cycle != begin_cycle + 1 || done_cycle != last_taken_cycle + 2) begin
+        $error("case %0d: started in cycle %0d after start in %0d, done in %0d after the last word in %0d", number,
+               started_cycle, begin_cycle, done_cycle, last_taken_cycle);
         errors++;
       end
       if (ready_mode == 0) begin

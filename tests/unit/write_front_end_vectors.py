@@ -67,7 +67,7 @@ def special_position(generator, position):
 
 # FORWARD PASS CASES
 
-def forward_case(generator, count, style, start, walk):
+def forward_case(generator, count, style, start, walk, cut=-1):
     samples = random_samples(generator, count, style)
     words = buffer_words(generator, samples)
     iteration = generator.choice((0, 0, 1, 2, 3))
@@ -76,12 +76,14 @@ def forward_case(generator, count, style, start, walk):
         llrs[generator.randrange(count)] = (-32, 31)
     position = start
     prime = position
-    lines = ["%d %d %d %d" % (count, iteration, prime, count)]
+    lines = ["%d %d %d %d %d" % (count, iteration, prime, count, cut)]
     lines += ["%016x" % word for word in words]
     lines += ["%03x" % ((to_unsigned(q, 6) << 6) | to_unsigned(i, 6)) for i, q in llrs]
     for symbol in range(count):
         if symbol > 0 or generator.random() < 0.5:
-            position = walk(generator, position)
+            following = walk(generator, position)
+            assert abs(following - position) <= MAX_STEP
+            position = following
         phase = special_phase(generator)
         value, slope = interpolate(samples, symbol, position)
         rotated_value = rotate(value, phase)
@@ -110,7 +112,7 @@ def walk_high(generator, position):
 def forward_cases(generator):
     cases = []
     cases.append(forward_case(generator, SYMBOLS, "signal", 0, walk_random))
-    cases.append(forward_case(generator, SYMBOLS - 1, "random", 20000, walk_high))
+    cases.append(forward_case(generator, SYMBOLS - 1, "random", 31000, walk_high))
     cases.append(forward_case(generator, 2, "extreme", -32768, walk_low))
     cases.append(forward_case(generator, 3, "extreme", 32767, walk_high))
     for _ in range(40):
@@ -123,6 +125,9 @@ def forward_cases(generator):
         if walk is walk_high:
             start = generator.randint(30000, 32767)
         cases.append(forward_case(generator, count, style, start, walk))
+    # A soft reset two cycles after a predict, then a whole burst from its prime
+    cases.append(forward_case(generator, 20, "random", 0, walk_random, cut=9))
+    cases.append(forward_case(generator, 20, "random", 0, walk_random))
     return cases
 
 
