@@ -313,14 +313,15 @@ module cas_output_pass (
 
   // OUTPUT REGISTER
   // sym_out_ready reaches only this clock gate and one flop, so the outputs
-  // change exactly at an edge where the decoder is ready. The gate also opens
-  // for a soft reset, which drops sym_out_valid whether or not it is ready.
+  // change exactly at an edge where the decoder is ready. A soft reset opens
+  // the gate through its test enable, to drop sym_out_valid without ready and
+  // still keep logic off the ready input.
   logic out_clk;
 
   cas_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (sym_out_ready || soft_reset),
-    .test_enable (scan_en),
+    .enable      (sym_out_ready),
+    .test_enable (scan_en || soft_reset),
     .gated_clk   (out_clk)
   );
 
