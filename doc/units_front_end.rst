@@ -225,7 +225,8 @@ Ports
    * - ``pair_valid``
      - out
      - 1
-     - an I and Q pair, from flops
+     - an I and Q pair. This and the next three outputs are combinational
+       from flops.
    * - ``pair_slope``
      - out
      - 1
