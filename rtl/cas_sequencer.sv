@@ -18,6 +18,7 @@ module cas_sequencer (
   output logic        backward_start,
   input  logic        backward_done,
   output logic        output_start,
+  input  logic        output_started,
   input  logic        output_done,
 
   // LLR WAIT
@@ -30,11 +31,9 @@ module cas_sequencer (
 
   // STATUS
   output logic        event_llr_count,
-  output logic        event_llr_timeout,
   output logic        event_burst_done,
   output logic        event_burst_end,
-  output logic        status_busy,
-  output logic        status_llr_wait
+  output logic        status_busy
 );
 
   typedef enum logic [2:0] {
@@ -150,9 +149,7 @@ module cas_sequencer (
       backward_start <= 1'b0;
       output_start <= 1'b0;
       wait_open <= 1'b0;
-      wait_cut <= 1'b0;
       event_llr_count <= 1'b0;
-      event_llr_timeout <= 1'b0;
       event_burst_done <= 1'b0;
       event_burst_end <= 1'b0;
     end else begin
@@ -162,17 +159,18 @@ module cas_sequencer (
                            && !(reply_error || (wait_done && wait_count_error))));
       backward_start <= !soft_reset && state == FORWARD && forward_done;
       output_start <= !soft_reset && state == BACKWARD && backward_done;
-      wait_open <= !soft_reset && state == BACKWARD && backward_done && iteration != 2'd3;
-      wait_cut <= !soft_reset && state == WAIT && !(reply_seen || wait_done) && timeout_reached;
+      wait_open <= !soft_reset && state == OUTPUT && output_started && iteration != 2'd3;
       event_llr_count <= !soft_reset && ((state == WAIT && ((wait_done && wait_count_error) || (reply_seen && reply_error))));
-      event_llr_timeout <= !soft_reset && state == WAIT && !(reply_seen || wait_done) && timeout_reached;
       burst_release <= !soft_reset && state == FINISH;
       event_burst_done <= !soft_reset && state == FINISH && completed;
       event_burst_end <= !soft_reset && state == FINISH;
     end
   end
 
+  // The cut reaches the LLR store in the cycle the time-out is decided, so a last pair arriving in
+  // that cycle is settled the same way on both sides.
+  assign wait_cut = !soft_reset && state == WAIT && !(reply_seen || wait_done) && timeout_reached;
+
   assign status_busy = state != IDLE;
-  assign status_llr_wait = state == WAIT || (state == OUTPUT && iteration != 2'd3 && !reply_seen);
 
 endmodule
