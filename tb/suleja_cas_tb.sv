@@ -38,6 +38,9 @@ module suleja_cas_tb;
   localparam logic [7:0] ADDRESS_OMEGA_PRIOR = 8'h13;
   localparam logic [7:0] ADDRESS_LAST_VARIANCE = 8'h1D;
   localparam logic [15:0] ID_VALUE = 16'h5CA5;
+  // variances PT00 to RP of the case files, in register float format
+  localparam logic [15:0] NOMINAL_VARIANCES[10] = '{16'hBC00, 16'h7032, 16'hA91F, 16'h7032, 16'h62B6,
+                                                   16'h2066, 16'h7032, 16'h2D7F, 16'hAE66, 16'h9C19};
   localparam logic [15:0] LLR_TIMEOUT_RESET = 16'h0100;
 
   localparam int STATUS_LLR_COUNT = 0;
@@ -405,6 +408,7 @@ module suleja_cas_tb;
   logic [23:0] record_words[RECORD_SLOTS * RECORD_WORDS];
   int record_length[RECORD_SLOTS];
   int record_passes[RECORD_SLOTS];
+  int compare_passes;          // iterations of a repeated burst compared with its first run
 
   // CASE FILES
   logic [23:0] case_registers[CASE_REGISTER_WORDS];
@@ -525,6 +529,7 @@ module suleja_cas_tb;
     request_cfg_edge = 0;
     acknowledge_rises = 0;
     acknowledge_before = 0;
+    compare_passes = 4;
     for (int slot = 0; slot < RECORD_SLOTS; slot++) begin
       record_length[slot] = 0;
       record_passes[slot] = 0;
@@ -1054,8 +1059,11 @@ module suleja_cas_tb;
       end
       REFERENCE_COMPARE: begin
         expected = record_words[burst_slot[id] * RECORD_WORDS + pass * MAX_SYMBOLS + index];
-        values_checked++;
-        if (record_length[burst_slot[id]] != burst_length[id] || record_passes[burst_slot[id]] <= pass)
+        if (pass < compare_passes)
+          values_checked++;
+        if (pass >= compare_passes)
+          ;
+        else if (record_length[burst_slot[id]] != burst_length[id] || record_passes[burst_slot[id]] <= pass)
           report_error($sformatf("bench: no recorded iteration %0d of %0d symbols in slot %0d", pass, burst_length[id], burst_slot[id]));
         else if (word !== expected)
           report_error($sformatf("repeated burst in slot %0d, iteration %0d symbol %0d: got %06h, the first run gave %06h",
@@ -2014,8 +2022,30 @@ module suleja_cas_tb;
     for (int address = 0; address < 256; address++)
       read_known(8'(address), "after writes to read-only and unlisted addresses");
 
-    // sticky bits and counters from real events
+    // a noise register written in the forward pass of iteration 1 acts from iteration 2 on
     setup_copy(0, 16);
+    for (int number = 0; number < 10; number++)
+      register_write(8'(ADDRESS_OMEGA_PRIOR + 1 + number), NOMINAL_VARIANCES[number]);
+    plain = recorded_burst(0, 40, 120, 0);
+    send_one(plain);
+    wait_idle(50000);
+    expect_taken(plain, 4, "burst with nominal variances");
+    plain = repeated_burst(0, 40, 120, 0);
+    send_one(plain);
+    wait_symbol(plain, 0, 39, 50000);
+    while (wait_open)
+      @(posedge core_clk);
+    wait_core(100);
+    compare_passes = 2;
+    register_write(ADDRESS_LAST_VARIANCE, 16'hC000);
+    if (burst_pass[tag_burst[plain]] != 1 || burst_index[tag_burst[plain]] != 0)
+      report_error("bench: the noise register was written after iteration 1 had begun its output");
+    wait_idle(50000);
+    compare_passes = 4;
+    expect_taken(plain, 4, "burst with RP written in iteration 1");
+    register_write(ADDRESS_LAST_VARIANCE, NOMINAL_VARIANCES[9]);
+
+    // sticky bits and counters from real events
     plain = burst(0, 24, 101);
     send_one(plain);
     wait_idle(50000);

@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/tb}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 jobs=${JOBS:-2}
 period=${PERIOD_NS:-8.695}
-design=${DESIGN_FILES:-$(ls "$root"/rtl/*.sv 2>/dev/null | sort | grep -v '/suleja_cas.sv$'; echo "$root/rtl/suleja_cas.sv")}
+design=${DESIGN_FILES:-$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")}
 
 models=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -23,17 +23,13 @@ if [ $# -gt 0 ]; then
   tests=("$@")
 fi
 
-# The package files go first, as the sign-off build orders them.
-packages=$(printf '%s\n' $design | grep '_pkg\.sv$')
-others=$(printf '%s\n' $design | grep -v '_pkg\.sv$')
-
 mkdir -p "$build"
 cd "$root" || exit 1
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --x-initial unique --x-assign unique --top-module suleja_cas_tb \
   --Mdir "$build/obj" -o bench -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
-  "${models[@]}" $packages $others "$root/tb/suleja_cas_tb.sv" > "$build/build.log" 2>&1
+  "${models[@]}" $design "$root/tb/suleja_cas_tb.sv" > "$build/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
   grep -m 5 '%Error' "$build/build.log"
