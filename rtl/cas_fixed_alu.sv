@@ -21,6 +21,8 @@ module cas_fixed_alu (
   logic signed [16:0] rounded;
   logic [1:0]         code;
 
+  logic [15:0] result_next;
+
   always_comb begin
     total = 20'sd0;
     for (int index = 0; index < 5; index++) begin
@@ -37,14 +39,20 @@ module cas_fixed_alu (
       end
     end
     if (mode[15]) begin
-      result = total[15:0];
+      result_next = total[15:0];
     end else if (total > 20'sd32767) begin
-      result = 16'h7FFF;
+      result_next = 16'h7FFF;
     end else if (total < -20'sd32768) begin
-      result = 16'h8000;
+      result_next = 16'h8000;
     end else begin
-      result = total[15:0];
+      result_next = total[15:0];
     end
+  end
+
+  // RESULT
+  // The sum is registered, so that its readers take it from a flop like any forwarded result.
+  always_ff @(posedge clk) begin
+    result <= result_next;
   end
 
 endmodule

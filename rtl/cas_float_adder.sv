@@ -21,60 +21,74 @@ module cas_float_adder (
   end
 
   // ALIGN AND ADD
-  // The negated B mantissa needs 17 bits, since -(-32768) is kept exactly.
-  logic signed [16:0] a_mantissa;
-  logic signed [16:0] b_mantissa;
+  // A subtraction negates B after the swap, so that no carry chain stands ahead of the
+  // alignment shift. As the larger operand it is negated beside the shift. As the smaller
+  // one it is inverted after the shift, and the carry into the sum restores the rounding:
+  // rhu(-x, d) = ~floor(x / 2^d) + 1 - round + tie, where a tie (a remainder of exactly one
+  // half) is the only case in which rhu(-x, d) and -rhu(x, d) differ.
+  logic               swap;
+  logic signed [16:0] big_raw;
   logic signed [16:0] big_mantissa;
   logic signed [16:0] small_mantissa;
   logic [7:0]         big_exponent;
   logic [7:0]         distance;
+  logic               negate_small;
   logic signed [32:0] small_shifted;
+  logic signed [32:0] shifted;
+  logic               round;
+  logic               tie;
+  logic [15:0]        below;
   logic signed [32:0] aligned;
+  logic               carry;
   logic signed [34:0] sum_next;
 
   always_comb begin
-    a_mantissa = 17'($signed(a[15:0]));
-    b_mantissa = subtract ? -17'($signed(b[15:0])) : 17'($signed(b[15:0]));
-    if (b[23:16] > a[23:16]) begin
-      big_mantissa = b_mantissa;
-      small_mantissa = a_mantissa;
-      big_exponent = b[23:16];
-      distance = b[23:16] - a[23:16];
-    end else begin
-      big_mantissa = a_mantissa;
-      small_mantissa = b_mantissa;
-      big_exponent = a[23:16];
-      distance = a[23:16] - b[23:16];
-    end
+    swap = b[23:16] > a[23:16];
+    big_raw = swap ? 17'($signed(b[15:0])) : 17'($signed(a[15:0]));
+    small_mantissa = swap ? 17'($signed(a[15:0])) : 17'($signed(b[15:0]));
+    big_exponent = swap ? b[23:16] : a[23:16];
+    distance = swap ? b[23:16] - a[23:16] : a[23:16] - b[23:16];
+    big_mantissa = (subtract && swap) ? -big_raw : big_raw;
+    negate_small = subtract && !swap;
     small_shifted = {small_mantissa, 16'd0};
+    shifted = small_shifted >>> distance[4:0];
+    round = 1'b0;
+    tie = 1'b0;
+    below = 16'd0;
+    if (distance > 8'd16 && distance < 8'd32) begin
+      round = small_mantissa[distance[4:0] - 5'd17];
+      below = 16'((17'd1 << (distance[4:0] - 5'd17)) - 17'd1);
+      tie = round && (small_mantissa[15:0] & below) == 16'd0;
+    end
     if (distance >= 8'd32) begin
       aligned = 33'sd0;
-    end else if (distance > 8'd16) begin
-      aligned = (small_shifted >>> distance[4:0]) + $signed({32'd0, small_mantissa[distance[4:0] - 5'd17]});
+      carry = 1'b0;
+    end else if (negate_small) begin
+      aligned = ~shifted;
+      carry = !round || tie;
     end else begin
-      aligned = small_shifted >>> distance[4:0];
+      aligned = shifted;
+      carry = round;
     end
-    sum_next = 35'($signed({big_mantissa, 16'd0})) + 35'(aligned);
+    sum_next = 35'($signed({big_mantissa, 16'd0})) + 35'(aligned) + $signed({34'd0, carry});
   end
 
-  // A zero operand passes the other one through unchanged, as the model does; only a mantissa
-  // of -32768 would come out of the normalize stage in another form.
-  logic        pass_next;
-  logic [23:0] pass_value_next;
+  // A zero operand passes the other one through unchanged, as the model does. The normalize
+  // stage gives the same word except for a mantissa of -32768, which it would turn into -16384
+  // with the next exponent; that case is flagged and rebuilt from the larger exponent.
+  logic pass_minimum_next;
 
-  assign pass_next = b[15:0] == 16'd0 || (a[15:0] == 16'd0 && !subtract);
-  assign pass_value_next = (b[15:0] == 16'd0) ? a : b;
+  assign pass_minimum_next = (b[15:0] == 16'd0 && a[15:0] == 16'h8000)
+                          || (a[15:0] == 16'd0 && !subtract && b[15:0] == 16'h8000);
 
   logic signed [34:0] sum;
   logic [7:0]         exponent;
-  logic               pass;
-  logic [23:0]        pass_value;
+  logic               pass_minimum;
 
   always_ff @(posedge clk) begin
     sum <= sum_next;
     exponent <= big_exponent;
-    pass <= pass_next;
-    pass_value <= pass_value_next;
+    pass_minimum <= pass_minimum_next;
   end
 
   // NORMALIZE
@@ -103,8 +117,8 @@ module cas_float_adder (
       mantissa = 17'sd16384;
       result_exponent = result_exponent + 11'sd1;
     end
-    if (pass) begin
-      result = pass_value;
+    if (pass_minimum) begin
+      result = {exponent, 16'h8000};
     end else if (sum == 35'sd0) begin
       result = FLOAT_ZERO;
     end else if (result_exponent > 11'sd255) begin

@@ -50,21 +50,24 @@ module cas_reciprocal (
   end
 
   // NEWTON PRODUCT
-  // The correction 2^30 - m * seed is positive and rounds to 16 bits for every mantissa.
-  logic [31:0] correction;
-  logic [15:0] error;
-  logic [30:0] refined_next;
+  // The rounded correction (2^30 - m * seed) / 2^14 lies within 2^15 +- 256 for every mantissa,
+  // so seed * correction is seed * 2^15 plus seed times a 9-bit deviation.
+  logic [31:0]        correction;
+  logic signed [8:0]  deviation;
+  logic signed [24:0] offset_next;
 
   assign correction = 32'h40002000 - 32'(product);
-  assign error = correction[29:14];
-  assign refined_next = seed * error;
+  assign deviation = 9'(correction[29:14] - 16'd32768);
+  assign offset_next = $signed({1'b0, seed}) * deviation;
 
-  logic [30:0] refined_product;
-  logic [7:0]  refined_exponent;
-  logic        refined_invalid;
+  logic signed [24:0] offset;
+  logic [14:0]        refined_seed;
+  logic [7:0]         refined_exponent;
+  logic               refined_invalid;
 
   always_ff @(posedge clk) begin
-    refined_product <= refined_next;
+    offset <= offset_next;
+    refined_seed <= seed;
     refined_exponent <= exponent;
     refined_invalid <= invalid;
   end
@@ -76,7 +79,7 @@ module cas_reciprocal (
   logic signed [9:0]  result_exponent;
 
   always_comb begin
-    refined = 17'((32'(refined_product) + 32'd16384) >> 15);
+    refined = 17'(refined_seed) + 17'((offset + 25'sd16384) >>> 15);
     result_exponent = 10'sd255 - $signed({2'b00, refined_exponent});
     mantissa = refined[15:0];
     if (refined[15]) begin

@@ -22,17 +22,16 @@ MUL_COUNTS = (2, 3, 4)
 
 # UNITS
 # Every unit has a registered operand select. The select happens in the cycle an operation is
-# issued; the result leaves the unit LATENCY cycles later. Multipliers, adders and the reciprocal
-# forward their last stage into the operand selects of that cycle and write the register file at
-# its end; the fixed-point ALU only writes the register file.
+# issued; the result leaves the unit LATENCY cycles later. Every unit forwards its last stage
+# into the operand selects of that cycle and writes the register file at its end.
 
 MULTIPLIER_MAX = 4
 ADDER_COUNT = 3
 ALU_COUNT = 2
 ALU_OPERANDS = 5
 
-LATENCY = {"multiplier": 2, "adder": 2, "reciprocal": 3, "alu": 1}
-FORWARDS = {"multiplier": True, "adder": True, "reciprocal": True, "alu": False}
+LATENCY = {"multiplier": 2, "adder": 2, "reciprocal": 3, "alu": 2}
+FORWARDS = {"multiplier": True, "adder": True, "reciprocal": True, "alu": True}
 
 OPCODE_UNIT = {
     "fadd": "adder", "fsub": "adder",
@@ -468,8 +467,7 @@ def register_cost(program, interval, mul_count):
         allocation = allocate(program, interval, mul_count, copy_limit=None)
     except Infeasible:
         return None
-    width = 24 * allocation.float_registers + 16 * allocation.fixed_registers
-    return (width, allocation.occupancy)
+    return (allocation.wire_cost, allocation.occupancy)
 
 
 def assign_instances(program, times, interval, mul_count):
@@ -731,26 +729,65 @@ def allocate(program, interval, mul_count, copy_limit=COPY_LIMIT):
         if holding.last - holding.first + 1 > interval:
             raise Infeasible("holding of %s is longer than the interval" % holding.value.name)
         classes[value_is_float(program, holding.value)].append(("value", None, holding))
+    # Each register costs its flops and its write enable, and each distinct connection from a
+    # register to an operand port, or from a source to a register, costs an AND-OR row of its
+    # width. A value goes to the free register that adds the least of these.
+    readers = {}
+    for time, reader, port, source, _ in allocation.reads:
+        if source[0] == "holding" and program.nodes[reader].kind == "op":
+            readers.setdefault(id(source[1]), set()).add(node_port(program.nodes[reader], port))
+
+    def write_key(holding):
+        kind, item = holding.source
+        if kind == "holding":
+            return ("register", item.register) if item.register is not None else ("value", id(item))
+        return holding.source
+
     counts = {}
     numbered = {}
+    wire_cost = 0
     for is_float in (True, False):
+        width = 24 if is_float else 16
         occupied = []
+        ports = []
+        sources = []
         for kind, loop_name, holding in classes[is_float]:
+            wanted = readers.get(id(holding), set())
+            key = write_key(holding)
             if kind == "loop":
                 holding.register = len(occupied)
                 occupied.append(set(range(interval)))
+                ports.append(set(wanted))
+                sources.append({key})
                 numbered[loop_name] = (is_float, holding.register)
                 continue
             cycles = set(time % interval for time in range(holding.first, holding.last + 1))
+            best = None
             for register, used in enumerate(occupied):
-                if not (used & cycles):
-                    used |= cycles
-                    holding.register = register
-                    break
-            else:
+                if used & cycles:
+                    continue
+                added = len(wanted - ports[register]) + (0 if key in sources[register] else 1)
+                if best is None or added < best[0]:
+                    best = (added, register)
+            if best is None or best[0] > 2 + len(wanted) + 1:
                 holding.register = len(occupied)
                 occupied.append(set(cycles))
+                ports.append(set(wanted))
+                sources.append({key})
+            else:
+                register = best[1]
+                holding.register = register
+                occupied[register] |= cycles
+                ports[register] |= wanted
+                sources[register].add(key)
         counts[is_float] = len(occupied)
+        wire_cost += width * (2 * len(occupied) + sum(len(item) for item in ports)
+                              + sum(len(item) for item in sources))
+    direct_pairs = set()
+    for time, reader, port, source, _ in allocation.reads:
+        if source[0] != "holding" and program.nodes[reader].kind == "op":
+            direct_pairs.add((node_port(program.nodes[reader], port), source))
+    allocation.wire_cost = wire_cost + 24 * len(direct_pairs)
     allocation.float_registers = counts[True]
     allocation.fixed_registers = counts[False]
     for holding in allocation.holdings:
@@ -1513,15 +1550,15 @@ def write_document(path, results, summary):
     out.append("-------------------")
     out.append("")
     out.append("Every unit has a registered operand select. An operation is issued in the cycle its operands")
-    out.append("are selected, and its result leaves the unit a fixed number of cycles later. Multipliers,")
-    out.append("adders and the reciprocal forward that last stage into the operand selects of the same cycle")
-    out.append("and write the register file at its end. The ALU writes only the register file.")
+    out.append("are selected, and its result leaves the unit a fixed number of cycles later. Every unit")
+    out.append("forwards that last stage into the operand selects of the same cycle and writes the register")
+    out.append("file at its end. A reader in a later cycle takes the value from the register file.")
     out.append("")
     rows = [
         ["multiplier", "select, 16x16 product, round or normalize and saturate", "2", "yes"],
         ["adder", "select, align and add, normalize and saturate", "2", "yes"],
         ["reciprocal", "select, seed and first product, Newton product, normalize", "3", "yes"],
-        ["ALU", "select, sum and saturate or wrap", "2", "no"],
+        ["ALU", "select, sum and saturate or wrap, result register", "2", "yes"],
     ]
     out.append(rst_table(["unit", "stages", "issue to use", "forwarded"], rows))
     out.append("")

@@ -190,8 +190,8 @@ module tb_cas_engine_lanes;
         check("reciprocal", edge_index - 2, reciprocal_result, reciprocal_expected[edge_index - 2]);
         checked[2]++;
       end
-      if (edge_index < alu_expected.size()) begin
-        check("alu", edge_index, {8'd0, alu_result}, {8'd0, alu_expected[edge_index]});
+      if (edge_index >= 1 && edge_index - 1 < alu_expected.size()) begin
+        check("alu", edge_index - 1, {8'd0, alu_result}, {8'd0, alu_expected[edge_index - 1]});
         checked[3]++;
       end
     end
