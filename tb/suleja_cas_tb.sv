@@ -1061,11 +1061,9 @@ module suleja_cas_tb;
         expected = record_words[burst_slot[id] * RECORD_WORDS + pass * MAX_SYMBOLS + index];
         if (pass < compare_passes)
           values_checked++;
-        if (pass >= compare_passes)
-          ;
-        else if (record_length[burst_slot[id]] != burst_length[id] || record_passes[burst_slot[id]] <= pass)
+        if (pass < compare_passes && (record_length[burst_slot[id]] != burst_length[id] || record_passes[burst_slot[id]] <= pass))
           report_error($sformatf("bench: no recorded iteration %0d of %0d symbols in slot %0d", pass, burst_length[id], burst_slot[id]));
-        else if (word !== expected)
+        else if (pass < compare_passes && word !== expected)
           report_error($sformatf("repeated burst in slot %0d, iteration %0d symbol %0d: got %06h, the first run gave %06h",
                                  burst_slot[id], pass, index, word, expected));
       end
