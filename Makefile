@@ -1,0 +1,2 @@
+include tools/tools.mk
+include flow/flow.mk

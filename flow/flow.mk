@@ -1,0 +1,115 @@
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_CELLS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach cell,$(MACRO_CELLS),$(KIT)/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+FUNC_SDC = constraints/suleja_cas_func.sdc
+SHIFT_SDC = constraints/suleja_cas_shift.sdc
+
+# Sources come from design.json; before it exists, from a local stand-in top.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL_FILES),)
+RTL_FILES := $(wildcard $(FLOW_DIR)/stub/*.sv)
+endif
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the contents of its inputs change, so a stage is redone for a
+# real change and never for a newer date alone.
+stamp = mkdir -p $(dir $(1)) && new=$$(cat $(2) | sha256sum | cut -c1-64) && \
+	{ [ -f $(1) ] && [ "$$(cat $(1))" = "$$new" ] || echo $$new > $(1); }
+
+.PHONY: synth floorplan place groute ci-flow checks eqcheck check-floorplan check-floorplan-fault pictures FORCE
+FORCE:
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.hash: FORCE
+	@$(call stamp,$@,tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(RTL_FILES))
+
+$(SYNTH_DIR)/suleja_cas.v: $(SYNTH_DIR)/synth.hash
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	@$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; false; }
+	@grep -E "FLOW-040|SDC-" $(SYNTH_DIR)/synth.log || true
+	@! grep -q "SDC-002" $(SYNTH_DIR)/synth.log || { echo "synthesis: a constraint failed or matched nothing"; false; }
+
+synth: $(SYNTH_DIR)/suleja_cas.v
+
+# LAYOUT STAGES
+# stage name, script, previous database or netlist
+define layout_stage
+$(FLOW_DIR)/stamps/$(1).hash: $(3) FORCE
+	@$$(call stamp,$$@,flow/$(2).tcl flow/config.tcl $(FUNC_SDC) $(3))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1).hash
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "layout: $(1)"
+	@FLOW_BUILD_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/suleja_cas.v $(LAYOUT) flow/$(2).tcl \
+		> $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; false; }
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/suleja_cas.v))
+$(eval $(call layout_stage,macros,macros,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/macros.odb))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/pins.odb))
+$(eval $(call layout_stage,pdn,pdn,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/pdn.odb))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.odb))
+$(eval $(call layout_stage,place,detail_place,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,groute,groute,$(FLOW_DIR)/place.odb))
+
+floorplan: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+groute: $(FLOW_DIR)/groute.odb pictures
+
+# CHECKS
+# The placed design against the floorplan and scan targets, and the flow's own gates: every
+# endpoint constrained in both modes, every constraint matching, every supply pin on the grid.
+checks: $(FLOW_DIR)/place.odb
+	@echo "checks: constraints, supplies, floorplan and scan"
+	@for mode in func shift; do \
+		FLOW_BUILD_DIR=$(FLOW_DIR) CHECK_SDC=constraints/suleja_cas_$$mode.sdc $(LAYOUT) flow/checks.tcl \
+			> $(FLOW_DIR)/logs/checks_$$mode.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/checks_$$mode.log; exit 1; }; \
+		! grep -E "WARNING STA|^Warning" $(FLOW_DIR)/logs/checks_$$mode.log || { echo "checks: $$mode constraints are not clean"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	@CHECK_DEF=$(FLOW_DIR)/place.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def \
+		openroad -exit -no_init -threads 8 scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|CHECK)" $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+
+# A copy of the placed design with a flipped macro and a shifted copy pin must fail the check.
+check-floorplan-fault: $(FLOW_DIR)/place.odb
+	@mkdir -p $(FLOW_DIR)/fault
+	@CHECK_DEF=$(FLOW_DIR)/place.def FAULT_DEF=$(FLOW_DIR)/fault/place.def \
+		openroad -exit -no_init scripts/check_floorplan_fault.tcl > $(FLOW_DIR)/logs/check_floorplan_fault.log 2>&1 || { tail $(FLOW_DIR)/logs/check_floorplan_fault.log; false; }
+	@if CHECK_DEF=$(FLOW_DIR)/fault/place.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/check.log 2>&1; then echo "check-floorplan-fault: the broken design passed"; false; \
+	else grep -E "^FAIL" $(FLOW_DIR)/fault/check.log; echo "check-floorplan-fault: failed as it must"; fi
+
+ci-flow: checks
+
+# EQUIVALENCE
+# The checker refuses paths through the build link and inputs in its own folder, so it runs in the
+# real folder with its inputs one level below.
+EQ_DIR = $(realpath build)/flow/eqcheck
+eqcheck: $(FLOW_DIR)/place.odb
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	@$(REFERENCE) $(REFERENCE_LIBS) --remove-port scan_out -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) \
+		> $(EQ_DIR)/reference.log 2>&1 || { tail $(EQ_DIR)/reference.log; false; }
+	@sed -e '/^module suleja_cas/,/;/s/ *scan_out,//' -e 's/^ *output \[7:0\] scan_out;/  wire [7:0] scan_out;/' \
+		$(FLOW_DIR)/place.v > $(EQ_DIR)/inputs/layout.v
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/inputs/stages
+	@$(PROVE_JOB) $(EQ_DIR)/job.yaml inputs $(SLOW_LIBS)
+	@cd $(EQ_DIR) && $(PROVE) job.yaml > prove.log 2>&1; status=$$?; tail -5 prove.log; exit $$status
+
+# PICTURES
+pictures: $(FLOW_DIR)/place.png $(FLOW_DIR)/congestion.png
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$@ \
+		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/place_picture.log 2>&1
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/groute.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/groute.def \
+		PICTURE_CONGESTION=$(FLOW_DIR)/congestion.rpt PICTURE_PNG=$@ \
+		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1

@@ -1,0 +1,30 @@
+source flow/config.tcl
+read_libraries
+read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/Metal1" visible true
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+
+# Congestion map: every gcell over capacity after global routing is drawn as a box on TopMetal2,
+# which the design leaves empty, in this session only.
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+    set layer [[$block getTech] findLayer TopMetal2]
+    set stream [open $::env(PICTURE_CONGESTION)]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> left bottom right top]} {
+            odb::dbObstruction_create $block $layer {*}[lmap value [list $left $bottom $right $top] { expr {round($value * $dbu)} }]
+        }
+    }
+    close $stream
+    gui::set_display_controls "Layers/TopMetal1" visible false
+    gui::set_display_controls "Layers/Metal1" visible false
+    gui::set_display_controls "Layers/TopMetal2" visible true
+}
+
+set die [$block getDieArea]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1200 $::env(PICTURE_PNG)
+exit
