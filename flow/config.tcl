@@ -29,8 +29,8 @@ set site CoreSite
 set macro_halo 5.0                     ;# placement keep-out round every macro
 set north_band 120.96                  ;# register port, sequencer, clock entry
 set burst_channel 80.0
-set means_channel 80.0
-set covs_channel 80.0
+set means_channel 96.0
+set covs_channel 96.0
 set macro_gap 10.0                     ;# between edges that carry no pins
 
 # ROUTING

@@ -62,4 +62,14 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# WEST MARGIN
+# The strip between the die edge and the macro column would be the only vertical way past the
+# memories, and the router crowds it. Blocking the vertical layers there sends that traffic round
+# through the logic column; the feed pins on Metal3 stay reachable.
+set column_bottom [expr {round(($top - $macro_halo) * $dbu)}]
+set column_top [expr {round(($core_top - $north_band + $macro_halo) * $dbu)}]
+foreach layer {Metal2 Metal4} {
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] 0 $column_bottom [$core xMin] $column_top
+}
+
 save_stage macros

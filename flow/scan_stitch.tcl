@@ -18,24 +18,38 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# Each chain takes a band of rows; within the band the flops follow a serpentine of 40 um strips,
-# so that neighbours in a chain are neighbours on the die.
+# Each chain takes a band of rows and is ordered nearest neighbour first from its scan input pin.
+# Across the macro column that keeps the chain inside one channel until the channel is used up.
 proc location {inst} {
     lassign [$inst getLocation] x y
     list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
-proc serpentine {insts strip} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [location $inst] x y
-        set row [expr {int($y / $strip)}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
+proc nearest_first {insts start} {
+    set left {}
+    foreach inst $insts { lappend left [list {*}[location $inst] $inst] }
+    lassign $start x y
+    set ordered {}
+    while {[llength $left]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach entry $left {
+            set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $index }
+            incr index
+        }
+        lassign [lindex $left $best] x y inst
+        lappend ordered $inst
+        set left [lreplace $left $best $best]
     }
-    lmap entry [lsort -real -index 1 [lsort -integer -decreasing -index 0 $keyed]] { lindex $entry 2 }
+    return $ordered
 }
 
+proc pin_location {name} {
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+    list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]
+}
 
 set core_flops [lmap inst $flops { if {[dict get $domain_of $inst] eq "core_clk"} { set inst } else { continue } }]
 set cfg_flops [lmap inst $flops { if {[dict get $domain_of $inst] eq "cfg_clk"} { set inst } else { continue } }]
@@ -46,9 +60,9 @@ set per_chain [expr {int(ceil([llength $by_height] / double($core_chains)))}]
 set chains {}
 for {set index 0} {$index < $core_chains} {incr index} {
     set band [lrange $by_height [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
-    lappend chains [serpentine [lmap entry $band { lindex $entry 1 }] 40.0]
+    lappend chains [nearest_first [lmap entry $band { lindex $entry 1 }] [pin_location "scan_in\[$index\]"]]
 }
-lappend chains [serpentine $cfg_flops 40.0]
+lappend chains [nearest_first $cfg_flops [pin_location "scan_in\[$cfg_chain\]"]]
 
 # CHAIN ENDS
 # A chain must not end on a synchronizer's first stage, so the last flop that is not one moves to the end.
