@@ -15,6 +15,7 @@ module cas_schedule_runner #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                clear,
 
   input  logic                start,
@@ -37,7 +38,6 @@ module cas_schedule_runner #(
   import cas_schedule_pkg::*;
 
   localparam int SOURCES = UNITS + EXTERNALS + REGISTERS;
-  localparam int FIXEDS = REGISTERS - FLOATS;
   localparam int SELECT_TOTAL = select_count(PROGRAM, VARIANT);
   localparam int CONTROL_TOTAL = control_count(PROGRAM, VARIANT);
   localparam int WRITE_TOTAL = write_count(PROGRAM, VARIANT);
@@ -163,9 +163,8 @@ module cas_schedule_runner #(
   end
 
   // REGISTER FILE
-  // Floats come first; fixed values need only 16 bits.
-  logic [23:0] float_register [FLOATS];
-  logic [15:0] fixed_register [FIXEDS];
+  // Floats come first; fixed values need only 16 bits. Each register has a clock gate of its
+  // own, opened by its write enable or the load of the loop values.
   logic [23:0] loaded [REGISTERS];
   logic        loading [REGISTERS];
 
@@ -182,25 +181,32 @@ module cas_schedule_runner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < FLOATS; index++) begin
-      if (write_enable[index] || loading[index]) begin
-        float_register[index] <= loaded[index];
-      end
-    end
-    for (int index = 0; index < FIXEDS; index++) begin
-      if (write_enable[FLOATS + index] || loading[FLOATS + index]) begin
-        fixed_register[index] <= loaded[FLOATS + index][15:0];
-      end
-    end
-  end
+  for (genvar index = 0; index < REGISTERS; index++) begin : g_register
+    logic register_clk;
 
-  always_comb begin
-    for (int index = 0; index < FLOATS; index++) begin
-      register_value[index] = float_register[index];
-    end
-    for (int index = 0; index < FIXEDS; index++) begin
-      register_value[FLOATS + index] = {8'd0, fixed_register[index]};
+    cas_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable[index] || loading[index]),
+      .test_enable (scan_en),
+      .gated_clk   (register_clk)
+    );
+
+    if (index < FLOATS) begin : g_float
+      logic [23:0] stored;
+
+      always_ff @(posedge register_clk) begin
+        stored <= loaded[index];
+      end
+
+      assign register_value[index] = stored;
+    end else begin : g_fixed
+      logic [15:0] stored;
+
+      always_ff @(posedge register_clk) begin
+        stored <= loaded[index][15:0];
+      end
+
+      assign register_value[index] = {8'd0, stored};
     end
   end
 

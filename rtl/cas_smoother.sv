@@ -6,6 +6,7 @@ module cas_smoother #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   clear,
 
   // REGISTER FIELDS
@@ -148,6 +149,7 @@ module cas_smoother #(
   ) u_runner (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .start          (load),
     .count          (steps),

@@ -6,6 +6,7 @@ module cas_update_engine #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         clear,
 
   // REGISTER FIELDS
@@ -168,11 +169,18 @@ module cas_update_engine #(
   logic [15:0] timing_error;
   logic [15:0] phase_error;
 
-  always_ff @(posedge clk) begin
-    if (error_valid) begin
-      timing_error <= {{4{error_timing[11]}}, error_timing};
-      phase_error <= error_phase;
-    end
+  logic error_clk;
+
+  cas_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_valid),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    timing_error <= {{4{error_timing[11]}}, error_timing};
+    phase_error <= error_phase;
   end
 
   logic [23:0] external [FORWARD_EXTERNAL_COUNT];
@@ -203,6 +211,7 @@ module cas_update_engine #(
   ) u_runner (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .start          (kernel_start),
     .count          (symbol_count),
@@ -244,7 +253,8 @@ module cas_update_engine #(
   logic        means_due;
   logic        covariance_due;
   logic [63:0] means_word;
-  logic [63:0] covariance_word;
+  logic [59:0] covariance_word;
+  logic [59:0] covariance_data;
 
   assign means_due = cycle[MEANS_CYCLE] && stage_valid[MEANS_STAGE];
   assign covariance_due = cycle[COVARIANCE_CYCLE] && stage_valid[COVARIANCE_STAGE];
@@ -253,7 +263,6 @@ module cas_update_engine #(
     for (int field = 0; field < 4; field++) begin
       means_word[16 * field +: 16] = register_value[forward_means_register(VARIANT, field)][15:0];
     end
-    covariance_word[63:60] = 4'd0;
     for (int track = 0; track < 2; track++) begin
       covariance_word[30 * track +: 10] =
         store_diagonal(register_value[forward_covariance_register(VARIANT, 3 * track)], STORE_BIAS_P00);
@@ -274,7 +283,7 @@ module cas_update_engine #(
       covariance_enable <= 1'b0;
       covariance_write <= 1'b0;
       covariance_addr <= '0;
-      covariance_wdata <= '0;
+      covariance_data <= '0;
     end else begin
       means_enable <= means_due && !clear;
       means_write <= means_due && !clear;
@@ -283,9 +292,12 @@ module cas_update_engine #(
       covariance_enable <= covariance_due && !clear;
       covariance_write <= covariance_due && !clear;
       covariance_addr <= (covariance_due && !clear) ? 9'(pass - 10'(COVARIANCE_STAGE)) : 9'd0;
-      covariance_wdata <= (covariance_due && !clear) ? covariance_word : 64'd0;
+      covariance_data <= (covariance_due && !clear) ? covariance_word : 60'd0;
     end
   end
+
+  // The four top bits of a covariance word are always zero.
+  assign covariance_wdata = {4'd0, covariance_data};
 
   // LANES
   // Each lane takes the OR of both passes' selects; the pass that is idle drives zeros.

@@ -13,3 +13,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cas_float_multiplier.sv" -match "*'contr
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cas_float_adder.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cas_reciprocal.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cas_smoother.sv" -match "*'covariance_rdata'*"
+// The kit's cell models
+lint_off -file "*/libs.ref/*"

@@ -20,7 +20,7 @@ models=(
 )
 lanes=(cas_float_pkg cas_float_multiplier cas_float_adder cas_reciprocal cas_fixed_alu)
 engine=(cas_float_pkg cas_schedule_pkg cas_schedule_runner cas_float_multiplier cas_float_adder
-        cas_reciprocal cas_fixed_alu cas_update_engine cas_smoother)
+        cas_reciprocal cas_fixed_alu cas_update_engine cas_smoother cas_clock_gate)
 passes=(cas_float_pkg cas_schedule_pkg cas_schedule_runner cas_float_multiplier cas_float_adder
         cas_reciprocal cas_fixed_alu cas_update_engine cas_smoother cas_sram_512x64 cas_clock_gate)
 flags=(--timescale 1ns/1ps -DFUNCTIONAL -Wno-SPECIFYIGN "$root/tests/unit/engine.vlt")
@@ -74,8 +74,8 @@ fi
 for count in 2 3 4; do
   for top in cas_update_engine cas_smoother; do
     log="$build/lint_${top}_$count.log"
-    if verilator --lint-only -Wall "$root/tests/unit/engine.vlt" --top-module "$top" -GMUL_COUNT=$count \
-         $(sources "${engine[@]}") > "$log" 2>&1; then
+    if verilator --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN "$root/tests/unit/engine.vlt" --top-module "$top" -GMUL_COUNT=$count \
+         $(sources "${engine[@]}") "${models[@]:0:2}" > "$log" 2>&1; then
       report "lint $top MUL_COUNT $count" pass "$log"
     else
       report "lint $top MUL_COUNT $count" lint "$log"

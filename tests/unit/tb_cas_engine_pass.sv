@@ -123,6 +123,7 @@ module tb_cas_engine_pass #(
   ) u_engine (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .clear             (1'b0),
     .tau_prior         (fields[0]),
     .rho_prior         (fields[1]),
@@ -169,6 +170,7 @@ module tb_cas_engine_pass #(
   ) u_smoother (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .clear             (1'b0),
     .qt0               (fields[8]),
     .qt1               (fields[9]),
