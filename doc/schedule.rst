@@ -84,6 +84,15 @@ covar ..         ..       ..      write/3           ..         ..             ..
 front ..         ..       ..      ..                ..         ..             ..         ..     ..     predict/0 ..         ..         ..
 ===== ========== ======== ======= ================= ========== ============== ========== ====== ====== ========= ========== ========== ==========
 
+State loop, each track: predict at 9, error at 17, ``position_next`` issued at 16
+and 16 with the error in its multiply stage, next predict at 22.
+
+Covariance loop, timing track: ``ab`` 8, ``t`` 10, ``w`` 12, ``m1`` 15, ``a_next`` 17; ``a`` of the next symbol is ready at 19,
+11 cycles after ``ab``. Through the reciprocal: ``s`` 6, ``is`` 8.
+
+Covariance loop, phase track: ``ab`` 2, ``t`` 4, ``w`` 6, ``m1`` 8, ``a_next`` 11; ``a`` of the next symbol is ready at 13,
+11 cycles after ``ab``. Through the reciprocal: ``s`` 1, ``is`` 4.
+
 Forward pass, MUL_COUNT 3 (interval 10)
 ---------------------------------------
 
@@ -106,6 +115,15 @@ means write/2 ..         ..       ..     ..                ..     ..            
 covar ..      ..         ..       ..     ..                ..     write/2        ..         ..         ..
 front ..      ..         ..       ..     ..                ..     ..             predict/0  ..         ..
 ===== ======= ========== ======== ====== ================= ====== ============== ========== ========== ======
+
+State loop, each track: predict at 7, error at 15, ``position_next`` issued at 14
+and 14 with the error in its multiply stage, next predict at 17.
+
+Covariance loop, timing track: ``ab`` 3, ``t`` 5, ``w`` 7, ``m1`` 9, ``a_next`` 11; ``a`` of the next symbol is ready at 13,
+10 cycles after ``ab``. Through the reciprocal: ``s`` 3, ``is`` 5.
+
+Covariance loop, phase track: ``ab`` 0, ``t`` 2, ``w`` 4, ``m1`` 6, ``a_next`` 8; ``a`` of the next symbol is ready at 10,
+10 cycles after ``ab``. Through the reciprocal: ``s`` 0, ``is`` 2.
 
 Forward pass, MUL_COUNT 4 (interval 10)
 ---------------------------------------
@@ -131,6 +149,15 @@ covar ..     ..      ..       ..         ..                ..     write/2       
 front ..     ..      ..       ..         ..                ..     ..             predict/0  ..         ..
 ===== ====== ======= ======== ========== ================= ====== ============== ========== ========== ==========
 
+State loop, each track: predict at 7, error at 15, ``position_next`` issued at 14
+and 14 with the error in its multiply stage, next predict at 17.
+
+Covariance loop, timing track: ``ab`` 5, ``t`` 7, ``w`` 9, ``m1`` 11, ``a_next`` 13; ``a`` of the next symbol is ready at 15,
+10 cycles after ``ab``. Through the reciprocal: ``s`` 5, ``is`` 7.
+
+Covariance loop, phase track: ``ab`` 0, ``t`` 2, ``w`` 4, ``m1`` 6, ``a_next`` 8; ``a`` of the next symbol is ready at 10,
+10 cycles after ``ab``. Through the reciprocal: ``s`` 1, ``is`` 3.
+
 Backward pass, MUL_COUNT 2 (interval 12)
 ----------------------------------------
 
@@ -151,6 +178,12 @@ alu1  ..      ..            ..            ..      ..      ..      ..      ..    
 means ..      write/3       ..            ..      ..      ..      ..      ..      read/1              ..     ..                  ..
 covar read/0  ..            ..            ..      ..      ..      ..      ..      ..                  ..     ..                  ..
 ===== ======= ============= ============= ======= ======= ======= ======= ======= =================== ====== =================== ======
+
+State loop, timing track: ``dt`` 30, ``m00`` 32, ``position_s_next`` 34, next ``dt`` at 42. Reads: means 20, covariances 0;
+smoothed means written at 37.
+
+State loop, phase track: ``dt`` 28, ``m00`` 30, ``position_s_next`` 32, next ``dt`` at 40. Reads: means 20, covariances 0;
+smoothed means written at 37.
 
 Backward pass, MUL_COUNT 3 (interval 8)
 ---------------------------------------
@@ -174,6 +207,12 @@ means write/4 ..      ..      read/2  ..                  ..                  ..
 covar read/0  ..      ..      ..      ..                  ..                  ..            ..
 ===== ======= ======= ======= ======= =================== =================== ============= =============
 
+State loop, timing track: ``dt`` 25, ``m00`` 27, ``position_s_next`` 29, next ``dt`` at 33. Reads: means 19, covariances 0;
+smoothed means written at 32.
+
+State loop, phase track: ``dt`` 24, ``m00`` 26, ``position_s_next`` 28, next ``dt`` at 32. Reads: means 19, covariances 0;
+smoothed means written at 32.
+
 Backward pass, MUL_COUNT 4 (interval 6)
 ---------------------------------------
 
@@ -196,4 +235,10 @@ alu1  T.dr/5  P.dr/4  ..      P.predicted/3 T.rate_s_next/5     P.rate_s_next/4
 means ..      write/6 ..      ..            ..                  read/2
 covar read/0  ..      ..      ..            ..                  ..
 ===== ======= ======= ======= ============= =================== ===================
+
+State loop, timing track: ``dt`` 30, ``m00`` 32, ``position_s_next`` 34, next ``dt`` at 36. Reads: means 17, covariances 0;
+smoothed means written at 37.
+
+State loop, phase track: ``dt`` 25, ``m00`` 27, ``position_s_next`` 29, next ``dt`` at 31. Reads: means 17, covariances 0;
+smoothed means written at 37.
 

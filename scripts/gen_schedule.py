@@ -1525,13 +1525,38 @@ def rst_table(header, rows):
     return "\n".join(lines)
 
 
-def loop_path(program, tables, names):
-    parts = []
-    for name in names:
-        for node in program.nodes:
-            if node.name == name:
-                parts.append("%s at %d" % (name.split(".")[1], node.time))
-    return ", ".join(parts)
+def loop_lines(program, tables):
+    """Issue times of the operations on each loop, counted from the symbol's first event."""
+    times = {node.name: node.time for node in program.nodes}
+    interval = tables.interval
+    lines = []
+    if program.name == "forward":
+        predict = times["predict"]
+        lines.append("State loop, each track: predict at %d, error at %d, ``position_next`` issued at %d"
+                     % (predict, predict + FRONT_END_DELAY, times["timing.position_next"]))
+        lines.append("and %d with the error in its multiply stage, next predict at %d."
+                     % (times["phase.position_next"], predict + interval))
+        for track, label in (("timing", "timing"), ("phase", "phase")):
+            chain = ["ab", "t", "w", "m1", "a_next"]
+            parts = ", ".join("``%s`` %d" % (name, times[track + "." + name]) for name in chain)
+            start = times[track + ".ab"]
+            lines.append("")
+            lines.append("Covariance loop, %s track: %s; ``a`` of the next symbol is ready at %d,"
+                         % (label, parts, times[track + ".a_next"] + LATENCY["adder"]))
+            lines.append("%d cycles after ``ab``. Through the reciprocal: ``s`` %d, ``is`` %d."
+                         % (times[track + ".a_next"] + LATENCY["adder"] - start, times[track + ".s"],
+                            times[track + ".is"]))
+    else:
+        for track in ("timing", "phase"):
+            parts = ", ".join("``%s`` %d" % (name, times[track + "." + name])
+                              for name in ("dt", "m00", "position_s_next"))
+            lines.append("State loop, %s track: %s, next ``dt`` at %d. Reads: means %d, covariances %d;"
+                         % (track, parts, times[track + ".dt"] + interval, times["read_means"],
+                            times["read_covariances"]))
+            lines.append("smoothed means written at %d." % times["write_means"])
+            lines.append("")
+        lines.pop()
+    return lines
 
 
 def write_document(path, results, summary):
@@ -1608,6 +1633,8 @@ def write_document(path, results, summary):
             out.append("")
             header = ["unit"] + [str(cycle) for cycle in range(tables.interval)]
             out.append(rst_table(header, reservation_rows(fresh, tables, mul_count)))
+            out.append("")
+            out.extend(loop_lines(fresh, tables))
             out.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(out) + "\n")
