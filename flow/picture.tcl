@@ -26,5 +26,5 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
 }
 
 set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1200 $::env(PICTURE_PNG)
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 900 $::env(PICTURE_PNG)
 exit

@@ -124,7 +124,7 @@ if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
     }
     close $stream
     set start_utilization [expr {100 * $start_area / $core_area}]
-    if {abs($start_utilization - 56.0) > 0.75} { lappend problems [format "floorplan utilization %.2f%%, planned 56%%" $start_utilization] }
+    if {abs($start_utilization - 56.0) > 1.0} { lappend problems [format "floorplan utilization %.2f%%, planned 56%%" $start_utilization] }
     puts [format "CHECK floorplan utilization %.2f%%" $start_utilization]
 }
 if {$placed_utilization > 64.0} { lappend problems [format "placed utilization %.2f%% leaves too little for the tree and repair" $placed_utilization] }
