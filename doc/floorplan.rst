@@ -1,0 +1,177 @@
+Floorplan
+=========
+
+The block is a rectangle 1,276.8 um wide and 1,659.84 um high, 1.3 times its
+width. The five memories stand as horizontal strips in a column on the west
+side, with their 784 um edge horizontal, and the logic fills a column about
+470 um wide on the east, a band along the north edge and a larger band along
+the south. Metal2 and Metal4 run vertically and Metal3 and Metal5
+horizontally, so only Metal5 crosses a memory, and only from west to east.
+
+Outline
+-------
+
+We sized the core from the first synthesis of the full design, at the slow
+corner with the layout estimate of the synthesis tool, and froze it in
+``flow/config.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - cells of the first synthesis
+     - 39,012, of which 4,670 registers
+   * - standard-cell area of the first synthesis
+     - 551,266 um2
+   * - scan flops in place of plain flops (4,670 x 14.5 um2)
+     - 67,700 um2
+   * - cells after the scan swap
+     - 619,000 um2
+   * - macros (2 x 93,181, 2 x 150,102, 45,309)
+     - 531,875 um2
+   * - core at 56% utilization
+     - 2,055,000 um2
+   * - core margin (x, y)
+     - 10.08 um, 11.34 um (21 sites, 3 rows)
+
+The die width W follows from (W - 20.16) (1.3 W - 22.68) = 2,055,000 um2,
+which gives W = 1,276.2 um. We rounded it up to 1,276.8 um, a multiple of
+1.2 um, so that 1.3 W also lies on the 5 nm grid. The core is then 1,256.64 by
+1,636.74 um (433 rows), or 2,056,793 um2. The RTL has since moved by a few
+hundred cells, and ``make check-floorplan`` prints the utilization of the
+current netlist at the floorplan, which must stay within one point of 56%.
+The outline stays as it is until RTL freeze.
+
+Macro column
+------------
+
+The column stands flush on the west core edge. Each memory is found by its
+wrapper instance name in ``flow/macros.tcl``, and the stack is built from the
+top down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 50
+
+   * - instance
+     - orientation
+     - y span (um)
+     - faces
+   * - ``u_burst0``
+     - R0, pins down
+     - 1,408.26 to 1,527.04
+     - the burst channel
+   * - ``u_burst1``
+     - MX, pins up
+     - 1,209.18 to 1,327.96
+     - the burst channel
+   * - ``u_means``
+     - R0, pins down
+     - 1,007.58 to 1,198.92
+     - the means channel
+   * - ``u_covs``
+     - R0, pins down
+     - 719.88 to 911.22
+     - the covariance channel
+   * - ``u_llrs``
+     - R0, pins down
+     - 432.18 to 623.52
+     - the south band
+
+The channels and bands are:
+
+- North band, 121 um: register port, sequencer and the clock entry.
+- Burst channel, 80 um: both burst macros face it. It holds the pass-through
+  of the feed, the burst buffer's capture registers and write-hold cells.
+- Means channel and covariance channel, 96 um each. The architecture planned
+  80 um. At 80 um the global route overflowed at the mouth of the means channel
+  (runs/2_channels.rst), so both 512-word channels were raised to 96 um.
+- A gap of 10 um between ``u_burst1`` and ``u_means``, whose facing edges
+  carry no pins. It holds no rows.
+- South band, about 415 um, with the region east of ``u_llrs``: the output
+  pass, the soft-symbol store and the decoder stream registers.
+
+Every memory has a 5 um placement halo, and the rows under the memories and
+their halos are cut. Metal2 and Metal4 are blocked in the die margin west of
+the column, since that 10 um strip would otherwise be the only vertical route
+past the memories, and the global router crowds it.
+
+Pins
+----
+
+Pins are placed by ``flow/pins.tcl`` on tracks, 1 um long. West and east pins
+use Metal3, north and south pins use Metal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - interface
+     - edge
+     - placement
+   * - sample feed
+     - west
+     - ``feed_in_valid``, ``feed_in_data[0]`` to ``[35]``, ``feed_in_ready``
+       from y = 1,337.28 um upward at a 1.68 um pitch, inside the burst channel
+   * - feed copy
+     - east
+     - ``feed_out_*`` at exactly the offsets and layer of the ``feed_in_*`` pin
+       of the same name, so that abutted copies join
+   * - soft symbols
+     - south
+     - ``llr_in_*`` under ``u_llrs``, 4.8 um pitch
+   * - symbols
+     - south
+     - ``sym_out_*`` under the logic column, 4.8 um pitch
+   * - clocks, resets, test
+     - north
+     - ``core_clk`` and ``cfg_clk`` within 5 um of the middle of the edge,
+       core-domain and test pins to the west of them
+   * - register port
+     - north
+     - east of ``cfg_clk``, 4.8 um pitch
+
+Power grid
+----------
+
+- Metal1 rails, 0.44 um, along every row.
+- TopMetal1 straps, 4 um wide, a VDD and VSS pair every 60.48 um. They are also
+  the block's supply pins.
+- Metal5 straps, 2 um wide at a 24 um pitch, only over the memories. They cross
+  every VDD!, VDDARRAY! and VSS! pin on Metal4 and end at the memory outline,
+  so no strap runs along a channel and Metal5 stays free for the buses there.
+- The rails join TopMetal1 by via stacks, and the memory straps join Metal4
+  below and TopMetal1 above.
+
+Nothing is drawn on TopMetal2, which stays free for the chip.
+
+Scan chains
+-----------
+
+Flops are replaced by their scan twins after the floorplan (``sg13g2_dfrbpq``
+by ``sg13g2_sdfrbpq``, ``sg13g2_dfrbp`` by ``sg13g2_sdfrbp``), with the scan
+enable joined at once. After global placement eight chains are stitched by
+location:
+
+- Chains 0 to 6 take the core_clk flops in bands of equal count from north to
+  south, and chain 7 takes the cfg_clk flops.
+- Each chain is ordered nearest neighbour first from its ``scan_in`` pin.
+- A chain never ends on a synchronizer's first stage. A flop counts as one
+  when the logic before its data pin reaches a reset pin, a flop of the other
+  clock, or only constants.
+- A buffer drives each ``scan_out`` pin, in place of the constant that the RTL
+  ties it to.
+
+The chain list is written to ``build/flow/scan_chains.txt``.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed design to this plan: the outline,
+macro order, orientation and channels, the keep-outs, the utilization, the
+pin edges and layers, the mirror of the feed pins, the chains and their
+domains, and the routing layers. ``make check-floorplan-fault`` breaks a copy
+of the placed design (``u_burst1`` turned to R0 and one copy pin moved by a
+track) and passes only if the check fails on it.
