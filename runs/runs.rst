@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run is of the full design at the slow corner with ideal clocks. No run
+has reached the clock tree yet, so hold is before any repair and no detailed
+routing or DRC has been run. Area is cells and macros after legal placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist cells
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow (tracks)
+     - DRC
+     - area (um2)
+   * - 1_first_placement
+     - 39,012
+     - global route
+     - +0.52 placed, +0.55 routed
+     - 0
+     - -0.73
+     - 1,826
+     - not run
+     - 1,166,082
+   * - 2_channels (margin, chains)
+     - 39,012
+     - global route
+     - +0.57 routed
+     - 0
+     - -0.70
+     - 1,846
+     - not run
+     - not recorded
+   * - 2_channels (96 um)
+     - 39,012
+     - global route
+     - -0.22 routed
+     - -0.22
+     - -0.70
+     - 1,010
+     - not run
+     - not recorded
+   * - 3_capture_registers (before)
+     - 37,233
+     - global route
+     - +0.46 placed, +0.74 routed
+     - 0
+     - -0.70
+     - 619
+     - not run
+     - 1,163,947
+   * - 3_capture_registers
+     - 37,233
+     - global route
+     - +0.50 placed, +0.66 routed
+     - 0
+     - -0.69
+     - 566
+     - not run
+     - 1,164,150
+
+The pictures of the current run are ``place.png`` (legal placement) and
+``congestion.png`` (every gcell over capacity after global route, drawn in
+red). The -0.22 ns of the second 96 um run was one register-port read path
+(``u_reg_port.rdata_hold[3]``) whose wire grew in global routing, before any
+timing repair.
