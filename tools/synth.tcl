@@ -1,29 +1,15 @@
-# gatesyn script.tcl OUT_DIR SDC FILE...
 set out_dir [lindex $argv 0]
 set sdc_file [lindex $argv 1]
 set sources [lrange $argv 2 end]
 file mkdir $out_dir
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_512x16_c2_bm_bist
-}
-
 set_thread_count 8
 
 # LIBRARIES
-# The standard cells come first, since the first Liberty file sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
+# The make include passes the slow corner's Liberty files, standard cells first since the first
+# sets the units, and the LEF files of the same views.
+foreach lib $::env(SYNTH_LIBS) { read_liberty $lib }
+foreach lef $::env(SYNTH_LEFS) { read_lef $lef }
 
 # CELLS
 # Scan flops are swapped in after the floorplan, delay cells are left to hold repair, and clock
