@@ -4,18 +4,24 @@ set constraints [pwd]/constraints/suleja_cas_func.sdc
 set_thread_count 8
 
 # LIBRARIES
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The flow platform's views, which sign-off reads too; a memory that the platform lacks comes from
+# the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+proc view {platform_file kit_file} { expr {[file exists $platform_file] ? $platform_file : $kit_file} }
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_cells {
     RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_512x16_c2_bm_bist
 }
-set macro_lefs [lmap cell $macro_cells { string cat $kit/sg13g2_sram/lef/$cell.lef }]
-set slow_libs [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    [lmap cell $macro_cells { string cat $kit/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib }]]
-set fast_libs [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    [lmap cell $macro_cells { string cat $kit/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib }]]
+set macro_lefs [lmap cell $macro_cells { view $platform/lef/$cell.lef $kit/sg13g2_sram/lef/$cell.lef }]
+set slow_libs [concat $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib [lmap cell $macro_cells {
+    view $platform/lib/${cell}_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+}]]
+set fast_libs [concat $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [lmap cell $macro_cells {
+    view $platform/lib/${cell}_fast_1p32V_m55C.lib $kit/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
+}]]
 
 # OUTLINE
 # Frozen from the first synthesis of the full design; doc/floorplan.rst derives it.
@@ -53,7 +59,7 @@ proc read_stage {name} {
     read_libraries
     read_db $::build_dir/$name.odb
     read_sdc $::constraints
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
     set_dont_use {
         sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2

@@ -1,9 +1,13 @@
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 MACRO_CELLS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
-SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach cell,$(MACRO_CELLS),$(KIT)/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+view = $(or $(wildcard $(PLATFORM)/$(1)),$(KIT)/$(2))
+SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach cell,$(MACRO_CELLS),$(call view,lib/$(cell)_slow_1p08V_125C.lib,sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib))
+LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach cell,$(MACRO_CELLS),$(call view,lef/$(cell).lef,sg13g2_sram/lef/$(cell).lef))
 FUNC_SDC = constraints/suleja_cas_func.sdc
 SHIFT_SDC = constraints/suleja_cas_shift.sdc
 
@@ -24,11 +28,11 @@ FORCE:
 
 # SYNTHESIS
 $(SYNTH_DIR)/synth.hash: FORCE
-	@$(call stamp,$@,tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(RTL_FILES))
+	@$(call stamp,$@,tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIBS) $(RTL_FILES))
 
 $(SYNTH_DIR)/suleja_cas.v: $(SYNTH_DIR)/synth.hash
 	@echo "synthesis: $(words $(RTL_FILES)) files"
-	@$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; false; }
+	@SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" $(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; false; }
 	@grep -E "FLOW-040|SDC-" $(SYNTH_DIR)/synth.log || true
 	@! grep -q "SDC-002" $(SYNTH_DIR)/synth.log || { echo "synthesis: a constraint failed or matched nothing"; false; }
 
