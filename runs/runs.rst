@@ -62,6 +62,15 @@ routing or DRC has been run. Area is cells and macros after legal placement.
      - 566
      - not run
      - 1,164,150
+   * - 4_platform_views
+     - 37,126
+     - global route
+     - +0.50 placed, +0.33 routed
+     - 0
+     - -0.68
+     - 271
+     - not run
+     - 1,162,214
 
 The pictures of the current run are ``place.png`` (legal placement) and
 ``congestion.png`` (every gcell over capacity after global route, drawn in
