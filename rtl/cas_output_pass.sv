@@ -318,10 +318,12 @@ module cas_output_pass (
   // still keep logic off the ready input.
   logic out_clk;
 
+  // Reset opens the gate through its test enable as well: a simulation that starts inside reset
+  // sees no falling edge on rst_n.
   cas_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (sym_out_ready),
-    .test_enable (scan_en || soft_reset),
+    .test_enable (scan_en || soft_reset || !rst_n),
     .gated_clk   (out_clk)
   );
 

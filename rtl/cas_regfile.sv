@@ -22,6 +22,7 @@ module cas_regfile #(
   input  logic        status_busy,
   input  logic        status_loaded,
   input  logic        status_llr_wait,
+  input  logic        snapshot,         // an iteration starts at the next edge
 
   input  logic [3:0]  owed,
   output logic        owed_write,
@@ -99,9 +100,10 @@ module cas_regfile #(
   // LLR TIME-OUT
   logic timeout_clk;
 
+  // Reset opens the gate too: a simulation that starts inside reset sees no falling edge on rst_n.
   cas_clock_gate u_timeout_gate (
     .clk         (clk),
-    .enable      (write_timeout),
+    .enable      (write_timeout || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (timeout_clk)
   );
@@ -123,7 +125,7 @@ module cas_regfile #(
 
     cas_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_access && access_addr == ADDR_CONFIG + 8'(index)),
+      .enable      ((write_access && access_addr == ADDR_CONFIG + 8'(index)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (config_clk)
     );
@@ -139,20 +141,37 @@ module cas_regfile #(
     assign config_word[index] = config_value;
   end
 
-  assign tau_prior = config_word[0];
-  assign rho_prior = config_word[1];
-  assign theta_prior = config_word[2];
-  assign omega_prior = config_word[3];
-  assign pt00 = config_word[4];
-  assign pt11 = config_word[5];
-  assign pp00 = config_word[6];
-  assign pp11 = config_word[7];
-  assign qt0 = config_word[8];
-  assign qt1 = config_word[9];
-  assign qp0 = config_word[10];
-  assign qp1 = config_word[11];
-  assign rt = config_word[12];
-  assign rp = config_word[13];
+  // ITERATION COPY
+  // The engine and smoother read a copy taken as each iteration starts, so that a write during an
+  // iteration takes effect at the next one. Read-back shows the written value at once.
+  logic        snapshot_clk;
+  logic [15:0] config_copy [CONFIG_COUNT];
+
+  cas_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    config_copy <= config_word;
+  end
+
+  assign tau_prior = config_copy[0];
+  assign rho_prior = config_copy[1];
+  assign theta_prior = config_copy[2];
+  assign omega_prior = config_copy[3];
+  assign pt00 = config_copy[4];
+  assign pt11 = config_copy[5];
+  assign pp00 = config_copy[6];
+  assign pp11 = config_copy[7];
+  assign qt0 = config_copy[8];
+  assign qt1 = config_copy[9];
+  assign qp0 = config_copy[10];
+  assign qp1 = config_copy[11];
+  assign rt = config_copy[12];
+  assign rp = config_copy[13];
 
   // STATUS
   // A bit set in the same cycle as its write-one-to-clear stays set.
@@ -191,21 +210,21 @@ module cas_regfile #(
 
   cas_clock_gate u_drop_gate (
     .clk         (clk),
-    .enable      (drop_event || drop_clear),
+    .enable      (drop_event || drop_clear || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (drop_clk)
   );
 
   cas_clock_gate u_discard_gate (
     .clk         (clk),
-    .enable      (event_discard || discard_clear),
+    .enable      (event_discard || discard_clear || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (discard_clk)
   );
 
   cas_clock_gate u_burst_gate (
     .clk         (clk),
-    .enable      (event_burst_end || burst_clear),
+    .enable      (event_burst_end || burst_clear || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (burst_clk)
   );
