@@ -13,6 +13,7 @@ module cas_sequencer (
   // PASSES
   output logic [9:0]  symbol_count,
   output logic [1:0]  iteration,
+  output logic        iteration_start,
   output logic        forward_start,
   input  logic        forward_done,
   output logic        backward_start,
@@ -154,9 +155,7 @@ module cas_sequencer (
       event_burst_end <= 1'b0;
     end else begin
       burst_take <= !soft_reset && state == IDLE && burst_loaded;
-      forward_start <= !soft_reset && ((state == IDLE && burst_loaded)
-                       || (state == WAIT && (reply_seen || wait_done)
-                           && !(reply_error || (wait_done && wait_count_error))));
+      forward_start <= iteration_start;
       backward_start <= !soft_reset && state == FORWARD && forward_done;
       output_start <= !soft_reset && state == BACKWARD && backward_done;
       wait_open <= !soft_reset && state == OUTPUT && output_started && iteration != 2'd3;
@@ -170,6 +169,11 @@ module cas_sequencer (
   // The cut reaches the LLR store in the cycle the time-out is decided, so a last pair arriving in
   // that cycle is settled the same way on both sides.
   assign wait_cut = !soft_reset && state == WAIT && !(reply_seen || wait_done) && timeout_reached;
+
+  // The register copy for the engine is taken at the edge that raises forward_start.
+  assign iteration_start = !soft_reset && ((state == IDLE && burst_loaded)
+                           || (state == WAIT && (reply_seen || wait_done)
+                               && !(reply_error || (wait_done && wait_count_error))));
 
   assign status_busy = state != IDLE;
 

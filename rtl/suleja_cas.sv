@@ -119,6 +119,7 @@ module suleja_cas #(
   logic [3:0]  owed;
   logic        owed_write;
   logic [3:0]  owed_write_value;
+  logic        iteration_start;
 
   cas_reg_port u_reg_port (
     .cfg_clk      (cfg_clk),
@@ -160,6 +161,7 @@ module suleja_cas #(
     .status_busy       (status_busy),
     .status_loaded     (status_loaded),
     .status_llr_wait   (status_llr_wait),
+    .snapshot          (iteration_start),
     .owed              (owed),
     .owed_write        (owed_write),
     .owed_write_value  (owed_write_value),
@@ -311,6 +313,7 @@ module suleja_cas #(
     .burst_release     (burst_release),
     .symbol_count      (symbol_count),
     .iteration         (iteration),
+    .iteration_start   (iteration_start),
     .forward_start     (forward_start),
     .forward_done      (forward_done),
     .backward_start    (backward_start),
@@ -393,6 +396,7 @@ module suleja_cas #(
   ) u_engine (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .clear             (soft_reset),
     .tau_prior         (tau_prior),
     .rho_prior         (rho_prior),
@@ -439,6 +443,7 @@ module suleja_cas #(
   ) u_smoother (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .clear             (soft_reset),
     .qt0               (qt0),
     .qt1               (qt1),
