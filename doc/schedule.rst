@@ -48,8 +48,6 @@ backward 4         6               6           7      37
 The lower bound is the larger of the recurrence bound and the resource bound. Both passes
 reach it at every ``MUL_COUNT``.
 
-The start program's results ``r2`` are read by no forward operation, so nothing of it is
-scheduled.
 
 Loops
 -----

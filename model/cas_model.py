@@ -2,7 +2,7 @@ import math
 
 from cas_arith import rhu, sat, wrap, to_unsigned, float_from_register, ZERO
 from cas_arith import store_diagonal, store_offdiagonal, load_diagonal, load_offdiagonal
-from cas_program import start_program, forward_program, backward_program, execute
+from cas_program import forward_program, backward_program, execute
 
 # REGISTERS
 
@@ -156,7 +156,6 @@ def forward_pass(samples, count, prior, constants, llrs, trace=None):
     state = {}
     for track in ("timing", "phase"):
         values = dict(constants[track])
-        execute(start_program(track), values)
         values["a"] = values["p00"]
         values["b"] = ZERO
         values["c"] = values["p11"]

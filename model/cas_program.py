@@ -24,14 +24,6 @@ TRACKS = {
     "phase": {"rate_shift": 2, "position_mode": "wrap"},
 }
 
-# ITERATION START
-# Inputs: p00, p11, q0, q1, r (register floats), position, rate (prior).
-
-def start_program(track):
-    return [
-        ("r2", "fadd", ("r", "r"), {}),
-    ]
-
 # FORWARD STEP
 # Loop inputs: a, b, c (predicted p00, p01, p11); position, rate predicted.
 # External input: error, from the detector. Outputs stored: af, bf, cf, position_f, rate_f.

@@ -5,7 +5,7 @@ import random
 import sys
 
 from cas_arith import register_from_value, float_value, load_diagonal, load_offdiagonal, ZERO
-from cas_program import start_program, forward_program, backward_program, execute
+from cas_program import forward_program, backward_program, execute
 from cas_model import Configuration
 from cas_arith import store_diagonal, store_offdiagonal
 
@@ -35,7 +35,6 @@ def check(track, exponents, count):
     """Runs the data-free covariance recursion and the smoother gains; returns a list of faults."""
     constants = Configuration(registers_for(track, exponents)).track_constants(track)
     values = dict(constants)
-    execute(start_program(track), values)
     values["a"] = values["p00"]
     values["b"] = ZERO
     values["c"] = values["p11"]

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from cas_arith import fadd, fsub, fmul, frecip, xmul, rhu, sat, wrap, ZERO  # noqa: E402
 from cas_arith import store_diagonal, store_offdiagonal, load_diagonal, load_offdiagonal  # noqa: E402
-from cas_program import TRACKS, start_program, forward_program, backward_program, execute  # noqa: E402
+from cas_program import TRACKS, forward_program, backward_program, execute  # noqa: E402
 
 TRACK_ORDER = ("timing", "phase")
 MUL_COUNTS = (2, 3, 4)
@@ -219,9 +219,6 @@ def forward_graph():
         program.values[global_name(track, name)].reads.append((write_means, field, 0))
     for field, (track, name) in enumerate(FORWARD_STORED_COVARIANCES):
         program.values[global_name(track, name)].reads.append((write_covariances, field, 0))
-    dead = [op[0] for track in TRACK_ORDER for op in start_program(track)
-            if not any(op[0] in operand_names(o[1], o[2]) for o in forward_program(track))]
-    program.dead_start = sorted(set(dead))
     program.anchor = predict
     return program
 
@@ -268,7 +265,6 @@ def backward_graph():
             node.operands = resolved
     for field, (track, name) in enumerate(BACKWARD_STORED):
         program.values[global_name(track, name)].reads.append((write_means, field, 0))
-    program.dead_start = []
     program.anchor = read_means
     return program
 
@@ -1665,12 +1661,6 @@ def main():
                   % (program_name, mul_count, tables.interval, bound, tables.stages, tables.registers, steps, status))
             for fault in faults[:10]:
                 print("   " + fault)
-    dead = forward_graph().dead_start
-    if dead:
-        summary.append("The start program's results %s are read by no forward operation, so nothing of it is"
-                       % ", ".join("``%s``" % name for name in dead))
-        summary.append("scheduled.")
-        print("start program: %s read by no forward operation, not scheduled" % ", ".join(dead))
     if failures:
         print("%d schedules failed the cycle check" % failures)
         return 1
