@@ -19,6 +19,8 @@ shift 2
     echo "clock: ['core_clk', 'cfg_clk']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
+    echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"
+    echo "reset_cycles: 4"
     echo "hints: ['$inputs/stages']"
     echo "threads: 8"
     echo "budget_wall_s: 1500"
