@@ -55,8 +55,16 @@ proc read_libraries {} {
     foreach lib $::slow_libs { read_liberty $lib }
 }
 
-proc read_stage {name} {
-    read_libraries
+# With corners, both the slow and the fast views are read, for hold repair after the clock tree.
+proc read_stage {name {corners 0}} {
+    if {$corners} {
+        define_corners slow fast
+        foreach lef [concat $::tech_lef $::cell_lef $::macro_lefs] { read_lef $lef }
+        foreach lib $::slow_libs { read_liberty -corner slow $lib }
+        foreach lib $::fast_libs { read_liberty -corner fast $lib }
+    } else {
+        read_libraries
+    }
     read_db $::build_dir/$name.odb
     read_sdc $::constraints
     source $::platform/setRC.tcl

@@ -23,7 +23,7 @@ endif
 stamp = mkdir -p $(dir $(1)) && new=$$(cat $(2) | sha256sum | cut -c1-64) && \
 	{ [ -f $(1) ] && [ "$$(cat $(1))" = "$$new" ] || echo $$new > $(1); }
 
-.PHONY: synth floorplan place groute ci-flow checks eqcheck check-floorplan check-floorplan-fault pictures FORCE
+.PHONY: synth floorplan place groute cts ci-flow checks eqcheck check-floorplan check-floorplan-fault pictures FORCE
 FORCE:
 
 # SYNTHESIS
@@ -117,3 +117,7 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/groute.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/groute.def \
 		PICTURE_CONGESTION=$(FLOW_DIR)/congestion.rpt PICTURE_PNG=$@ \
 		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1
+
+# CLOCK TREE
+$(eval $(call layout_stage,cts,cts,$(FLOW_DIR)/place.odb))
+cts: $(FLOW_DIR)/cts.odb
