@@ -7,7 +7,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # CONSTRAINTS
 # Any warning below fails the make step: unclocked registers, unconstrained endpoints, ports
 # without a delay, loops and clocks without a source.
-check_setup -verbose -unconstrained_endpoints
+check_setup -verbose -no_input_delay -no_clock -multiple_clock -unconstrained_endpoints -loops -generated_clocks
 
 # SUPPLIES
 set open_pins {}

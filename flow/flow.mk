@@ -76,6 +76,7 @@ checks: $(FLOW_DIR)/place.odb
 		! grep -E "WARNING STA|^Warning" $(FLOW_DIR)/logs/checks_$$mode.log || { echo "checks: $$mode constraints are not clean"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory check-floorplan
+	@$(MAKE) --no-print-directory check-floorplan-fault
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	@CHECK_DEF=$(FLOW_DIR)/place.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def \
