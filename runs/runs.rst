@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every run is of the full design at the slow corner with ideal clocks. No run
-has reached the clock tree yet, so hold is before any repair and no detailed
-routing or DRC has been run. Area is cells and macros after legal placement.
+Every run is of the full design. Up to run 4 the figures are at the slow
+corner with ideal clocks, so hold is before any repair. Run 5 has the clock
+tree and timing is over the slow and fast corners. No run has reached detailed
+routing, so there is no DRC count yet. Area is cells and macros after the last
+stage of the run.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,15 @@ routing or DRC has been run. Area is cells and macros after legal placement.
      - 271
      - not run
      - 1,162,214
+   * - 5_clock_tree
+     - 37,126
+     - clock tree, hold repair
+     - +0.71
+     - 0
+     - +0.10
+     - not routed
+     - not run
+     - 1,199,979
 
 The pictures of the current run are ``place.png`` (legal placement) and
 ``congestion.png`` (every gcell over capacity after global route, drawn in
