@@ -77,6 +77,7 @@ module suleja_cas_tb;
   logic cfg_clk;
   logic core_rst_n;
   logic cfg_rst_n;
+  bit   side_done;    // side task of a cut register access has ended
   logic scan_en;
   logic test_mode;
   logic [7:0] scan_in;
@@ -2162,15 +2163,20 @@ module suleja_cas_tb;
     tags = {cut};
     send_traffic(tags, 800, 2, 2);
     wait_symbol(cut, 1, 10, 50000);
+    // The side task runs as join_none with a flag, since the simulator's split
+    // functions lose the synchronisation variable of a fork-join here.
+    side_done = 1'b0;
     fork
-      register_access(0, ADDRESS_CARRIER, 16'h0000, value, acknowledged);
       begin
         repeat (3) @(posedge cfg_clk);
         #(random_real(0.5, 19.5));
         core_reset_pulse(RESET_MINIMUM_NS);
         inject_pairs(1, 0);
+        side_done = 1'b1;
       end
-    join
+    join_none
+    register_access(0, ADDRESS_CARRIER, 16'h0000, value, acknowledged);
+    wait (side_done);
     if (!acknowledged)
       report_error("a read held through a core reset was not completed");
     else if (acknowledge_time < core_release_time && value !== 16'h0002)
@@ -2195,14 +2201,17 @@ module suleja_cas_tb;
     tags = {again};
     send_traffic(tags, 800, 2, 2);
     wait_symbol(again, 1, 5, 50000);
+    side_done = 1'b0;
     fork
-      register_access(0, ADDRESS_CARRIER, 16'h0000, value, acknowledged);
       begin
         repeat (2) @(posedge cfg_clk);
         #(random_real(0.5, 19.5));
         cfg_reset_pulse(RESET_MINIMUM_NS);
+        side_done = 1'b1;
       end
-    join
+    join_none
+    register_access(0, ADDRESS_CARRIER, 16'h0000, value, acknowledged);
+    wait (side_done);
     if (acknowledged && value !== 16'h0002)
       report_error($sformatf("a read acknowledged before a cfg reset returned %04h", value));
     read_expect(ADDRESS_CARRIER, 16'h0002, "first access after a cfg reset");
@@ -2275,8 +2284,8 @@ module suleja_cas_tb;
       register_write(ADDRESS_RHO_PRIOR, 16'(random_next()));
     before_e1 = 0;
     master_holds = kind == 3;
+    side_done = 1'b0;
     fork
-      register_access(write, ADDRESS_TAU_PRIOR, new_value, value, acknowledged);
       begin
         wait (reg_req === 1'b1);
         if (core_edges) begin
@@ -2294,8 +2303,11 @@ module suleja_cas_tb;
         end else begin
           cfg_reset_pulse(RESET_MINIMUM_NS);
         end
+        side_done = 1'b1;
       end
-    join
+    join_none
+    register_access(write, ADDRESS_TAU_PRIOR, new_value, value, acknowledged);
+    wait (side_done);
     master_holds = 0;
     during_reset = acknowledged && acknowledge_time < core_release_time;
 
