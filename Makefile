@@ -4,7 +4,7 @@ include flow/flow.mk
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence
 # and the early sign-off of the placed design.
-.PHONY: test bench vectors schedule model
+.PHONY: test bench vectors schedule sweep
 test:
 	@bash tests/run_ci.sh
 
@@ -17,5 +17,5 @@ vectors:
 schedule:
 	python3 scripts/gen_schedule.py
 
-model:
+sweep:
 	python3 model/sweep_covariance.py --points 3 --random 300
