@@ -24,6 +24,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# MEMORY READ OUTPUTS
+# The memories' Liberty gives each read output a load limit of 6.4e-14 in units of pF, which
+# no load meets; it reads as 64 fF written in farads. The read outputs are held to 64 fF here.
+set_max_capacitance 0.064 [get_pins -of_objects [get_cells -hierarchical -filter "is_memory"] -filter "direction == output"]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
