@@ -375,8 +375,10 @@ cases:
 Each burst that ends in the first two ways counts 1 in ``BURST_COUNT``. An
 abandoned burst is not counted.
 
-The sequencer samples the prior and noise registers at the start of each
-iteration. A write during an iteration takes effect at the next one.
+The update engine and the smoother never read registers 0x10 to 0x1D
+directly. They use a copy of all fourteen, taken as each iteration starts, so
+a write during an iteration takes effect at the next one. A read of the
+register returns the written value at once.
 
 
 LLR wait
@@ -506,24 +508,68 @@ and WC (read only, any write clears the whole register).
      - RW
      - 0x0000
      - frequency, turns per symbol, signed, LSB 2\ :sup:`-18`
-   * - 0x14 to 0x17
-     - ``PT00``, ``PT11``, ``PP00``, ``PP11``
+   * - 0x14
+     - ``PT00``
      - RW
-     - pending
-     - prior variances of timing offset, timing rate, phase and frequency, RF16
-   * - 0x18 to 0x1B
-     - ``QT0``, ``QT1``, ``QP0``, ``QP1``
+     - 0xBC00
+     - prior variance of the timing offset, samples\ :sup:`2`, reset 0.5
+   * - 0x15
+     - ``PT11``
      - RW
-     - pending
-     - process noise of the same four terms, RF16
-   * - 0x1C, 0x1D
-     - ``RT``, ``RP``
+     - 0x7032
+     - prior variance of the timing rate, (samples a symbol)\ :sup:`2`,
+       reset 1.0002 x 10\ :sup:`-6`
+   * - 0x16
+     - ``PP00``
      - RW
-     - pending
-     - measurement noise of the timing and phase detectors, RF16
+     - 0xA91F
+     - prior variance of the phase, turns\ :sup:`2`, reset 0.020004
+   * - 0x17
+     - ``PP11``
+     - RW
+     - 0x7032
+     - prior variance of the frequency, (turns a symbol)\ :sup:`2`,
+       reset 1.0002 x 10\ :sup:`-6`
+   * - 0x18
+     - ``QT0``
+     - RW
+     - 0x62B6
+     - process noise of the timing offset, samples\ :sup:`2`,
+       reset 1.0000 x 10\ :sup:`-7`
+   * - 0x19
+     - ``QT1``
+     - RW
+     - 0x2066
+     - process noise of the timing rate, (samples a symbol)\ :sup:`2`,
+       reset 1.0001 x 10\ :sup:`-12`
+   * - 0x1A
+     - ``QP0``
+     - RW
+     - 0x7032
+     - process noise of the phase, turns\ :sup:`2`, reset 1.0002 x 10\ :sup:`-6`
+   * - 0x1B
+     - ``QP1``
+     - RW
+     - 0x2D7F
+     - process noise of the frequency, (turns a symbol)\ :sup:`2`,
+       reset 9.9973 x 10\ :sup:`-12`
+   * - 0x1C
+     - ``RT``
+     - RW
+     - 0xAE66
+     - measurement noise of the timing error, samples\ :sup:`2`, reset 0.049988
+   * - 0x1D
+     - ``RP``
+     - RW
+     - 0x9C19
+     - measurement noise of the phase error, turns\ :sup:`2`, reset 0.0020008
 
-The reset values of 0x14 to 0x1D, and the units of the variances, are set
-with the reference model in the algorithm notes and are pending there.
+Registers 0x14 to 0x1D are RF16 words (Variance format, below). Their reset
+words are the nominal setting, the nearest RF16 words to 0.5, 10\ :sup:`-6`, 0.02,
+10\ :sup:`-6`, 10\ :sup:`-7`, 10\ :sup:`-12`, 10\ :sup:`-6`,
+10\ :sup:`-11`, 0.05 and 0.002. The error units of RT and RP are given with
+the detector in the algorithm notes, and the ranges over which the covariance
+is shown sound are given there too.
 
 Status bits
 ~~~~~~~~~~~
@@ -542,8 +588,8 @@ Variance format
 Variance registers use a 16-bit floating format (RF16). With E = bits [15:10]
 and f = bits [9:0], the value is (1024 + f) x 2\ :sup:`E-58` for E from 1 to
 63, and 0 for E = 0. E = 48 covers [1, 2), and the range runs from
-2\ :sup:`-47` to just under 2\ :sup:`16`. The sequencer converts each
-register to the engine's internal format at each iteration start.
+2\ :sup:`-47` to just under 2\ :sup:`16`. The update engine and the
+smoother convert the iteration's copy exactly to their internal float.
 
 
 Register port
