@@ -23,7 +23,7 @@ testbench. Runs marked pending have not been made yet.
      - Phase is a binary angle of one turn in the state, prediction, smoother
        difference and rotator input, and its sums wrap. Only timing, rate and
        frequency saturate.
-     - dr1 (bursts at +0.49 and -0.49 turn, both signs of frequency, phase
+     - phase_wrap (bursts at +0.49 and -0.49 turn, both signs of frequency, phase
        error checked on each symbol)
    * - DR-2
      - Phase track with a wide prior: the frequency variance falls by a
@@ -33,16 +33,17 @@ testbench. Runs marked pending have not been made yet.
      - high
      - Stored covariance terms are 10-bit floating values, and the engine
        keeps covariances wide enough for the register ranges.
-     - model sweep over the register ranges, and dr2 at the widest prior
+     - model sweep over the register ranges, and wide_prior at the widest prior
    * - DR-3
      - The forward covariance update is a second recursion. In the two-level
        form it takes 11 to 12 cycles a symbol, and the iteration exceeds
        11,000 cycles.
      - high
-     - One-level form with the squares formed while the reciprocal runs.
-       The covariance loop takes 9 cycles a symbol or fewer, inside the 10 of
-       the state loop.
-     - reservation tables in the algorithm notes, workload (``FIGURE
+     - One-level form, with the next predicted p00 formed from the gain terms
+       while the reciprocal runs. With two-cycle lanes the longest covariance
+       loop takes exactly 10 cycles a symbol and the path through the
+       reciprocal 9, so both recursions close in 10.
+     - reservation tables in the schedule notes, workload (``FIGURE
        iteration_cycles``)
    * - DR-4
      - One copy alone is reset while another carrier's burst passes. Its
@@ -52,7 +53,7 @@ testbench. Runs marked pending have not been made yet.
      - ``core_rst_n`` is the row's reset, asserted to all copies with the feed
        idle. One copy restarts by soft reset, which keeps the pass-through
        running.
-     - dr4 (soft reset in mid-traffic, every passed word checked), resets
+     - soft_reset (soft reset in mid-traffic, every passed word checked), resets
        (core reset in mid-traffic)
    * - DR-5
      - The decoder returns 511 of 512 pairs, and the copy waits for ever.
@@ -64,7 +65,7 @@ testbench. Runs marked pending have not been made yet.
        wait are discarded and counted, and a wrong count or a time-out ends
        the burst with a status bit. ``feed_in_ready`` ignores the copy's
        buffers, and a burst with no free buffer is dropped and counted.
-     - dr5 (N-1, N+1, stale and silent decoders), stalls
+     - decoder (N-1, N+1, stale and silent decoders), stalls
    * - DR-6
      - A core reset during a read: the cfg side still sees the acknowledge
        for up to two cycles and raises ``reg_ack``. A cfg reset during a
@@ -74,7 +75,7 @@ testbench. Runs marked pending have not been made yet.
      - Held address, data and read data are not reset, each reset clears the
        other side's receiving synchronizer, and the outcome in each cycle of
        the handshake is specified.
-     - resetx (each reset swept across each cycle of a read and a write),
+     - reset_cut (each reset swept across each cycle of a read and a write),
        registers
    * - DR-7
      - A copy leaves reset, or has its carrier written, in the middle of a
@@ -83,7 +84,7 @@ testbench. Runs marked pending have not been made yet.
      - medium
      - A copy starts a burst only at a boundary. After a carrier write or a
        capture enable it skips to the next last word of its carrier.
-     - dr7 (carrier write and capture enable in mid-burst), carriers
+     - capture (carrier write and capture enable in mid-burst), carriers
    * - DR-8
      - The means and covariance macros share one 80 um channel. About 272
        bus nets cross its mouth, using over 70% of the horizontal tracks
@@ -121,13 +122,32 @@ testbench. Runs marked pending have not been made yet.
      - medium
      - Each reset enters the other domain only through a two-flop
        synchronizer, and is used there only as a synchronous clear.
-     - resetx, and the clock-domain crossing check
+     - reset_cut, and the clock-domain crossing check
    * - DR-12
      - A single-port buffer macro gives one 64-bit word of four samples a
        cycle. A symbol's four-sample window spans two words in general, so
        the planned output pass of one cycle a symbol cannot be built without
        a sliding window.
      - medium
-     - Output pass at two cycles a symbol, which gives 10,640 cycles an
-       iteration at three multipliers. ``MUL_COUNT`` 2 is not offered.
+     - Output pass at two cycles a symbol. The workload measures 10,318
+       cycles an iteration at three multipliers.
      - workload, ``FIGURE iteration_cycles`` against 11,000
+   * - DR-13
+     - At two multipliers the forward program's 26 products (20 float
+       products and six gain times error products) need 13 cycles a symbol
+       and the backward program's 24 need 12. An iteration of 512 symbols
+       then takes about 13,900 cycles, over the 13,000 allowed.
+     - medium
+     - None in the design: the products are all needed. We build at
+       ``MUL_COUNT`` 3, the smallest count that meets the throughput.
+     - reservation tables in the schedule notes
+   * - DR-14
+     - The stored 10-bit covariance rounded half up. With a prior timing
+       variance of 2^-12, a rate variance of 2^-10 and R = 4, the stored
+       matrix is singular by symbol 4, since position and rate are then
+       almost fully correlated.
+     - high
+     - The stored diagonal terms round up and the off-diagonal term toward
+       zero, so the stored matrix is never less positive definite than the
+       engine's. This is the one exception to rounding half up.
+     - covariance sweep (``make sweep``), wide_prior

@@ -216,8 +216,8 @@ these carry the critical paths.
      - the partition hand-off sheet (Known risks)
      - 10
 
-The algorithm notes give the cycle reservation tables of both recursions and
-of the backward pass at ``MUL_COUNT`` 2, 3 and 4.
+The `schedule notes <schedule.rst>`__ give the cycle reservation tables of
+both recursions and of the backward pass at ``MUL_COUNT`` 2, 3 and 4.
 
 Iteration
 ~~~~~~~~~
@@ -236,7 +236,7 @@ takes two cycles a symbol (see Changes).
    * - forward
      - 10
      - 10
-     - 11 or 12
+     - 13
    * - backward (24 products, 2 reciprocals)
      - 8
      - 6
@@ -330,15 +330,17 @@ At three multipliers this costs 512 cycles an iteration, and
 512 x (10 + 8 + 2) = 10,240 cycles plus turnarounds still meets 11,000. The
 forward pass already has ten cycles a symbol for its two reads.
 
-``MUL_COUNT`` 2 not offered
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``MUL_COUNT`` 2 misses its limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At two multipliers the backward pass takes 12 cycles a symbol and the forward
-pass 11 or 12, as the reservation tables fix. Even at 11,
-512 x (11 + 12 + 2) = 12,800 cycles leaves only 200 cycles for turnarounds
-and the LLR wait under the 13,000 allowed, against the 400 allowed for at
-three multipliers. At 12 the passes alone take 13,312. We therefore offer
-``MUL_COUNT`` 3 and 4 only, and elaboration fails at 2.
+The forward program has 26 products a symbol (20 float products and six gain
+times error products) and the backward program 24. Two multipliers therefore
+need 13 and 12 cycles a symbol whatever the schedule, as the reservation
+tables show. The plan's figure of 11 cycles left out the six products of the
+state update. At 512 symbols the two passes take 12,870 cycles, and with the
+output pass an iteration comes to about 13,900, over the 13,000 allowed at two
+multipliers. The RTL still elaborates and schedules at 2, but only
+``MUL_COUNT`` 3 and 4 meet the throughput, and we build at 3.
 
 Ready inputs
 ~~~~~~~~~~~~

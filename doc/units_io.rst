@@ -372,11 +372,11 @@ Register port and register file
        ``qp1``, ``rt``, ``rp``
      - out
      - 16
-     - variances in RF16, raw. The sequencer converts them.
+     - variances in RF16, raw, from the copy taken as an iteration starts.
+       The engine and smoother convert them.
 
 ``CONFIG_RESET`` holds the reset values of 0x10 to 0x1D, lowest address in the
-lowest 16 bits. It defaults to 0 until the algorithm notes fix the variance
-reset values.
+lowest 16 bits. The top passes the nominal setting of the algorithm notes.
 
 Each reset in the other domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

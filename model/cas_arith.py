@@ -29,7 +29,8 @@ def to_unsigned(value, bits):
 
 
 # ENGINE FLOAT
-# A value is (m, e): m a 16-bit two's complement mantissa with 2^14 <= |m| <= 2^15 - 1,
+# A value is (m, e): m a 16-bit two's complement mantissa with 2^14 <= |m| <= 2^15 - 1, or -2^15
+# when rounding half up carries a negative magnitude over,
 # e an 8-bit exponent from 1 to 255, value = m * 2^(e - 142). Zero is (0, 0).
 
 FLOAT_BIAS = 142
