@@ -62,6 +62,13 @@ set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$cfg_outside -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 
+# RESETS
+# The tester holds both resets inactive while it shifts, so their release is not timed against
+# the shift clocks; test_mode takes each pin straight to the clear pins of its domain. The bound
+# of 32 ns counts the 16 ns outside the block, and the hold and removal checks are dropped.
+set_max_delay -ignore_clock_latency 32.0 -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
 # CLOCK CROSSINGS
 # No chain crosses between the clocks, and the tester runs them unrelated. What crosses is the
 # functional handshake behind the scan muxes, and its bound of one shift period keeps it timed.
