@@ -18,7 +18,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # REPAIR
-# The memories' write hold needs a margin beyond the estimate of the placed wires.
+# Sign-off extracts with the largest RC, about a tenth over these estimates, so loads and slews
+# keep a margin. The memories' write hold needs a margin beyond the estimate of the placed wires.
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement

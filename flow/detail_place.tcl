@@ -3,10 +3,11 @@ read_stage scan_stitch
 
 # PORT BUFFERS AND REPAIR
 # Every port that switches gets a buffer of its own; scan_en, held off by case analysis in the
-# functional constraints, is buffered too, since it reaches every scan flop.
+# functional constraints, is buffered too, since it reaches every scan flop. Loads and slews keep
+# a fifth of their limits in hand for the routed, worst-case extraction.
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -cap_margin 20 -slew_margin 20
 
 # LEGALIZE
 detailed_placement

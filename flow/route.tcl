@@ -25,7 +25,7 @@ extract_parasitics
 # ROUTED REPAIR
 # The routed clock reaches the memories later than the placed estimate, and their write hold
 # needs more delay cells; repair, route and extract again.
-repair_routed_timing -hold_margin 0.05
+repair_routed_timing -hold_margin 0.05 -design_args {-cap_margin 15 -slew_margin 15}
 detailed_route -check_only -output_drc $build_dir/route_drc.rpt
 check_antennas -report_file $build_dir/route_antenna.rpt
 report_worst_slack -max
