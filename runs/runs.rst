@@ -3,9 +3,10 @@ Runs
 
 Every run is of the full design. Up to run 4 the figures are at the slow
 corner with ideal clocks, so hold is before any repair. Run 5 has the clock
-tree and timing is over the slow and fast corners. No run has reached detailed
-routing, so there is no DRC count yet. Area is cells and macros after the last
-stage of the run.
+tree and timing is over the slow and fast corners. Run 6 is routed, and its
+timing is sign-off's, on extracted wires in both modes at both corners. The
+DRC column is the router's own count; the kit's DRC deck has not been run.
+Area is cells and macros after the last stage of the run.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,15 @@ stage of the run.
      - not routed
      - not run
      - 1,199,979
+   * - 6_route
+     - 37,126
+     - detailed route
+     - +0.769
+     - 0
+     - +0.042
+     - 213 at global route
+     - 0
+     - 1,205,566
 
 The pictures of the current run are ``place.png`` (legal placement) and
 ``congestion.png`` (every gcell over capacity after global route, drawn in
