@@ -23,7 +23,7 @@ endif
 stamp = mkdir -p $(dir $(1)) && new=$$(cat $(2) | sha256sum | cut -c1-64) && \
 	{ [ -f $(1) ] && [ "$$(cat $(1))" = "$$new" ] || echo $$new > $(1); }
 
-.PHONY: synth floorplan place groute cts route ci-flow checks eqcheck check-floorplan check-floorplan-fault pictures FORCE
+.PHONY: synth floorplan place groute cts route final ci-flow checks eqcheck check-floorplan check-floorplan-fault pictures FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -128,3 +128,7 @@ cts: $(FLOW_DIR)/cts.odb
 # DETAILED ROUTE
 $(eval $(call layout_stage,route,route,$(FLOW_DIR)/cts.odb))
 route: $(FLOW_DIR)/route.odb
+
+# GDS
+$(eval $(call layout_stage,final,final,$(FLOW_DIR)/route.odb))
+final: $(FLOW_DIR)/final.odb
