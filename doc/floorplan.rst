@@ -166,6 +166,59 @@ location:
 
 The chain list is written to ``build/flow/scan_chains.txt``.
 
+Clock tree
+----------
+
+Both clock pins enter at the middle of the north edge. The trees are built
+after legal placement with clusters of at most eight sinks, since the kit's
+fanout limit of 8 holds for clock pins too, and a skew limit of 0.3 ns. After
+the first build, core_clk reaches its 4,820 sinks at 1.43 to 1.77 ns and
+cfg_clk its 75 sinks at 0.49 to 0.51 ns at the slow corner, inside the limits
+of 2.7 ns of insertion delay and 0.6 ns of skew. The macros' clock pins are
+balanced with the registers; the plan's early macro clock is not built yet,
+and the write hold of the memories is met with delay cells instead.
+
+Unit placement
+--------------
+
+The units are placed by the placer from their connections, with only the
+memory capture registers fixed. The mean register position of each unit after
+legal placement was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - unit
+     - x, y (um)
+     - against the plan
+   * - ``cas_interpolator``
+     - 777, 1,432
+     - opposite the burst channel, as planned
+   * - ``cas_feed_port``
+     - 387, 1,367
+     - in the burst channel, along the pass-through
+   * - ``cas_update_engine``
+     - 734, 514
+     - south of the covariance channel, not opposite the means channel
+   * - ``cas_smoother``
+     - 813, 602
+     - beside the engine
+   * - ``cas_output_pass``
+     - 878, 602
+     - south, as planned
+   * - ``cas_llr_store``
+     - 172, 550
+     - beside ``u_llrs``
+   * - ``cas_reg_port``
+     - 720, 1,579
+     - north band
+
+The engine and smoother read and write both 512-word memories, and the placer
+puts them between the two channel mouths and the south band, where the free
+area is. Their read paths have over 1 ns to spare (runs/3_capture_registers.rst),
+so we have not fenced them opposite the means channel.
+
 Checks
 ------
 
