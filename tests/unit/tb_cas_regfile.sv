@@ -22,6 +22,7 @@ module tb_cas_regfile;
   logic        status_busy = 1'b0;
   logic        status_loaded = 1'b0;
   logic        status_llr_wait = 1'b0;
+  logic        snapshot = 1'b0;
   logic [3:0]  owed = 4'd0;
   logic        owed_write;
   logic [3:0]  owed_write_value;
@@ -57,6 +58,7 @@ module tb_cas_regfile;
     .status_busy       (status_busy),
     .status_loaded     (status_loaded),
     .status_llr_wait   (status_llr_wait),
+    .snapshot          (snapshot),
     .owed              (owed),
     .owed_write        (owed_write),
     .owed_write_value  (owed_write_value),
@@ -153,10 +155,13 @@ module tb_cas_regfile;
     expect_read(8'h05, 16'h0000, "DROP_COUNT");
     expect_read(8'h06, 16'h0000, "DISCARD_COUNT");
     expect_read(8'h07, 16'h0000, "BURST_COUNT");
+    snapshot = 1'b1;
+    step();
+    snapshot = 1'b0;
     for (int index = 0; index < 14; index++) begin
       expect_read(8'h10 + 8'(index), CONFIG_RESET[index], "configuration reset");
       if (config_out[index] !== CONFIG_RESET[index]) begin
-        fail("configuration output after reset");
+        fail("configuration copy after reset");
       end
     end
     if (llr_timeout !== 16'h0100 || capture !== 1'b0 || soft_reset !== 1'b0 || carrier !== 3'd0) begin
@@ -182,8 +187,16 @@ module tb_cas_regfile;
     end
     for (int index = 0; index < 14; index++) begin
       expect_read(8'h10 + 8'(index), written[index], "configuration");
+      if (config_out[index] !== CONFIG_RESET[index] && written[index] !== CONFIG_RESET[index]) begin
+        fail("configuration copy changed before an iteration start");
+      end
+    end
+    snapshot = 1'b1;
+    step();
+    snapshot = 1'b0;
+    for (int index = 0; index < 14; index++) begin
       if (config_out[index] !== written[index]) begin
-        fail("configuration output");
+        fail("configuration copy after an iteration start");
       end
     end
 
