@@ -1,0 +1,117 @@
+include tools/sim.mk
+
+CHECKS_DIR = build/checks
+CHECK_TIME_LIMIT = 900
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+PYTHON_EXE ?= python3
+CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The stitched netlist of the last layout stage; the final netlist replaces it once routed.
+SCAN_NETLIST ?= build/flow/place.v
+RESET_NETLIST ?= $(SCAN_NETLIST)
+
+.PHONY: scan-check scan-check-fault reset-check reset-check-fault topmetal2-check topmetal2-check-fault own-checks
+
+# SCAN SHIFT
+# The netlist is copied first, since the layout stages rewrite it in place.
+SCAN_DIR = $(CHECKS_DIR)/scan
+scan-check:
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	@echo "scan-check: $(SCAN_NETLIST)"
+	@python3 scripts/scan_chains.py $(SCAN_DIR)/netlist.v --plusargs $(SCAN_DIR)/chains.args
+	@timeout $(CHECK_TIME_LIMIT) $(SIMULATE) scan_shift_tb $(CELL_MODELS) $(SCAN_DIR)/netlist.v \
+		tests/scan/scan_shift_tb.sv $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+		grep -E "^chain [0-9]+: (length|cycle)|SCAN (PASS|FAIL)" $(SCAN_DIR)/sim.log; \
+		grep -q "^SCAN PASS" $(SCAN_DIR)/sim.log && [ $$status -eq 0 ] || { echo "scan-check: FAIL (exit $$status, see $(SCAN_DIR)/sim.log)"; false; }
+
+# One link of chain 3 is cut in a copy. The walk must fail on it, and so must the shift with the
+# lengths of the intact netlist.
+SCAN_FAULT_DIR = $(CHECKS_DIR)/scan_fault
+scan-check-fault:
+	@rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
+	@cp $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/intact.v
+	@python3 scripts/scan_chains.py $(SCAN_FAULT_DIR)/intact.v --plusargs $(SCAN_FAULT_DIR)/chains.args > $(SCAN_FAULT_DIR)/intact.log
+	@python3 scripts/scan_chains.py $(SCAN_FAULT_DIR)/intact.v --cut 3 --out $(SCAN_FAULT_DIR)/netlist.v
+	@if python3 scripts/scan_chains.py $(SCAN_FAULT_DIR)/netlist.v > $(SCAN_FAULT_DIR)/walk.log; then \
+		echo "scan-check-fault: the walk passed the broken netlist"; false; fi
+	@grep "^FAIL" $(SCAN_FAULT_DIR)/walk.log
+	@if timeout $(CHECK_TIME_LIMIT) $(SIMULATE) scan_shift_tb $(CELL_MODELS) $(SCAN_FAULT_DIR)/netlist.v \
+		tests/scan/scan_shift_tb.sv $$(cat $(SCAN_FAULT_DIR)/chains.args) > $(SCAN_FAULT_DIR)/sim.log 2>&1; then \
+		echo "scan-check-fault: the shift passed the broken netlist"; false; fi
+	@grep -E "^chain 3: length|SCAN (PASS|FAIL)" $(SCAN_FAULT_DIR)/sim.log
+	@grep -q "SCAN FAIL" $(SCAN_FAULT_DIR)/sim.log || { echo "scan-check-fault: the shift gave no verdict"; false; }
+	@echo "scan-check-fault: the broken netlist failed as it must"
+
+# RESET
+# The RTL top and the netlist, each from an unknown start. Both runs go ahead before the verdict.
+RESET_DIR = $(CHECKS_DIR)/reset
+reset_run = mkdir -p $(1) && \
+	timeout $(CHECK_TIME_LIMIT) $(SIMULATE) reset_tb $(CELL_MODELS) $(2) tests/reset/reset_tb.sv \
+		> $(1)/sim.log 2>&1; status=$$?; \
+	grep -E "checked|scan_out at|unknown|RESET (PASS|FAIL)" $(1)/sim.log | sed 's|^|$(notdir $(1)): |'; \
+	grep -q "^RESET PASS" $(1)/sim.log && [ $$status -eq 0 ]
+
+reset-check:
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	@cp $(RESET_NETLIST) $(RESET_DIR)/netlist.v
+	@echo "reset-check: RTL and $(RESET_NETLIST)"
+	@failed=""; \
+	{ $(call reset_run,$(RESET_DIR)/rtl,$(CHECK_RTL_FILES)); } || failed="$$failed rtl"; \
+	{ $(call reset_run,$(RESET_DIR)/netlist,$(RESET_DIR)/netlist.v); } || failed="$$failed netlist"; \
+	if [ -n "$$failed" ]; then echo "reset-check: FAIL on$$failed"; false; fi
+
+# A copy of the feed port whose feed_out_valid flop has lost its reset must fail.
+RESET_FAULT_DIR = $(CHECKS_DIR)/reset_fault
+reset-check-fault:
+	@rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
+	@sed '/if (!rst_n) begin/,/end else begin/{/feed_out_valid <= 1.b0;/d;}' rtl/cas_feed_port.sv \
+		> $(RESET_FAULT_DIR)/cas_feed_port.sv
+	@[ $$(diff rtl/cas_feed_port.sv $(RESET_FAULT_DIR)/cas_feed_port.sv | grep -c '^<') -eq 1 ] || \
+		{ echo "reset-check-fault: the reset of feed_out_valid was not found"; false; }
+	@if $(call reset_run,$(RESET_FAULT_DIR)/broken_rtl,$(patsubst rtl/cas_feed_port.sv,$(RESET_FAULT_DIR)/cas_feed_port.sv,$(CHECK_RTL_FILES))); then \
+		echo "reset-check-fault: the broken RTL passed"; false; fi
+	@grep -q "RESET FAIL" $(RESET_FAULT_DIR)/broken_rtl/sim.log || { echo "reset-check-fault: the run gave no verdict"; false; }
+	@echo "reset-check-fault: the broken RTL failed as it must"
+
+# TOPMETAL2
+# The last DEF of the layout, the final GDS once it exists, and the memories' GDS that it takes in.
+TOPMETAL2_DEF ?= $(firstword $(wildcard build/flow/final.def build/flow/route.def) build/flow/place.def)
+TOPMETAL2_GDS ?= $(wildcard build/flow/final.gds)
+MEMORY_GDS = $(foreach size,256x64 512x64 512x16,$(firstword $(wildcard \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds \
+	$(CHECK_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)))
+TOPMETAL2_FILES = $(TOPMETAL2_DEF) $(TOPMETAL2_GDS) $(MEMORY_GDS)
+TOPMETAL2_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+TOPMETAL2_DIR = $(CHECKS_DIR)/topmetal2
+
+topmetal2-check:
+	@$(PYTHON_EXE) scripts/check_topmetal2.py --lef $(TOPMETAL2_LEF) $(TOPMETAL2_FILES)
+
+# A DEF copy with one power stripe moved to TopMetal2, and a GDS copy with one box on it.
+topmetal2-check-fault:
+	@rm -rf $(TOPMETAL2_DIR) && mkdir -p $(TOPMETAL2_DIR)
+	@$(PYTHON_EXE) scripts/check_topmetal2.py $(TOPMETAL2_DEF) --fault $(TOPMETAL2_DIR)/fault.def
+	@$(PYTHON_EXE) scripts/check_topmetal2.py $(firstword $(TOPMETAL2_GDS) $(MEMORY_GDS)) --fault $(TOPMETAL2_DIR)/fault.gds
+	@for copy in fault.def fault.gds; do \
+		if $(PYTHON_EXE) scripts/check_topmetal2.py --lef $(TOPMETAL2_LEF) $(TOPMETAL2_DIR)/$$copy; then \
+			echo "topmetal2-check-fault: $$copy passed"; exit 1; fi; \
+	done
+	@echo "topmetal2-check-fault: both broken copies failed as they must"
+
+# ALL OWN CHECKS
+# Every check and its fault run goes ahead; the closing line counts them.
+OWN_CHECKS = scan-check scan-check-fault reset-check reset-check-fault topmetal2-check topmetal2-check-fault
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
