@@ -89,7 +89,7 @@ Area is cells and macros after the last stage of the run.
      - +0.769
      - 0
      - +0.042
-     - 213 at global route
+     - 167 at global route
      - 0
      - 1,205,566
 
