@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include mk/checks.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence
