@@ -34,6 +34,35 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # CROSSINGS
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_first", "u_core_reset.stage_second"]
+reason = "the core reset is asserted asynchronously at its pin and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.stage_first", "u_cfg_reset.stage_second"]
+reason = "the configuration reset is asserted asynchronously at its pin and released through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "cfg_rst_n"]
-reason = "the resets are asserted asynchronously at the pins and released through two-flop synchronizers"
+from = ["u_cfg_reset.stage_second", "u_core_reset.stage_second"]
+reason = "each domain's reset enters the other domain through a two-flop synchronizer, whose output clears the handshake synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level"]
+reason = "the register request and its acknowledge cross as levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.hold_write"]
+to = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
+reason = "address, data and direction are held in the configuration domain while the request level is high, and the core takes them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data is held in the core domain before the acknowledge level rises, and the configuration side loads it only after the synchronized acknowledge"
