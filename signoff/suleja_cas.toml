@@ -66,3 +66,9 @@ scheme = "qualified"
 from = ["u_reg_port.rdata_hold"]
 to = ["u_reg_port.reg_rdata"]
 reason = "read data is held in the core domain before the acknowledge level rises, and the configuration side loads it only after the synchronized acknowledge"
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour on this die; the release leaves them
+# out above 10,000 cells as well.
+[decks]
+extra_rules = false
