@@ -62,5 +62,11 @@ placement,macros,grid,routing,antenna,power,ir``): 58.6% utilization,
 rails fed over their 21 TopMetal1 pins. The drop is far under the limit of 3%
 because the chip's own grid is not in it yet.
 
-Not run here: DRC and LVS decks, GDS, and the logic groups. The hold slack of 42 ps at sign-off is thin; the routed
+The GDS stage (``make final``) then streamed the routed design, without metal
+fill, into ``build/flow/final.gds``. Sign-off's DRC on it (``--only drc``) had
+not finished after 65 minutes on one core and 19 GB, and we stopped it, so no
+deck count exists yet. The kit's extra rules run on one core; the next try
+runs the decks alone, outside other work, or without the extra rules first.
+
+Not run here: LVS, metal fill, and the logic groups. The hold slack of 42 ps at sign-off is thin; the routed
 repair aims at 50 ps on the flow's own extraction.
