@@ -10,31 +10,37 @@ register port at 50 MHz, and the block holds five SRAMs.
 
 <img src="runs/place.png" width="280" alt="placed layout">
 
-The picture shows the placed design of run 5 (the memory column on the west, logic to the east,
-TopMetal1 straps). The design is **not signed off**: it has been placed, clock-tree built and
-hold-repaired, but not yet routed, and no whole sign-off run has been made.
+The picture shows the placed design of the routed run (runs/6_route.rst): the memory column on
+the west, logic to the east, TopMetal1 straps. The design is **not signed off**: it has been
+routed and streamed to GDS, and every group of the sign-off command but the decks has passed on
+it group by group, but no whole sign-off run has been made yet.
 
 ## Targets and results
 
-Figures come from commit `3f0f426` unless the row names another run. Layout figures rest on
-placement wires (no extraction) and are estimates.
+Function figures come from commit `f86f77a`; layout figures from the routed run of
+runs/6_route.rst (commit `73a8054`), on the sign-off command's own extraction.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| iteration of a 512-symbol burst | 11,000 cycles | 10,318 | bench workload run, `signoff --only bench` |
-| bit-exact to the model | all symbols | 12 of 12 bench runs pass | `signoff --only bench` |
+| iteration of a 512-symbol burst | 11,000 cycles | 10,318 | bench workload run |
+| bit-exact to the model | every symbol | 12 of 12 bench runs pass, RTL and both netlists | `signoff --only bench,gatesim` |
 | coverage | 90% lines and branches | 96.5% lines, 91.5% branches | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | pass, 5 survivors | `signoff --only mutants` |
-| cells | about 32,000 (ceiling 64,000) | 37,126 after synthesis | runs/4_platform_views |
-| outline | height 1.3 x width, 56% start | 1,276.8 x 1,659.84 um, 56% at floorplan | doc/floorplan.rst |
-| setup at the slow corner | 0 ns slack | +0.71 ns (placement wires) | runs/5_clock_tree |
-| hold, slow and fast | 0 ns slack | +0.10 ns (placement wires) | runs/5_clock_tree |
-| clock insertion delay | 2.7 ns | 1.43 to 1.77 ns | runs/5_clock_tree |
-| clock skew | 0.6 ns | 0.33 ns | runs/5_clock_tree |
-| static IR drop | 3% per rail | 0.75% VDD, 0.63% VSS (default activity) | runs/5_clock_tree |
-| DRC, LVS, antennas | clean | not run | |
-| Liberty arcs against own STA | within 3% | not run | |
-| east feed pins mirror the west | exact | checked at placement | `make check-floorplan` |
+| equivalence, crossings, structure | clean | pass | `signoff --only equiv,rtl,structure,crossings` |
+| cells | about 32,000 (ceiling 64,000) | 37,576 after synthesis | runs/0_multiplier_count.rst |
+| outline | height 1.3 x width, 56% start | 1,276.8 x 1,659.84 um, 56.0% at floorplan, 58.6% routed | doc/floorplan.rst |
+| setup, every mode and corner | 0 ns slack | +0.769 ns | runs/6_route.rst |
+| hold, every mode and corner | 0 ns slack | +0.042 ns | runs/6_route.rst |
+| clock insertion delay | 2.7 ns | 1.43 to 1.77 ns (tree builder, slow) | runs/5_clock_tree.rst |
+| clock skew | 0.6 ns | 0.33 ns (tree builder, slow) | runs/5_clock_tree.rst |
+| static IR drop | 3% per rail | 0.065% at 30.7 mW | runs/6_route.rst |
+| router and antenna violations | none | 0 and 0 | runs/6_route.rst |
+| DRC, LVS | clean | not finished | |
+| Liberty arcs against own STA | within 3% | views not written yet | |
+| east feed pins mirror the west | exact | pass | `make check-floorplan` |
+| scan shift through every chain | pass | pass, chains of 688 (7) and 75 | doc/checks.rst |
+| no control output unknown after reset | none | RTL pass; netlists fail on scan_out | doc/checks.rst |
+| TopMetal2 empty | empty | pass | doc/checks.rst |
 
 ## What is closed and open
 
@@ -44,11 +50,14 @@ Closed:
 - the full RTL at `MUL_COUNT` 3 (rtl/), unit tests (tests/unit/) and the top-level testbench
   (tb/), passing every run, with coverage and mutants over their bars;
 - constraints for the functional and scan-shift modes (constraints/);
-- the layout flow through placement, scan stitching, global route and the clock tree (flow/),
-  with its floorplan check, and equivalence of the placed netlist with the RTL in CI.
+- the layout flow through placement, scan stitching, clock tree, routing and GDS (flow/), with
+  its floorplan check, and equivalence of the placed netlist with the RTL in CI;
+- every clock-domain crossing listed with its scheme and reason.
 
 Open:
-- detailed routing, extraction, GDS and the whole sign-off run in both modes;
+- DRC and LVS, and the whole sign-off run in both modes;
+- four scan chains end on flops without a reset, so `scan_out` is unknown after reset in the
+  netlist's functional mode (the four-state reset check fails);
 - the hand-off views (LEF, Liberty at three corners, final netlist, SPEF);
 - RTL freeze;
 - `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (doc/design_review.rst, DR-13);
