@@ -20,7 +20,7 @@ clock-check:
 	@failed=""; \
 	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 		$(call clock_session,$(CLOCK_DIR)/check,$(CLOCK_DIR)/check/final.def,$${corner},$${mode}); status=$$?; \
-		grep -E "^(clock [^ ]+|slew):|^    " $(CLOCK_DIR)/check/$${corner}_$$mode.log; \
+		grep -E "^(views|clock [^ ]+|slew):|^    " $(CLOCK_DIR)/check/$${corner}_$$mode.log; \
 		grep -E "^(PASS|FAIL) " $(CLOCK_DIR)/check/$${corner}_$$mode.log || echo "FAIL $$corner $$mode: no verdict (exit $$status)"; \
 		grep -q "^PASS " $(CLOCK_DIR)/check/$${corner}_$$mode.log && [ $$status -eq 0 ] || failed="$$failed $$corner/$$mode"; \
 	done; done; \

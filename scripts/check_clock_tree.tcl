@@ -21,7 +21,8 @@ proc need_file {path} {
 }
 
 # LIBRARIES
-# The stack of LEFs is the flow's, so the DEF's vias and sites match. Timing views are the kit's.
+# The flow platform's views, which the layout stages and sign-off read too. A memory that the
+# platform lacks comes from the kit.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_cells {
@@ -37,14 +38,13 @@ set corner_views {
 if {![dict exists $corner_views $corner]} { fail "unknown corner, use one of [dict keys $corner_views]" }
 lassign [dict get $corner_views $corner] cell_view macro_view
 
+proc view {platform_file kit_file} { expr {[file exists $platform_file] ? $platform_file : $kit_file} }
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set libs [list $platform/lib/$cell_view.lib]
 foreach cell $macro_cells {
-    set lef $platform/lef/$cell.lef
-    if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/$cell.lef }
-    lappend lefs $lef
+    lappend lefs [view $platform/lef/$cell.lef $kit/sg13g2_sram/lef/$cell.lef]
+    lappend libs [view $platform/lib/${cell}_$macro_view.lib $kit/sg13g2_sram/lib/${cell}_$macro_view.lib]
 }
-set libs [list $kit/sg13g2_stdcell/lib/$cell_view.lib]
-foreach cell $macro_cells { lappend libs $kit/sg13g2_sram/lib/${cell}_$macro_view.lib }
 set sdc_file constraints/suleja_cas_$mode.sdc
 set rules $platform/IHP_rcx_patterns.rules
 foreach path [concat $lefs $libs $sdc_file $rules $def_file] { need_file $path }
@@ -52,6 +52,7 @@ foreach path [concat $lefs $libs $sdc_file $rules $def_file] { need_file $path }
 foreach lef $lefs { read_lef $lef }
 foreach lib $libs { read_liberty $lib }
 read_def $def_file
+puts "views: [join [lmap lib $libs { file tail $lib }] {, }]"
 if {[llength [get_cells *]] == 0} { fail "$def_file holds no instances" }
 
 # PARASITICS
