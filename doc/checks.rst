@@ -166,3 +166,140 @@ What the checks do not cover
   ``sym_out_data`` is not exercised.
 - The DEF search does not see inside the memories, which the GDS search
   covers. Blockages and tracks on TopMetal2 are not shapes and are ignored.
+
+
+Clock tree
+----------
+
+The specification holds both clock trees to 2.7 ns of insertion delay and
+0.6 ns of skew at every corner, over every flip-flop and memory clock pin. The
+sign-off command times the port registers only and reads clock-pin slew only
+at typical, so ``scripts/check_clock_tree.tcl`` measures the whole routed tree.
+The targets are in ``mk/clock.mk`` and write under ``build/clock/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - runs
+   * - ``clock-check``
+     - the check at slow, typical and fast, in func and shift, on a copy of
+       ``CLOCK_SOURCE_DEF`` (default ``build/flow/final.def``)
+   * - ``clock-check-fault``
+     - the check at slow in func on a DEF copy in which one leaf buffer of
+       core_clk has lost its output
+
+Each corner and mode is one openroad session on three threads:
+
+- The flow's LEFs and the final DEF are read with the platform's Liberty for
+  the corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C, with
+  the memories' fast view at -55 C). The 512x16 memory, which the platform
+  lacks, takes the kit's view.
+- Parasitics are extracted from the DEF with the platform's IHP rules, written
+  as SPEF and read back. The same extraction serves every corner.
+- The mode's SDC is read with the tree marked as built, so both clocks are
+  propagated. Its OCV derates are then removed, since the targets are the
+  tree's own delay and sign-off applies the derates to slack.
+- Each clock is walked from its port through buffers and clock gates to the
+  register clock pins of the timer, which are every flop and the ``A_CLK`` pin
+  of each memory. A latency is the arrival at such a pin of the rising edge at
+  the port. Skew is the latest late arrival less the earliest early arrival.
+
+The check fails on an insertion delay or skew over its limit on either clock,
+on a register or memory clock pin that the walk does not reach, on a tree
+driver without parasitics, on a sink without an arrival, and on a missing or
+empty input, SPEF or annotation report. A session that ends without its PASS
+or FAIL line counts as failed.
+
+The slew is read at every pin of the tree, from the first buffer to the
+sinks. Neither SDC sets a clock-path transition (``set_max_transition
+-clock_path``). The clock pins of flops, memories and clock gates are
+therefore held to sign-off's 150 ps at typical, and the rest of the tree is
+reported. Once an SDC sets such a limit, the check applies it to every pin of
+the tree at every corner.
+
+The fault run removes, with awk, the driver of the first leaf net of core_clk
+that clocks flops (``clknet_leaf_100_core_clk``, six flops). The check must
+fail there on unreached clock pins.
+
+Results
+~~~~~~~
+
+We ran both targets at commit 534954b on the final DEF then in
+``build/flow``. Func and shift gave the same figures at every corner, since
+their case analysis changes no clock path. Arrivals are in ns (earliest,
+latest and mean), slews in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 22 8 20 10 10 8
+
+   * - corner
+     - modes
+     - core_clk, 4,820 sinks
+     - skew
+     - cfg_clk, 75 sinks
+     - tree slew
+     - clock pins
+     - result
+   * - slow
+     - func, shift
+     - 1.389, 2.061, 1.678
+     - 0.673
+     - 0.502, 0.523, 0.512 (0.021)
+     - 320
+     - 137
+     - fail
+   * - typical
+     - func, shift
+     - 0.919, 1.396, 1.107
+     - 0.477
+     - 0.322, 0.335, 0.328 (0.012)
+     - 275
+     - 120
+     - pass
+   * - fast
+     - func, shift
+     - 0.639, 1.010, 0.774
+     - 0.371
+     - 0.218, 0.225, 0.221 (0.007)
+     - 248
+     - 112
+     - pass
+
+Insertion delay is well inside 2.7 ns everywhere. The skew of core_clk misses
+at slow by 73 ps:
+
+- The memory clock pins come first, at 1.389 ns (``u_llrs``) to 1.517 ns
+  (``u_means``). The earliest flop follows at 1.564 ns, and the flops alone
+  spread over 0.497 ns.
+- Only three sinks arrive later than 0.6 ns after the first memory,
+  ``u_llr_store.store_addr[1]``, ``[4]`` and ``[5]``, at 2.061 ns. They sit
+  behind ``u_llr_store.u_store_gate``, whose own subtree adds 0.744 ns after
+  the gate in three buffers, with 281 ps of slew at the input of the last one.
+- Sign-off times the port registers against their mean arrival and leaves
+  the memories out of its clock figures, so it does not see this miss.
+
+The worst slew in the tree is at ``clkbuf_7_1__f_core_clk/A`` at every
+corner. Its net is driven by one ``sg13g2_buf_8`` and carries 0.24 pF of wire
+to two buffers about 370 um apart. At slow 46 tree pins are above 150 ps, at
+typical and fast 8. No clock pin is above 150 ps at any corner, and the worst
+is the clock pin of ``u_means.u_capture_gate``.
+
+The fault run failed as it must, with six unreached flop clock pins and the
+detached buffer's output without parasitics.
+
+Open points
+~~~~~~~~~~~
+
+- The skew at slow fails until the clock tree stage shortens the gated
+  subtree of ``u_llr_store.u_store_gate`` or brings the memory clock pins
+  later. The second costs memory write hold.
+- One extraction at nominal RC serves all three corners. Sign-off extracts
+  with the largest RC at slow and the smallest at fast, so our slow figures
+  may read a little early.
+- With the kit's Liberty in place of the platform's, slow gave 0.703 ns of
+  skew and 2.076 ns of insertion delay, so the verdict does not depend on the
+  views.
+- ``clock-check`` is not yet part of ``make signoff`` or ``own-checks``.
