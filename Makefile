@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include mk/checks.mk
+include mk/clock.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence
