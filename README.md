@@ -31,8 +31,8 @@ runs/6_route.rst (commit `73a8054`), on the sign-off command's own extraction.
 | outline | height 1.3 x width, 56% start | 1,276.8 x 1,659.84 um, 56.0% at floorplan, 58.6% routed | doc/floorplan.rst |
 | setup, every mode and corner | 0 ns slack | +0.769 ns | runs/6_route.rst |
 | hold, every mode and corner | 0 ns slack | +0.042 ns | runs/6_route.rst |
-| clock insertion delay | 2.7 ns | 1.43 to 1.77 ns (tree builder, slow) | runs/5_clock_tree.rst |
-| clock skew | 0.6 ns | 0.33 ns (tree builder, slow) | runs/5_clock_tree.rst |
+| clock insertion delay | 2.7 ns | 2.061 ns (slow), 1.396 (typical), 1.010 (fast) | `make clock-check`, doc/checks.rst |
+| clock skew, flops and memory clock pins | 0.6 ns | **0.673 ns at slow** (miss), 0.477 typical, 0.371 fast | `make clock-check`, doc/checks.rst |
 | static IR drop | 3% per rail | 0.065% at 30.7 mW | runs/6_route.rst |
 | router and antenna violations | none | 0 and 0 | runs/6_route.rst |
 | DRC, LVS | clean | not finished | |
@@ -56,6 +56,8 @@ Closed:
 
 Open:
 - DRC and LVS, and the whole sign-off run in both modes;
+- clock skew at the slow corner: three flops behind `u_llr_store.u_store_gate` arrive 0.673 ns
+  after the memory clock pins, over the 0.6 ns limit;
 - four scan chains end on flops without a reset, so `scan_out` is unknown after reset in the
   netlist's functional mode (the four-state reset check fails);
 - the hand-off views (LEF, Liberty at three corners, final netlist, SPEF);
