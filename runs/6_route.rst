@@ -64,9 +64,10 @@ because the chip's own grid is not in it yet.
 
 The GDS stage (``make final``) then streamed the routed design, without metal
 fill, into ``build/flow/final.gds``. Sign-off's DRC on it (``--only drc``) had
-not finished after 65 minutes on one core and 19 GB, and we stopped it, so no
-deck count exists yet. The kit's extra rules run on one core; the next try
-runs the decks alone, outside other work, or without the extra rules first.
+not finished after 65 minutes on one core and 19 GB, and we stopped it. A
+second run without the kit's extra rules had not finished after 51 minutes
+either, still on one core. No deck count exists yet; the decks need a run of
+their own outside this flow's time.
 
 Not run here: LVS, metal fill, and the logic groups. The hold slack of 42 ps at sign-off is thin; the routed
 repair aims at 50 ps on the flow's own extraction.
