@@ -65,13 +65,31 @@ for {set index 0} {$index < $core_chains} {incr index} {
 lappend chains [nearest_first $cfg_flops [pin_location "scan_in\[$cfg_chain\]"]]
 
 # CHAIN ENDS
-# A chain must not end on a synchronizer's first stage, so the last flop that is not one moves to the end.
+# The last flop drives scan_out in functional mode too, so a chain ends on a flop that its own
+# domain's reset clears, and never on a synchronizer's first stage. The last such flop moves to
+# the end.
+proc reset_domain {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    lassign [driver_through_buffers $net] kind found
+    if {$kind ne "cell"} { return "" }
+    foreach input [[$found getInst] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        lassign [driver_through_buffers [$input getNet]] kind source
+        if {$kind eq "cell" && [is_register [$source getInst]]} { return [clock_domain [$source getInst]] }
+    }
+    return ""
+}
+
+proc chain_end {inst} {
+    expr {[reset_domain $inst] eq [dict get $::domain_of $inst] && ![first_stage $inst]}
+}
+
 set ordered {}
 foreach chain $chains {
     for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-        if {![first_stage [lindex $chain $last]]} break
+        if {[chain_end [lindex $chain $last]]} break
     }
-    if {$last < 0} { error "a chain holds only synchronizer first stages" }
+    if {$last < 0} { error "no flop of a chain has its domain's reset" }
     set tail [lindex $chain $last]
     lappend ordered [concat [lreplace $chain $last $last] [list $tail]]
 }
