@@ -45,6 +45,7 @@ runs/6_route.rst (commit `73a8054`), on the sign-off command's own extraction.
 ## What is closed and open
 
 Closed:
+- RTL freeze at commit `b8a7615` (runs/rtl_freeze.rst);
 - specification (doc/), bit-exact reference model (model/), and the test vectors it writes
   (tests/cases/);
 - the full RTL at `MUL_COUNT` 3 (rtl/), unit tests (tests/unit/) and the top-level testbench
@@ -61,7 +62,6 @@ Open:
 - four scan chains end on flops without a reset, so `scan_out` is unknown after reset in the
   netlist's functional mode (the four-state reset check fails);
 - the hand-off views (LEF, Liberty at three corners, final netlist, SPEF);
-- RTL freeze;
 - `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (doc/design_review.rst, DR-13);
 - five mutants survive within the bars and still want sharper tests: lost resets of
   `u_llr_store.wait_timeout` and `u_rotator.rotated_valid` (invisible from a zero start), a
