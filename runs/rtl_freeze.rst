@@ -5,7 +5,7 @@ The RTL is frozen at commit ``b8a7615``: no file under rtl/ has changed since,
 and design.json names the same sources. A later RTL change needs a reason from
 a report, a review or a failing test, and gets a record here.
 
-What the freeze rests on, from the whole sign-off run on that RTL and the
+What the freeze rests on, from the sign-off groups run on that RTL and the
 routed layout of runs/6_route.rst:
 
 .. list-table::
