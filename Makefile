@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include mk/checks.mk
 include mk/clock.mk
+include mk/signoff.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence

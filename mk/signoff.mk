@@ -1,0 +1,44 @@
+SIGNOFF_CONFIG = signoff/suleja_cas.toml
+SIGNOFF_OUT = build/signoff/suleja_cas
+SIGNOFF_CORES ?= 6
+FINAL_NETLIST = build/flow/final.v
+
+# own check and the key of its row in signoff/pending
+SIGNOFF_OWN_CHECKS = scan-check:scan_check scan-check-fault:scan_check reset-check:reset_check \
+	reset-check-fault:reset_check topmetal2-check:topmetal2_check topmetal2-check-fault:topmetal2_check \
+	check-floorplan:floorplan_check clock-check:clock_skew
+
+# The checks are run through a make of their own under another name, so that make -n only prints
+# the recipe and starts no sign-off run.
+OWN_MAKE = $(MAKE) --no-print-directory
+
+.PHONY: signoff signoff-own-checks
+
+# SIGNOFF
+# Every stage is rebuilt as far as its inputs changed, then the sign-off command and the own checks
+# run, each to its end. Any verdict but PASS or OPEN fails, and so does an own check without an open
+# row under its key.
+signoff: final
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).txt
+	@$(OWN_MAKE) signoff-own-checks; own=$$?; \
+	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_OUT).txt | tail -1); \
+	echo "signoff: sign-off verdict $${verdict:-missing}"; \
+	case "$$verdict" in PASS|OPEN) ;; *) echo "signoff: FAIL on the sign-off verdict"; exit 1 ;; esac; \
+	[ $$own -eq 0 ] || { echo "signoff: FAIL on the own checks"; exit 1; }; \
+	echo "signoff: no failure outside signoff/pending"
+
+# The final netlist stands in for the placed one in the scan and reset checks.
+signoff-own-checks:
+	@failed=0; \
+	for entry in $(SIGNOFF_OWN_CHECKS); do \
+		check=$${entry%%:*}; key=$${entry##*:}; \
+		if $(OWN_MAKE) $$check SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST); then \
+			echo "PASS  $$check"; \
+		elif grep -q "^$$key[[:space:]]" signoff/pending; then \
+			echo "OPEN  $$check (listed as $$key in signoff/pending)"; \
+		else \
+			echo "FAIL  $$check"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "own checks: $$failed failed outside signoff/pending"; [ $$failed -eq 0 ]
