@@ -3,8 +3,8 @@ Runs
 
 Every run is of the full design. Up to run 4 the figures are at the slow
 corner with ideal clocks, so hold is before any repair. Run 5 has the clock
-tree and timing is over the slow and fast corners. Run 6 is routed, and its
-timing is sign-off's, on extracted wires in both modes at both corners. The
+tree and timing is over the slow and fast corners. Runs 6 and 7 are routed, and
+their timing is sign-off's, on extracted wires in both modes at both corners. The
 DRC column is the router's own count; the kit's DRC deck has not been run.
 Area is cells and macros after the last stage of the run.
 
@@ -92,6 +92,15 @@ Area is cells and macros after the last stage of the run.
      - 167 at global route
      - 0
      - 1,205,566
+   * - 7_chain_ends_and_skew
+     - 37,126
+     - detailed route, GDS
+     - +0.701
+     - 0
+     - +0.064
+     - 188 at global route
+     - 0
+     - 1,205,881
 
 The pictures of the current run are ``place.png`` (legal placement) and
 ``congestion.png`` (every gcell over capacity after global route, drawn in
