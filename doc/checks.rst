@@ -146,12 +146,12 @@ stage). The final netlist gave the same results as the placed one.
      - chain 3: 89 errors, walk broken at the cut; 932 unknown
        ``feed_out_valid`` samples; one TopMetal2 shape in each copy
 
-The reset failure comes from the chain ends. Chains 0, 3, 5 and 7 end on
+The reset failure came from the chain ends. Chains 0, 3, 5 and 7 ended on
 registers without a reset (``u_interpolator.b_d1[0]``, ``u_covs.rdata[38]``,
 ``u_detector.expect_q[6]`` and ``u_reg_port.hold_wdata[5]``), which drive
-``scan_out`` directly in functional mode. The stitch must end every chain on a
-register with a reset, in the same way that it already keeps synchronizer
-first stages off the chain ends. Until then ``reset-check`` fails.
+``scan_out`` directly in functional mode. The stitch now ends every chain on a
+register that its own domain's reset clears, and the reset check passes on the
+placed and the final netlist (runs/7_chain_ends_and_skew.rst).
 
 
 What the checks do not cover
@@ -293,13 +293,16 @@ detached buffer's output without parasitics.
 Open points
 ~~~~~~~~~~~
 
-- The skew at slow fails until the clock tree stage shortens the gated
-  subtree of ``u_llr_store.u_store_gate`` or brings the memory clock pins
-  later. The second costs memory write hold.
+- The skew at slow failed until the clock tree stage built the tree without
+  the memories and hung each memory on a leaf feed by its own buffer. The
+  final DEF of runs/7_chain_ends_and_skew.rst gives 0.362, 0.308 and
+  0.265 ns of skew and 11, 7 and 6 tree pins over 150 ps at slow, typical
+  and fast.
 - One extraction at nominal RC serves all three corners. Sign-off extracts
   with the largest RC at slow and the smallest at fast, so our slow figures
   may read a little early.
 - With the kit's Liberty in place of the platform's, slow gave 0.703 ns of
   skew and 2.076 ns of insertion delay, so the verdict does not depend on the
   views.
-- ``clock-check`` is not yet part of ``make signoff`` or ``own-checks``.
+- ``clock-check`` runs in ``make signoff``, beside ``own-checks`` and
+  ``check-floorplan``.

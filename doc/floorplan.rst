@@ -158,9 +158,10 @@ location:
 - Chains 0 to 6 take the core_clk flops in bands of equal count from north to
   south, and chain 7 takes the cfg_clk flops.
 - Each chain is ordered nearest neighbour first from its ``scan_in`` pin.
-- A chain never ends on a synchronizer's first stage. A flop counts as one
-  when the logic before its data pin reaches a reset pin, a flop of the other
-  clock, or only constants.
+- A chain ends on a flop that the reset of its own domain clears, since the
+  last flop drives ``scan_out`` in functional mode too, and never on a
+  synchronizer's first stage. A flop counts as one when the logic before its
+  data pin reaches a reset pin, a flop of the other clock, or only constants.
 - A buffer drives each ``scan_out`` pin, in place of the constant that the RTL
   ties it to.
 
@@ -171,12 +172,21 @@ Clock tree
 
 Both clock pins enter at the middle of the north edge. The trees are built
 after legal placement with clusters of at most eight sinks, since the kit's
-fanout limit of 8 holds for clock pins too, and a skew limit of 0.3 ns. After
-the first build, core_clk reaches its 4,820 sinks at 1.43 to 1.77 ns and
-cfg_clk its 75 sinks at 0.49 to 0.51 ns at the slow corner, inside the limits
-of 2.7 ns of insertion delay and 0.6 ns of skew. The macros' clock pins are
-balanced with the registers; the plan's early macro clock is not built yet,
-and the write hold of the memories is met with delay cells instead.
+fanout limit of 8 holds for clock pins too, and a skew limit of 0.3 ns.
+
+The memories' clock pins are left out of the tree. Built with them, the tree
+clocked the memories about 175 ps ahead of the first register, and after
+routing the skew at slow reached 0.673 ns. Each memory is instead hung on the
+finished tree by an ``sg13g2_buf_8`` beside its clock pin, fed from the net
+of the nearest leaf buffer that has a free fanout and no clock gate above it.
+The plan's early memory clock is therefore not built, and the write hold of
+the memories is met with delay cells. Tree buffers whose loads see edges over
+0.1 ns in the placement estimate are raised one size, because the routes
+round the memories are longer than the estimate.
+
+On the routed design core_clk reaches its 4,820 sinks at 1.375 to 1.737 ns
+and cfg_clk its 75 sinks at 0.501 to 0.515 ns at the slow corner, inside the
+limits of 2.7 ns of insertion delay and 0.6 ns of skew.
 
 Unit placement
 --------------

@@ -10,15 +10,16 @@ register port at 50 MHz, and the block holds five SRAMs.
 
 <img src="runs/place.png" width="280" alt="placed layout">
 
-The picture shows the placed design of the routed run (runs/6_route.rst): the memory column on
+The picture shows the placed design of the routed run (runs/7_chain_ends_and_skew.rst): the memory column on
 the west, logic to the east, TopMetal1 straps. The design is **not signed off**: it has been
 routed and streamed to GDS, and every group of the sign-off command but the decks has passed on
 it group by group, but no whole sign-off run has been made yet.
 
 ## Targets and results
 
-Function figures come from commit `f86f77a`; layout figures from the routed run of
-runs/6_route.rst (commit `73a8054`), on the sign-off command's own extraction.
+Function figures come from commit `f86f77a`; layout figures from the routed runs of
+runs/6_route.rst (commit `73a8054`) and runs/7_chain_ends_and_skew.rst, on the sign-off command's own
+extraction.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -29,17 +30,17 @@ runs/6_route.rst (commit `73a8054`), on the sign-off command's own extraction.
 | equivalence, crossings, structure | clean | pass | `signoff --only equiv,rtl,structure,crossings` |
 | cells | about 32,000 (ceiling 64,000) | 37,576 after synthesis | runs/0_multiplier_count.rst |
 | outline | height 1.3 x width, 56% start | 1,276.8 x 1,659.84 um, 56.0% at floorplan, 58.6% routed | doc/floorplan.rst |
-| setup, every mode and corner | 0 ns slack | +0.769 ns | runs/6_route.rst |
-| hold, every mode and corner | 0 ns slack | +0.042 ns | runs/6_route.rst |
-| clock insertion delay | 2.7 ns | 2.061 ns (slow), 1.396 (typical), 1.010 (fast) | `make clock-check`, doc/checks.rst |
-| clock skew, flops and memory clock pins | 0.6 ns | **0.673 ns at slow** (miss), 0.477 typical, 0.371 fast | `make clock-check`, doc/checks.rst |
+| setup, every mode and corner | 0 ns slack | +0.701 ns | runs/7_chain_ends_and_skew.rst |
+| hold, every mode and corner | 0 ns slack | +0.064 ns | runs/7_chain_ends_and_skew.rst |
+| clock insertion delay | 2.7 ns | 1.737 ns (slow), 1.249 (typical), 0.956 (fast) | `make clock-check`, runs/7_chain_ends_and_skew.rst |
+| clock skew, flops and memory clock pins | 0.6 ns | 0.362 ns (slow), 0.308 (typical), 0.265 (fast) | `make clock-check`, runs/7_chain_ends_and_skew.rst |
 | static IR drop | 3% per rail | 0.065% at 30.7 mW | runs/6_route.rst |
 | router and antenna violations | none | 0 and 0 | runs/6_route.rst |
 | DRC, LVS | clean | not finished | |
 | Liberty arcs against own STA | within 3% | views not written yet | |
 | east feed pins mirror the west | exact | pass | `make check-floorplan` |
 | scan shift through every chain | pass | pass, chains of 688 (7) and 75 | doc/checks.rst |
-| no control output unknown after reset | none | RTL pass; netlists fail on scan_out | doc/checks.rst |
+| no control output unknown after reset | none | pass, RTL, placed and final netlist | runs/7_chain_ends_and_skew.rst |
 | TopMetal2 empty | empty | pass | doc/checks.rst |
 
 ## What is closed and open
@@ -57,10 +58,6 @@ Closed:
 
 Open:
 - DRC and LVS, and the whole sign-off run in both modes;
-- clock skew at the slow corner: three flops behind `u_llr_store.u_store_gate` arrive 0.673 ns
-  after the memory clock pins, over the 0.6 ns limit;
-- four scan chains end on flops without a reset, so `scan_out` is unknown after reset in the
-  netlist's functional mode (the four-state reset check fails);
 - the hand-off views (LEF, Liberty at three corners, final netlist, SPEF);
 - `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (doc/design_review.rst, DR-13);
 - five mutants survive within the bars and still want sharper tests: lost resets of
@@ -77,6 +74,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make test` | the landing checks (CI runs this): model sweep, vectors and schedule up to date, unit tests, bench with coverage and mutants, the flow through placement, equivalence, early sign-off |
 | `make bench` | the top-level testbench, every run |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list |
 | `make place`, `make groute`, `make cts` | layout stages, each saving a database under build/flow |
 | `make vectors`, `make schedule` | regenerate the test vectors and the engine schedule |
 | `make sweep` | the covariance sweep over the register ranges |
