@@ -12,8 +12,10 @@ register port at 50 MHz, and the block holds five SRAMs.
 
 The picture shows the placed design of the routed run (runs/7_chain_ends_and_skew.rst): the memory column on
 the west, logic to the east, TopMetal1 straps. The design is **not signed off**: it has been
-routed and streamed to GDS, and every group of the sign-off command but the decks has passed on
-it group by group, but no whole sign-off run has been made yet.
+routed and streamed to GDS. The sign-off command's timing and layout groups pass on this layout,
+and its function and logic groups passed on the layout before it (runs/6_route.rst, same RTL).
+No whole sign-off run has finished: DRC and LVS never got past the step that holds the GDS to
+the database, and signoff/pending lists them.
 
 ## Targets and results
 
