@@ -101,6 +101,15 @@ Area is cells and macros after the last stage of the run.
      - 188 at global route
      - 0
      - 1,205,881
+   * - 8_whole_signoff (layout of run 6)
+     - 37,126
+     - sign-off, stopped before the decks
+     - +0.769
+     - 0
+     - +0.042
+     - 0 after detailed route
+     - not counted
+     - 1,205,566
 
 The pictures of the current run are ``place.png`` (legal placement) and
 ``congestion.png`` (every gcell over capacity after global route, drawn in
