@@ -23,7 +23,7 @@ endif
 stamp = mkdir -p $(dir $(1)) && new=$$(cat $(2) | sha256sum | cut -c1-64) && \
 	{ [ -f $(1) ] && [ "$$(cat $(1))" = "$$new" ] || echo $$new > $(1); }
 
-.PHONY: synth floorplan place groute cts route final ci-flow checks eqcheck check-floorplan check-floorplan-fault pictures FORCE
+.PHONY: synth floorplan place groute cts route final ci-flow checks equivalence check-floorplan check-floorplan-fault pictures FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -98,8 +98,8 @@ ci-flow: checks
 # EQUIVALENCE
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the
 # real folder with its inputs one level below.
-EQ_DIR = $(realpath build)/flow/eqcheck
-eqcheck: $(FLOW_DIR)/place.odb
+EQ_DIR = $(realpath build)/flow/equivalence
+equivalence: $(FLOW_DIR)/place.odb
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	@$(REFERENCE) $(REFERENCE_LIBS) --remove-port scan_out -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) \
 		> $(EQ_DIR)/reference.log 2>&1 || { tail $(EQ_DIR)/reference.log; false; }

@@ -40,7 +40,7 @@ step signoff_function signoff run signoff/suleja_cas.toml --only lock,design,ben
 # FLOW THROUGH PLACEMENT
 step flow_placed make ci-flow
 step floorplan_check_fault make check-floorplan-fault
-step equivalence make eqcheck
+step equivalence make equivalence
 step signoff_early signoff run signoff/suleja_cas.toml --early build/flow/place.def -j 8 --out build/ci/signoff_early
 
 echo
