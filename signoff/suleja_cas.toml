@@ -1,5 +1,7 @@
 include = "signoff/suleja_cas.limits.toml"
 design = "design.json"
+# The decks run over an hour on this die; every tool time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/synth/suleja_cas.v"
