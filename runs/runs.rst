@@ -84,7 +84,7 @@ Area is cells and macros after the last stage of the run.
      - not run
      - 1,199,979
    * - 6_route
-     - 37,126
+     - 37,581
      - detailed route
      - +0.769
      - 0
@@ -93,7 +93,7 @@ Area is cells and macros after the last stage of the run.
      - 0
      - 1,205,566
    * - 7_chain_ends_and_skew
-     - 37,126
+     - 37,581
      - detailed route, GDS
      - +0.701
      - 0
@@ -102,7 +102,7 @@ Area is cells and macros after the last stage of the run.
      - 0
      - 1,205,881
    * - 8_whole_signoff (layout of run 6)
-     - 37,126
+     - 37,581
      - sign-off, stopped before the decks
      - +0.769
      - 0

@@ -30,7 +30,7 @@ extraction.
 | coverage | 90% lines and branches | 96.5% lines, 91.5% branches | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | pass, 5 survivors | `signoff --only mutants` |
 | equivalence, crossings, structure | clean | pass | `signoff --only equiv,rtl,structure,crossings` |
-| cells | about 32,000 (ceiling 64,000) | 37,576 after synthesis | runs/0_multiplier_count.rst |
+| cells | about 32,000 (ceiling 64,000) | 37,581 after synthesis | runs/0_multiplier_count.rst |
 | outline | height 1.3 x width, 56% start | 1,276.8 x 1,659.84 um, 56.0% at floorplan, 58.6% routed | doc/floorplan.rst |
 | setup, every mode and corner | 0 ns slack | +0.701 ns | runs/7_chain_ends_and_skew.rst |
 | hold, every mode and corner | 0 ns slack | +0.064 ns | runs/7_chain_ends_and_skew.rst |
