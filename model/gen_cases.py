@@ -117,6 +117,18 @@ def case_dr2():
     return carrier, variances, None, words
 
 
+# No measurement noise and no process noise on the phase. The phase covariance collapses after the
+# first symbol, and the next update takes the frequency variance to within a mantissa step of zero.
+def case_noiseless_phase():
+    carrier = 6
+    variances = dict(NOMINAL)
+    variances.update({"RP": 0.0, "QP0": 0.0, "PP11": 1033 * 2.0 ** -31})
+    words = lead_in(carrier)
+    words += burst_words(40, 81, carrier, phase=0.03, frequency=0.0002, noise=3.0)
+    words += burst_words(24, 82, carrier, timing=0.1, phase=-0.02, noise=3.0)
+    return carrier, variances, None, words
+
+
 def case_small():
     carrier = 4
     own = lead_in(carrier)
@@ -133,6 +145,7 @@ CASES = {
     "dr1": case_dr1,
     "dr1_negative": case_dr1_negative,
     "dr2": case_dr2,
+    "noiseless_phase": case_noiseless_phase,
     "small": case_small,
 }
 

@@ -71,6 +71,7 @@ module suleja_cas_tb;
   localparam int FAULT_SHORT = 4;          // last on pair k, nothing after
   localparam int FAULT_MUTE = 5;           // reply kept aside until released
   localparam int FAULT_LATE_LAST = 6;      // final pair at a chosen edge after the last symbol
+  localparam int FAULT_EARLY = 7;          // whole reply from the recorded run, from symbol 0 on
 
   // PORTS
   logic core_clk;
@@ -1180,12 +1181,33 @@ module suleja_cas_tb;
         late_words.push_back(pair);
       FAULT_LATE_LAST:
         queue_pair(pair, last ? core_cycle + longint'(fault_value) : due);
+      FAULT_EARLY: begin
+        if (reply_index == 0)
+          queue_recorded_reply(iteration);
+      end
       default:
         queue_pair(pair, due);
     endcase
     reply_index++;
     if (last)
       reply_open = 0;
+  endfunction
+
+  // The pairs of a repeated burst are known from its recorded run before its symbols come out.
+  function automatic void queue_recorded_reply(int iteration);
+    int id;
+    int base;
+    logic [23:0] word;
+    id = expected_queue.size() > 0 ? expected_queue[0] : -1;
+    if (id < 0 || burst_reference[id] != REFERENCE_COMPARE || record_length[burst_slot[id]] != burst_length[id]) begin
+      report_error("bench: an early reply needs a repeated burst with a recorded run");
+      return;
+    end
+    base = burst_slot[id] * RECORD_WORDS + iteration * MAX_SYMBOLS;
+    for (int index = 0; index < burst_length[id]; index++) begin
+      word = record_words[base + index];
+      queue_pair({word[23], soft_value(word[19:10]), soft_value(word[9:0])}, core_cycle + 1);
+    end
   endfunction
 
   function automatic void arm_fault(int kind, int iteration, int index, int value);
@@ -1904,7 +1926,7 @@ module suleja_cas_tb;
       "phase_wrap":
         case_names = {"dr1", "dr1_negative"};
       "wide_prior": begin
-        case_names = {"dr2"};
+        case_names = {"dr2", "noiseless_phase"};
         feed_out_ready_percent = 80;
         symbol_ready_percent = 80;
       end
@@ -2537,6 +2559,18 @@ module suleja_cas_tb;
     wait_idle(50000);
     expect_taken(faulty, 4, "extra pair after the reply");
     check_counters("extra pair after the reply");
+
+    // the whole reply of iteration 1 ends halfway through its output pass, and iteration 2 still
+    // waits for the pass to end
+    arm_fault(FAULT_EARLY, 1, 0, 0);
+    faulty = repeated_burst(6, 40, 777, 0);
+    send_with_others(faulty, 6, 200);
+    wait_symbol(faulty, 1, 39, 50000);
+    if (wait_open)
+      report_error("bench: the early reply was still open at the end of its output pass");
+    wait_idle(50000);
+    expect_taken(faulty, 4, "reply ended before its output pass");
+    check_counters("reply ended before its output pass");
 
     // stale pairs between bursts and between the waits of one burst
     inject_pairs(3, 1);
