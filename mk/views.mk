@@ -1,0 +1,99 @@
+VIEWS_DIR = build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_CORNERS = slow typ fast
+VIEWS_MODES = func shift
+VIEWS_THREADS = 4
+VIEWS_FAULT_PIN = feed_out_valid
+
+# Capacitance of each corner against the nominal extraction: the spread of the kit's Magic-derived
+# maximum and minimum rule sets about their nominal set.
+VIEWS_CAPACITANCE_slow = 1.12
+VIEWS_CAPACITANCE_typ = 1.00
+VIEWS_CAPACITANCE_fast = 0.88
+
+VIEWS_FILES = $(VIEWS_DIR)/suleja_cas.gds $(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/suleja_cas_$(corner).spef $(VIEWS_DIR)/suleja_cas_$(corner).lib) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/suleja_cas_$(mode).sdc)
+VIEWS_FIGURES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/timer_$(corner).txt)
+views_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) FLOW_BUILD_DIR=$(FLOW_DIR)
+
+.PHONY: views views-check views-check-fault
+
+# ROUTED LAYOUT
+# The views read the routed files as they stand and never start a layout stage, so make final comes
+# first. The stamp changes only with the contents of those files.
+$(VIEWS_WORK)/layout.hash: FORCE
+	@for file in final.odb final.def final.gds; do \
+		[ -f $(FLOW_DIR)/$$file ] || { echo "views: $(FLOW_DIR)/$$file is missing, make final first"; exit 1; }; \
+	done
+	@$(call stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds)
+
+# GDS
+$(VIEWS_DIR)/suleja_cas.gds: $(VIEWS_WORK)/layout.hash
+	@cp $(FLOW_DIR)/final.gds $@
+
+# ABSTRACT, NETLIST, EXTRACTION
+$(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v $(VIEWS_WORK)/nominal.spef &: $(VIEWS_WORK)/layout.hash \
+		flow/views_layout.tcl flow/config.tcl
+	@mkdir -p $(VIEWS_WORK)/logs
+	@echo "views: abstract, netlist and extraction"
+	@$(views_session) VIEWS_NOMINAL_SPEF=$(VIEWS_WORK)/nominal.spef $(LAYOUT) flow/views_layout.tcl \
+		> $(VIEWS_WORK)/logs/layout.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/layout.log; false; }
+
+# Ground and coupling capacitances and each net's total are scaled; resistance stays nominal.
+$(VIEWS_DIR)/suleja_cas_%.spef: $(VIEWS_WORK)/nominal.spef
+	@awk -v scale=$(VIEWS_CAPACITANCE_$*) ' \
+		/^\*D_NET/ { $$3 = sprintf("%.6g", $$3 * scale) } \
+		/^\*(CONN|RES|END|D_NET)/ { capacitance = 0 } \
+		capacitance && NF >= 3 { $$NF = sprintf("%.6g", $$NF * scale) } \
+		/^\*CAP/ { capacitance = 1 } \
+		{ print }' $< > $@
+	@[ -n "$(VIEWS_CAPACITANCE_$*)" ] && grep -q "^\*D_NET" $@ || { echo "views: no parasitics for corner $*"; rm -f $@; false; }
+
+# TIMING MODELS
+$(VIEWS_DIR)/suleja_cas_%.lib: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash flow/views_timing.tcl \
+		flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC)
+	@echo "views: timing model, $* corner"
+	@$(views_session) VIEWS_CORNER=$* $(LAYOUT) flow/views_timing.tcl \
+		> $(VIEWS_WORK)/logs/timing_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/timing_$*.log; false; }
+
+# CONSTRAINTS
+$(VIEWS_DIR)/suleja_cas_%.sdc: $(VIEWS_DIR)/suleja_cas_slow.spef $(VIEWS_WORK)/layout.hash flow/views_constraints.tcl \
+		flow/config.tcl constraints/suleja_cas_views.sdc constraints/suleja_cas_%.sdc
+	@echo "views: constraints, $* mode"
+	@$(views_session) VIEWS_MODE=$* $(LAYOUT) flow/views_constraints.tcl \
+		> $(VIEWS_WORK)/logs/constraints_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/constraints_$*.log; false; }
+
+views: $(VIEWS_FILES)
+	@ls -l $(VIEWS_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$NF, $$5 }'
+
+# CHECK
+# The routed layout is timed by itself at each corner on the same parasitics and constraints, and
+# every port arc of that corner's Liberty must agree with it within 3%.
+$(VIEWS_WORK)/timer_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash scripts/check_views_sta.tcl \
+		flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC)
+	@echo "views-check: timing the routed layout, $* corner"
+	@CHECK_CORNER=$* CHECK_VIEWS_DIR=$(VIEWS_DIR) CHECK_OUTPUT=$@.part FLOW_BUILD_DIR=$(FLOW_DIR) \
+		openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views_sta.tcl \
+		> $(VIEWS_WORK)/logs/timer_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/timer_$*.log; rm -f $@.part; false; }
+	@! grep -q "^Error" $(VIEWS_WORK)/logs/timer_$*.log || { grep "^Error" $(VIEWS_WORK)/logs/timer_$*.log; rm -f $@.part; false; }
+	@mv $@.part $@
+
+views-check: $(VIEWS_FILES) $(VIEWS_FIGURES)
+	@python3 scripts/check_views.py $(foreach corner,$(VIEWS_CORNERS),\
+		$(corner):$(VIEWS_DIR)/suleja_cas_$(corner).lib:$(VIEWS_WORK)/timer_$(corner).txt)
+
+# A copy of the slow Liberty in which the clock-to-output tables of one pin are 5% slower must fail
+# the check on those arcs alone.
+views-check-fault: $(VIEWS_DIR)/suleja_cas_slow.lib $(VIEWS_WORK)/timer_slow.txt
+	@rm -rf $(VIEWS_DIR)/fault && mkdir -p $(VIEWS_DIR)/fault
+	@python3 scripts/check_views_fault.py $(VIEWS_DIR)/suleja_cas_slow.lib $(VIEWS_DIR)/fault/suleja_cas_slow.lib \
+		--pin $(VIEWS_FAULT_PIN) --factor 1.05
+	@python3 scripts/check_views.py slow:$(VIEWS_DIR)/fault/suleja_cas_slow.lib:$(VIEWS_WORK)/timer_slow.txt \
+		> $(VIEWS_DIR)/fault/check.log; status=$$?; cat $(VIEWS_DIR)/fault/check.log; \
+	if [ $$status -ne 1 ]; then echo "views-check-fault: the broken Liberty did not fail on its arcs (exit $$status)"; false; \
+	elif grep "^FAIL" $(VIEWS_DIR)/fault/check.log | grep -qv " $(VIEWS_FAULT_PIN) "; then \
+		echo "views-check-fault: arcs of other pins failed too"; false; \
+	elif ! grep -q "^FAIL slow $(VIEWS_FAULT_PIN) " $(VIEWS_DIR)/fault/check.log; then \
+		echo "views-check-fault: no arc of $(VIEWS_FAULT_PIN) failed"; false; \
+	else echo "views-check-fault: failed as it must"; fi
