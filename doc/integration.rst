@@ -212,27 +212,163 @@ The host
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout.
+``make views`` writes the views into ``build/views`` from the routed layout
+as it stands (``build/flow/final.*``). It never starts a layout stage, so
+``make final`` must come first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 74
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the full layout, SRAM macros merged in
-   * - LEF
-     - abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1,
-       TopMetal2 free
-   * - Liberty
-     - slow (1.08 V, 125 C), typical and fast corners. Port arcs agree with
-       the macro's extracted timing within 3%
-   * - netlist
-     - final Verilog netlist with scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed macro
-   * - SDC
-     - constraints of the functional and scan shift modes
+   * - ``suleja_cas.gds``
+     - the final GDS, with the SRAM macros merged in. The top cell is
+       ``suleja_cas``.
+   * - ``suleja_cas.lef``
+     - abstract of the routed database, 1,276.8 by 1,659.84 um, with 182
+       signal pins and the VDD and VSS straps on TopMetal1. Metal1 to
+       Metal5 and TopMetal1 are blocked over the whole outline, and
+       TopMetal2 is free.
+   * - ``suleja_cas.v``
+     - final netlist without supplies and without filler cells
+   * - ``suleja_cas_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the functional mode at each corner
+   * - ``suleja_cas_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the routed design at each corner
+   * - ``suleja_cas_func.sdc``, ``suleja_cas_shift.sdc``
+     - constraints of each mode as they apply to the final netlist, with
+       the port budgets tied to a named register clock pin
 
-The views are pending the first routed database and sign-off.
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - corner
+     - cells
+     - SRAMs
+     - capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``*_slow_1p08V_125C``
+     - 1.12
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``*_typ_1p20V_25C``
+     - 1.00
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``*_fast_1p32V_m55C``
+     - 0.88
+
+The fast SRAM view is characterized at -55 C, since the PDK has no -40 C
+view of the macros.
+
+The parasitics come from one extraction with the PDK's reference rules
+(``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``, the same file as the
+flow platform's). These rules are nominal only, and the PDK has no reference
+rules for the other corners. Its Magic-derived minimum, nominal and maximum
+sets do exist, but they split ground and coupling capacitance differently
+from the reference set, so we take only their spread. Every capacitance,
+ground and coupling, is scaled by the factor in the table, and resistance
+stays nominal. This is the same extraction as the sign-off timing uses. The
+wire corners are therefore an estimate, and resistance does not move with
+them.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a timer session of its own, with only that
+corner's libraries and parasitics loaded. With several corners loaded, the
+fast model would take the slow corner's clock-to-output delays and hide hold
+misses at the chip.
+
+The models are written from the functional constraints with the
+``set_driving_cell`` lines left out (``constraints/suleja_cas_views.sdc``).
+A driving cell would be counted into every arc, and the chip puts its own
+drivers in front of the pins. The clocks are propagated, and the clock tree
+delay is inside each arc. The clock pins carry the insertion delay as clock
+tree path arcs.
+
+The chip's timer should read the models as follows:
+
+- Clock-to-output delays are written before derating. The chip's timer
+  derates them like any cell delay, with the same 5% as the macro's own
+  constraints.
+- Setup and hold arcs already contain the derated paths inside the macro,
+  since a timer does not derate a check.
+- Each output pin's capacitance in the model is the capacitance of its net
+  inside the macro. A timer adds it to the load outside, which is how the
+  tables are indexed.
+- The reset inputs have setup (recovery) arcs only, because their release is
+  synchronized inside and their hold is not checked.
+
+Port arcs against the macro's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` times the routed layout by itself at each corner, with
+the same libraries, parasitics and constraints, and compares every port arc
+of that corner's model with it. A port arc is an input's setup or hold
+against its clock, a clock-to-output delay (early and late) or a
+combinational delay. This design has no combinational arc. Rise and fall
+count separately. The figures from the layout are:
+
+- setup or hold: the worst endpoint of each clock, taken as the data delay
+  from the port, less or plus the capture clock's delay from its own port,
+  plus the register's setup or hold time;
+- clock-to-output: the latest or earliest arrival at the port after the clock
+  edge at the clock pin, before derating, as written in the model.
+
+The tables are read at the conditions of that timing, which is zero
+transition at every input and clock pin and the constraints' 20 fF at every
+output.
+
+The difference of each arc must be 3% or less of its figure from the layout.
+A setup or hold arc is the difference of two delays and can lie near zero (a
+hold arc of ``reg_wdata[8]`` is -0.01 ps at typical). For these arcs the 3%
+is taken of the sum of the data delay, the clock delay and the register's
+setup or hold time, each taken as a magnitude. An arc that is found in only
+one of the two, a file that cannot be read, or no arcs at all fail the check.
+The minimum pulse width, minimum period and clock tree path groups of the
+clock pins are not compared.
+
+Run 7 layout, commit ``fcb1014``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 42 18
+
+   * - corner
+     - arcs
+     - worst
+     - at
+     - largest difference, any arc
+   * - slow
+     - 706
+     - 0.107%
+     - ``reg_rdata[0]`` clock-to-output, late, rise
+     - +2.38 ps
+   * - typical
+     - 706
+     - 0.089%
+     - ``feed_out_data[30]`` clock-to-output, early, fall
+     - -1.33 ps
+   * - fast
+     - 706
+     - 0.117%
+     - ``reg_rdata[4]`` clock-to-output, late, fall
+     - +1.23 ps
+
+Each corner has 176 setup, 174 hold and 356 clock-to-output values. Every
+corner passes.
+
+``make views-check-fault`` scales the clock-to-output tables of
+``feed_out_valid`` in a copy of the slow model by 1.05
+(``build/views/fault``). The check must then fail on those four arcs alone,
+and it does, at 4.99% to 5.04%.
+
+The Liberty models cover the functional mode only. The scan shift mode at
+25 MHz is handed over as constraints.
