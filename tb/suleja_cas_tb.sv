@@ -2164,6 +2164,7 @@ module suleja_cas_tb;
     int reference;
     int cut;
     int again;
+    longint deadline;
     logic [15:0] value;
     bit acknowledged;
     feed_gap_percent = 15;
@@ -2276,6 +2277,39 @@ module suleja_cas_tb;
     send_traffic(tags, 200, 2, 2);
     wait_idle(50000);
     expect_taken(again, 4, "reference burst after overlapping resets");
+
+    // a core reset in each edge around an LLR time-out
+    for (int offset = -1; offset <= 3; offset++) begin
+      setup_copy(2, 16);
+      arm_fault(FAULT_MUTE, 0, 0, 0);
+      cut = burst(2, 12, 1240 + offset);
+      send_one(cut);
+      wait_symbol(cut, 0, 11, 50000);
+      deadline = wait_deadline;
+      while (core_cycle < deadline + offset)
+        @(posedge core_clk);
+      #(random_real(0.5, core_period_ns - 0.5));
+      core_reset_pulse(RESET_MINIMUM_NS);
+      check_counters($sformatf("core reset %0d edges after the LLR time-out is due", offset));
+    end
+
+    // a core reset in each edge of one forward step
+    for (int offset = 0; offset < 12; offset++) begin
+      setup_copy(2, 16);
+      cut = burst(2, 12, 1250 + offset);
+      send_one(cut);
+      wait_fed(20000);
+      wait_core(40 + offset);
+      #(random_real(0.5, core_period_ns - 0.5));
+      core_reset_pulse(RESET_MINIMUM_NS);
+      check_counters($sformatf("core reset %0d edges into a forward pass", offset));
+    end
+    setup_copy(2, 16);
+    again = repeated_burst(2, 40, 1234, 0);
+    send_one(again);
+    wait_idle(50000);
+    expect_taken(again, 4, "reference burst after resets in a forward pass");
+    check_counters("after resets in a forward pass");
   endtask
 
   // REGISTER ACCESSES CUT BY RESETS
