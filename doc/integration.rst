@@ -274,9 +274,9 @@ rules for the other corners. Its Magic-derived minimum, nominal and maximum
 sets do exist, but they split ground and coupling capacitance differently
 from the reference set, so we take only their spread. Every capacitance,
 ground and coupling, is scaled by the factor in the table, and resistance
-stays nominal. This is the same extraction as the sign-off timing uses. The
-wire corners are therefore an estimate, and resistance does not move with
-them.
+stays nominal. The wire corners are therefore an estimate, and resistance
+does not move with them. The sign-off timing uses the same rules and
+factors.
 
 Timing models
 ~~~~~~~~~~~~~
