@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include mk/views.mk
 include mk/checks.mk
 include mk/clock.mk
 include mk/signoff.mk
