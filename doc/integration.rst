@@ -35,7 +35,34 @@ Both halves of an abutted hop are budgeted at 4.5 ns outside. As the
 is what the chip may spend on the difference in core_clk arrival between the
 clock pins of neighbouring copies.
 Hold across the hop depends on the minimum delays of both halves, which the
-chip checks with the Liberty arcs. The figure is pending the Liberty models.
+chip checks with the Liberty arcs. The models of the run 7 layout give these
+figures for the hop between two copies on one clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest ``feed_out`` clock-to-output
+     - largest ``feed_in`` hold
+     - latest ``feed_out`` clock-to-output
+     - largest ``feed_in`` setup
+   * - fast
+     - 0.956 ns (``feed_out_data[19]``)
+     - 0.406 ns (``feed_in_data[35]``)
+     - 1.222 ns
+     - -0.266 ns
+   * - slow
+     - 2.371 ns
+     - 0.984 ns
+     - 3.181 ns (``feed_out_data[2]``)
+     - -0.633 ns (``feed_in_data[7]``)
+
+At the fast corner, with the 5% early derate on the clock-to-output and the
+50 ps hold uncertainty, the hop holds with about 0.45 ns. This is how much
+later core_clk may reach the receiving copy than the sending one, wire delay
+between the pins included on the favourable side. At the slow corner the
+hop uses about 2.7 ns of the 8.435 ns left after the setup uncertainty, so
+the 4.5 ns budgets of the two halves are conservative.
 
 
 Resets

@@ -39,7 +39,7 @@ extraction.
 | static IR drop | 3% per rail | 0.065% at 30.7 mW | runs/6_route.rst |
 | router and antenna violations | none | 0 and 0 | runs/6_route.rst |
 | DRC, LVS | clean | not finished | |
-| Liberty arcs against own STA | within 3% | views not written yet | |
+| Liberty arcs against own STA | within 3% | 0.117% worst (fast), 0.107% (slow), 0.089% (typical), 706 arcs each | `make views-check`, doc/integration.rst |
 | east feed pins mirror the west | exact | pass | `make check-floorplan` |
 | scan shift through every chain | pass | pass, chains of 688 (7) and 75 | doc/checks.rst |
 | no control output unknown after reset | none | pass, RTL, placed and final netlist | runs/7_chain_ends_and_skew.rst |
@@ -56,11 +56,12 @@ Closed:
 - constraints for the functional and scan-shift modes (constraints/);
 - the layout flow through placement, scan stitching, clock tree, routing and GDS (flow/), with
   its floorplan check, and equivalence of the placed netlist with the RTL in CI;
-- every clock-domain crossing listed with its scheme and reason.
+- every clock-domain crossing listed with its scheme and reason;
+- the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners, final netlist,
+  SPEF, SDC by mode) from `make views`, with every port arc within 3% of the layout's own timing.
 
 Open:
 - DRC and LVS, and the whole sign-off run in both modes;
-- the hand-off views (LEF, Liberty at three corners, final netlist, SPEF);
 - `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (doc/design_review.rst, DR-13);
 - five mutants survive within the bars and still want sharper tests: lost resets of
   `u_llr_store.wait_timeout` and `u_rotator.rotated_valid` (invisible from a zero start), a
@@ -77,6 +78,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make test` | the landing checks (CI runs this): model sweep, vectors and schedule up to date, unit tests, bench with coverage and mutants, the flow through placement, equivalence, early sign-off |
 | `make bench` | the top-level testbench, every run |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list |
+| `make views`, `make views-check` | the hand-off views under build/views, and their port arcs against the layout's own timing |
 | `make place`, `make groute`, `make cts` | layout stages, each saving a database under build/flow |
 | `make vectors`, `make schedule` | regenerate the test vectors and the engine schedule |
 | `make sweep` | the covariance sweep over the register ranges |
