@@ -306,3 +306,197 @@ Open points
   views.
 - ``clock-check`` runs in ``make signoff``, beside ``own-checks`` and
   ``check-floorplan``.
+
+
+Testbench runs and mutants
+--------------------------
+
+The top-level testbench (``tb/suleja_cas_tb.sv``) runs once for each entry of
+the bench in ``design.json``, and the sign-off command's bench, coverage and
+mutant checks repeat the same twelve runs. A run checks the order and flags
+of every symbol, its value against the model's vectors in ``tests/cases`` or
+against the first run of the same burst where the run has one, and every
+register value, count and handshake against the interface notes. The figures below are from ``signoff run signoff/suleja_cas.toml
+--only bench,coverage,mutants`` at commit dcd8fe4. CPU time is the
+simulator's own, 7.2 s for all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 63 12 12
+
+   * - run
+     - covers
+     - core edges
+     - CPU (s)
+   * - workload
+     - case workload, two 512-symbol bursts at full rate, and the iteration
+       figure
+     - 83,603
+     - 0.94
+   * - stalls
+     - cases stalls and small, with every stream stalling at random
+     - 20,394
+     - 0.33
+   * - carriers
+     - case carriers, carriers 7 and 0, bursts of one word and of 520 words,
+       a burst that finds no free buffer
+     - 30,754
+     - 0.34
+   * - resets
+     - each reset alone, both together and overlapping, in mid-traffic. A
+       core reset in each of five edges around an LLR time-out and in each of
+       twelve edges of a forward pass, each followed at once by reads of the
+       status, counters and ``OWED``
+     - 32,470
+     - 0.36
+   * - reset_cut
+     - register reads and writes cut by each reset in each cfg_clk and
+       core_clk edge of the access
+     - 52,344
+     - 0.68
+   * - registers
+     - reset values, read-back, read-only and unlisted addresses, the
+       iteration copy, sticky bits, counters and ``OWED``
+     - 44,164
+     - 0.74
+   * - phase_wrap
+     - cases dr1 and dr1_negative (phase near +0.49 and -0.49 turn)
+     - 43,253
+     - 0.71
+   * - wide_prior
+     - cases dr2 (the wide phase prior of the design review) and
+       noiseless_phase (RP and QP0 at zero)
+     - 28,116
+     - 0.58
+   * - soft_reset
+     - soft resets in an output pass, a load, a forward pass and a wait that
+       never ends
+     - 22,851
+     - 0.45
+   * - decoder
+     - LLR replies one pair short or long, cut short, late, missing or stale,
+       and a reply that ends before its output pass
+     - 38,501
+     - 0.86
+   * - capture
+     - ``CAPTURE`` and ``CARRIER`` written during and between bursts
+     - 38,752
+     - 0.87
+   * - owed
+     - replies owed after time-outs and soft resets, ``OWED`` at 15
+     - 28,275
+     - 0.35
+
+Coverage in the same run is 97.3% of lines and 92.3% of branches.
+
+Mutants
+~~~~~~~
+
+The mutant check caught 29 of the 30 mutants drawn over all modules and 18 of
+the 20 drawn in control logic, against 28 and 17 before the last two tests
+were added. The bars are 85% and 70%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 22 26
+
+   * - number
+     - mutant
+     - verdict
+     - test
+   * - 29
+     - lane 1 of the float adders normalizes a sum whose top bit is bit 16
+       with a shift count one short
+     - caught
+     - wide_prior, case noiseless_phase
+   * - 103
+     - ``state == WAIT`` stuck at 1 in ``u_sequencer.iteration_start``
+     - caught
+     - decoder, reply ended before its output pass
+   * - 23
+     - ``u_llr_store.wait_timeout`` loses its reset
+     - survives, no port can show it
+     - resets, time-out sweep
+   * - 97
+     - ``u_rotator.rotated_valid`` loses its reset
+     - survives, no port can show it
+     - resets, forward sweep
+   * - 108
+     - ``slope_pair`` stuck at 1 in ``u_interpolator.pair_valid``
+     - survives, no port can show it
+     - every run
+
+Mutant 29 changes the result only when the sum on lane 1 is one or two steps
+of the larger operand's mantissa. It then returns a negative value of about
+twice the size. We searched the model for such sums on the operations that
+the schedule places on lane 1 and found none in 6,000 random settings inside
+the supported variance ranges. With RP and QP0 at zero the predicted phase
+covariance after the first symbol has a = b = PP11 and c = PP11 + q1. At the
+second symbol ``cf`` = c - b\ :sup:`2`/a and ``b_next`` = c + b(r - b)/a with
+r = 0 then cancel to one or two mantissa steps, both on lane 1. PP11 = 0x6C09
+makes the result exactly one positive step in every iteration. The case noiseless_phase (two bursts of 40 and 24 symbols) is
+written by ``model/gen_cases.py`` with these registers, and under the mutant
+all 256 of its symbols differ from the model.
+
+The interface notes let an LLR reply end before the output pass of its
+iteration, and the next iteration still waits for the pass. In that case the
+sequencer's ``reply_seen`` stays set for the rest of the output pass and
+through the next forward and backward passes, and mutant 103 raises
+``iteration_start`` in all those cycles. The decoder run now sends the whole
+reply of iteration 1, taken from the burst's first run, from the edge after
+symbol 0, so it ends after 40 edges of an 80-edge pass. Under the mutant the
+forward pass restarts beneath the output pass, and symbol 30 of iteration 1
+is already wrong.
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core domain's reset ``rst_n`` is the output of the core reset
+synchronizer. With ``test_mode`` low it falls when ``core_rst_n`` falls (at
+time ta) and rises only at the second core_clk edge after ``core_rst_n``
+rises. Let e1 be the first rising edge after ta. Whatever the length of the
+reset, ``rst_n`` is low at e1 and stays low until after e1.
+
+- Mutant 23. ``wait_timeout`` loads ``wait_active && wait_cut &&
+  !soft_reset`` at every edge, and ``wait_active`` is cleared at ta, so it
+  loads 0 at e1. It can differ only from ta to e1, if ta falls in the cycle
+  after a time-out. Its only reader is the ``LLR_TIMEOUT`` sticky bit, which
+  ``rst_n`` holds at 0 until after e1. From e1 on both designs are in the
+  same state.
+- Mutant 97. ``rotated_valid`` loads ``pair_valid``, which is 0 from ta
+  because ``c_valid`` and ``d_valid`` are cleared, so it too loads 0 at e1.
+  At e1 itself the mutant can still open the gates of registers without
+  reset: the detector's ``slope_i``, ``slope_q``, ``error_timing`` and
+  ``error_phase``, and entry 0 of the output queue. Each is written again
+  before it is read. The slope is read only with the value pair that follows
+  its own slope pair by one edge. The errors are read by the engine only in
+  the forward step of a symbol, after that symbol's value pair has loaded
+  them. Entry 0 is read only once the write pointer, cleared by the reset,
+  has passed it, which takes a new write of that entry.
+- Mutant 108. ``pair_valid`` is high in every cycle. Where neither pair is
+  present, ``pair_slope`` is 1, so the rotator passes a slope pair that no
+  one asked for. The output pass takes only pairs with ``rotated_slope`` low,
+  and so does the detector's error path. The only reader of the extra pairs is
+  the detector's slope register, which is read only in the cycle a forward
+  value pair arrives. Stage D copies ``c_valid`` and ``c_second``, so the
+  value pair reaches the rotator output exactly one edge after its slope pair.
+  The slope register then holds the true slope in both designs, and an extra
+  load can only fall in a cycle without a pair, before the next true slope
+  pair overwrites it. A soft reset clears ``c_valid``, ``d_valid`` and
+  ``rotated_valid`` in the same edge, so it cannot separate the two pairs.
+
+The lost resets can be seen only by a reset during which ``rst_n`` meets no
+core_clk edge. That needs ``test_mode`` high and a pulse shorter than one
+core_clk cycle, or a stopped clock, while the interface notes require 100 ns
+with both clocks running. We ran it once on a scratch copy of the bench. With
+``test_mode`` high and a 2 ns pulse in the cycle after a time-out, mutant 23
+reads ``STATUS`` as 0x0002 after the reset and the RTL reads 0x0000.
+
+For the evidence in simulation we applied the five mutants by hand to copies
+of the RTL. Mutants 29 and 103 fail wide_prior and decoder (256 and 81
+errors) and the RTL passes. For mutants 23, 97 and 108 we recorded every
+output port at every falling edge of both clocks in all twelve runs,
+664,964 samples, and they match the RTL sample for sample. In the resets
+run the time-out sweep asserts the reset while ``wait_timeout`` is high and
+the forward sweep while ``rotated_valid`` is high, which we confirmed through
+the hierarchy in the scratch copy only.

@@ -28,7 +28,7 @@ extraction.
 | iteration of a 512-symbol burst | 11,000 cycles | 10,318 | bench workload run |
 | bit-exact to the model | every symbol | 12 of 12 bench runs pass, RTL and both netlists | `signoff --only bench,gatesim` |
 | coverage | 90% lines and branches | 96.5% lines, 91.5% branches | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | pass, 5 survivors | `signoff --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | pass, 29 of 30 and 18 of 20 at `dcd8fe4`, 3 survivors that no port can show | `signoff --only mutants`, doc/checks.rst |
 | equivalence, crossings, structure | clean | pass | `signoff --only equiv,rtl,structure,crossings` |
 | cells | about 32,000 (ceiling 64,000) | 37,581 after synthesis | runs/0_multiplier_count.rst |
 | outline | height 1.3 x width, 56% start | 1,276.8 x 1,659.84 um, 56.0% at floorplan, 58.6% routed | doc/floorplan.rst |
@@ -63,10 +63,10 @@ Closed:
 Open:
 - DRC and LVS, and the whole sign-off run in both modes;
 - `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (doc/design_review.rst, DR-13);
-- five mutants survive within the bars and still want sharper tests: lost resets of
-  `u_llr_store.wait_timeout` and `u_rotator.rotated_valid` (invisible from a zero start), a
-  constant in the float adder's shift count, `state == WAIT` stuck at 1 in the sequencer's
-  iteration start, and the slope term of `u_interpolator.pair_valid`.
+- three mutants survive within the bars: lost resets of `u_llr_store.wait_timeout` and
+  `u_rotator.rotated_valid`, and the slope term of `u_interpolator.pair_valid` stuck at 1. No
+  port sequence that the specification allows tells them from the design, as doc/checks.rst
+  argues and shows in simulation.
 
 ## Using the repository
 
