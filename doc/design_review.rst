@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault of the plan, shown by a concrete case, with its fix and
 the bench run or flow run that covers it. Bench runs are named as in the
-testbench. Runs marked pending have not been made yet.
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +92,9 @@ testbench. Runs marked pending have not been made yet.
      - medium
      - Each 512x64 macro has its own channel, and no Metal5 strap runs along
        a channel.
-     - global routing with the channel registers placed, overflow read per
-       layer at the channel mouths (pending)
+     - runs 2_channels (overflow per layer at the channel mouths, channels
+       raised to 96 um) and 7_chain_ends_and_skew (routed with no router
+       violations)
    * - DR-9
      - The slow Liberty asks about 1 ns of write hold at the SRAM data and
        address pins, and a flop at the pin launches in about 0.37 ns. About
@@ -101,8 +102,8 @@ testbench. Runs marked pending have not been made yet.
      - medium
      - Macro clock pins at the early end of the skew window, and one or two
        delay cells per input, counted in the channel area.
-     - hold at the slow and fast corners on the routed design, SRAM inputs
-       reported (pending)
+     - run 7_chain_ends_and_skew: hold met at both corners, worst SRAM
+       write pin 0.10 ns over its 1.01 ns requirement at the slow corner
    * - DR-10
      - An LLR wait times out, and the decoder's reply for that burst then
        arrives. The next burst's wait takes it as its own. If the count
