@@ -387,7 +387,9 @@ simulator's own, 7.2 s for all twelve runs.
      - 28,275
      - 0.35
 
-Coverage in the same run is 97.3% of lines and 92.3% of branches.
+Coverage in the same run is 97.3% of lines and 92.3% of branches. The twelve
+runs also pass on the synthesized and the final netlist, from three random
+starts and from all ones (``--only gatesim`` at the same commit, 24 of 24).
 
 Mutants
 ~~~~~~~
