@@ -417,15 +417,15 @@ were added. The bars are 85% and 70%.
      - decoder, reply ended before its output pass
    * - 23
      - ``u_llr_store.wait_timeout`` loses its reset
-     - survives, no port can show it
+     - survives, equivalent at the ports
      - resets, time-out sweep
    * - 97
      - ``u_rotator.rotated_valid`` loses its reset
-     - survives, no port can show it
+     - survives, equivalent at the ports
      - resets, forward sweep
    * - 108
      - ``slope_pair`` stuck at 1 in ``u_interpolator.pair_valid``
-     - survives, no port can show it
+     - survives, equivalent at the ports
      - every run
 
 Mutant 29 changes the result only when the sum on lane 1 is one or two steps
@@ -453,11 +453,13 @@ is already wrong.
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core domain's reset ``rst_n`` is the output of the core reset
-synchronizer. With ``test_mode`` low it falls when ``core_rst_n`` falls (at
-time ta) and rises only at the second core_clk edge after ``core_rst_n``
-rises. Let e1 be the first rising edge after ta. Whatever the length of the
-reset, ``rst_n`` is low at e1 and stays low until after e1.
+Equivalent here means that no port sequence which the interface notes allow
+tells the mutant from the RTL. The core domain's reset ``rst_n`` is the
+output of the core reset synchronizer. With ``test_mode`` low it falls when
+``core_rst_n`` falls (at time ta) and rises only at the second core_clk edge
+after ``core_rst_n`` rises. Let e1 be the first rising edge after ta.
+Whatever the length of the reset, ``rst_n`` is low at e1 and stays low until
+after e1.
 
 - Mutant 23. ``wait_timeout`` loads ``wait_active && wait_cut &&
   !soft_reset`` at every edge, and ``wait_active`` is cleared at ta, so it
