@@ -395,8 +395,8 @@ Mutants
 ~~~~~~~
 
 The mutant check caught 29 of the 30 mutants drawn over all modules and 18 of
-the 20 drawn in control logic, against 28 and 17 before the last two tests
-were added. The bars are 85% and 70%.
+the 20 drawn in control logic, against 28 and 17 before the case
+noiseless_phase and the early reply were added. The bars are 85% and 70%.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +436,10 @@ the supported variance ranges. With RP and QP0 at zero the predicted phase
 covariance after the first symbol has a = b = PP11 and c = PP11 + q1. At the
 second symbol ``cf`` = c - b\ :sup:`2`/a and ``b_next`` = c + b(r - b)/a with
 r = 0 then cancel to one or two mantissa steps, both on lane 1. PP11 = 0x6C09
-makes the result exactly one positive step in every iteration. The case noiseless_phase (two bursts of 40 and 24 symbols) is
-written by ``model/gen_cases.py`` with these registers, and under the mutant
-all 256 of its symbols differ from the model.
+makes the result exactly one positive step in every iteration. The case
+noiseless_phase (two bursts of 40 and 24 symbols) is written by
+``model/gen_cases.py`` with these registers, and under the mutant all 256 of
+its symbols differ from the model.
 
 The interface notes let an LLR reply end before the output pass of its
 iteration, and the next iteration still waits for the pass. In that case the
