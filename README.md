@@ -27,7 +27,7 @@ extraction.
 |---|---|---|---|
 | iteration of a 512-symbol burst | 11,000 cycles | 10,318 | bench workload run |
 | bit-exact to the model | every symbol | 12 of 12 bench runs pass, RTL and both netlists | `signoff --only bench,gatesim` |
-| coverage | 90% lines and branches | 96.5% lines, 91.5% branches | `signoff --only coverage` |
+| coverage | 90% lines and branches | 97.3% lines, 92.3% branches (commit `dcd8fe4`) | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | pass, 29 of 30 and 18 of 20 at `dcd8fe4`, 3 survivors that no allowed port sequence shows | `signoff --only mutants`, doc/checks.rst |
 | equivalence, crossings, structure | clean | pass | `signoff --only equiv,rtl,structure,crossings` |
 | cells | about 32,000 (ceiling 64,000) | 37,581 after synthesis | runs/0_multiplier_count.rst |
