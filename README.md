@@ -66,7 +66,16 @@ Open:
 - three mutants survive within the bars: lost resets of `u_llr_store.wait_timeout` and
   `u_rotator.rotated_valid`, and the slope term of `u_interpolator.pair_valid` stuck at 1. No
   port sequence that the specification allows tells them from the design, as doc/checks.rst
-  argues and shows in simulation.
+  argues and shows in simulation. A bounded proof of the third did not finish, so the argument
+  rests on reasoning and port traces, not on a proof;
+- the memory clock pins are clocked within the spread of the flops, not at the early end of the
+  skew window as the plan intended, and the write hold of the memories is met by delay cells
+  (doc/floorplan.rst, Clock tree);
+- the wire corners of the sign-off timing and of the views scale one nominal extraction's
+  capacitance by 1.12 and 0.88, since the PDK has no reference extraction rules per corner;
+- `tests/run_bench.sh` with `DESIGN_FILES` set to the synthesized netlist fails from edge 16 of
+  the `stalls` run with the simulator's own cell models, while sign-off's gate-level simulation
+  passes every run on both netlists; the cause is not found.
 
 ## Using the repository
 
