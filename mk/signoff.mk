@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG = signoff/suleja_cas.toml
 SIGNOFF_OUT = build/signoff/suleja_cas
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST = build/flow/final.v
 
 # own check and the key of its row in signoff/pending
@@ -20,7 +21,7 @@ OWN_MAKE = $(MAKE) --no-print-directory
 # row under its key.
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).txt
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).txt
 	@$(OWN_MAKE) signoff-own-checks; own=$$?; \
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_OUT).txt | tail -1); \
 	echo "signoff: sign-off verdict $${verdict:-missing}"; \
