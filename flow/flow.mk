@@ -121,6 +121,10 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/groute.odb flow/picture.tcl
 		PICTURE_CONGESTION=$(FLOW_DIR)/congestion.rpt PICTURE_PNG=$@ \
 		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1
 
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_ROUTED=1 PICTURE_WIDTH=500 PICTURE_PNG=$@ \
+		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
+
 # CLOCK TREE
 $(eval $(call layout_stage,cts,cts,$(FLOW_DIR)/place.odb))
 cts: $(FLOW_DIR)/cts.odb
@@ -131,4 +135,4 @@ route: $(FLOW_DIR)/route.odb
 
 # GDS
 $(eval $(call layout_stage,final,final,$(FLOW_DIR)/route.odb))
-final: $(FLOW_DIR)/final.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png

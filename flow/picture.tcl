@@ -9,6 +9,13 @@ gui::set_display_controls "Layers/Metal1" visible true
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# Routed picture: the signal layers over the cells
+if {[info exists ::env(PICTURE_ROUTED)]} {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+}
+
 # Congestion map: every gcell over capacity after global routing is drawn as a box on TopMetal2,
 # which the design leaves empty, in this session only.
 if {[info exists ::env(PICTURE_CONGESTION)]} {
@@ -26,5 +33,9 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
 }
 
 set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 900 $::env(PICTURE_PNG)
+set width 900
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width $width $::env(PICTURE_PNG)
 exit
