@@ -5,7 +5,8 @@ Every run is of the full design. Up to run 4 the figures are at the slow
 corner with ideal clocks, so hold is before any repair. Run 5 has the clock
 tree and timing is over the slow and fast corners. Runs 6 and 7 are routed, and
 their timing is sign-off's, on extracted wires in both modes at both corners. The
-DRC column is the router's own count; the kit's DRC deck has not been run.
+DRC column is the router's own count up to run 8. Run 9 gives the count of the
+kit's deck, which had not finished before.
 Area is cells and macros after the last stage of the run.
 
 .. list-table::
@@ -110,8 +111,18 @@ Area is cells and macros after the last stage of the run.
      - 0 after detailed route
      - not counted
      - 1,205,566
+   * - 9_clean_signoff (layout of run 7, rebuilt)
+     - 37,581
+     - whole sign-off and own checks
+     - +0.701
+     - 0
+     - +0.064
+     - 0 after detailed route
+     - 0 (kit deck, main rules)
+     - 1,205,881
 
-The pictures of the current run are ``place.png`` (legal placement) and
+The pictures of the current run are ``route.png`` (the routed layout, Metal1
+to Metal5 and TopMetal1), ``place.png`` (legal placement) and
 ``congestion.png`` (every gcell over capacity after global route, drawn in
 red). The -0.22 ns of the second 96 um run was one register-port read path
 (``u_reg_port.rdata_hold[3]``) whose wire grew in global routing, before any
