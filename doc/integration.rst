@@ -194,8 +194,10 @@ Pins, layers and power
 The static IR drop limit of 3% per rail holds from the macro's supply
 pins inward. The chip's drop up to those pins adds to it, so the chip's grid
 must keep its share within whatever the chip allows in total less the
-macro's measured drop. The macro's drop was estimated well under 1% at about
-30 mW. The measured figure is pending the drop run.
+macro's measured drop. Sign-off measures 0.030% on each rail (0.36 mV) at
+30.43 mW, the workload's power at the typical corner, with both rails fed at
+their 21 TopMetal1 pins (runs/9_clean_signoff.rst). The chip may therefore
+spend nearly all of its allowance outside the macro.
 
 
 The decoder
@@ -307,6 +309,10 @@ factors.
 
 Timing models
 ~~~~~~~~~~~~~
+
+The macro is one flat level with no hardened block inside it, so its own
+sign-off timing is the flat timing of everything under its pins. The chip
+reads it only through the models below.
 
 Each corner's model is written in a timer session of its own, with only that
 corner's libraries and parasitics loaded. With several corners loaded, the
