@@ -226,10 +226,11 @@ fail there on unreached clock pins.
 Results
 ~~~~~~~
 
-We ran both targets at commit 534954b on the final DEF then in
-``build/flow``. Func and shift gave the same figures at every corner, since
-their case analysis changes no clock path. Arrivals are in ns (earliest,
-latest and mean), slews in ps.
+The figures below are from ``make signoff`` on a clean checkout of commit
+ccb05cb (runs/9_clean_signoff.rst), on the final DEF of the run 7 layout.
+Func and shift gave the same figures at every corner, since their case
+analysis changes no clock path. Arrivals are in ns (earliest, latest and
+mean), slews in ps.
 
 .. list-table::
    :header-rows: 1
@@ -245,47 +246,41 @@ latest and mean), slews in ps.
      - result
    * - slow
      - func, shift
-     - 1.389, 2.061, 1.678
-     - 0.673
-     - 0.502, 0.523, 0.512 (0.021)
-     - 320
-     - 137
-     - fail
+     - 1.375, 1.737, 1.512
+     - 0.362
+     - 0.501, 0.515, 0.507 (0.014)
+     - 267
+     - 119
+     - pass
    * - typical
      - func, shift
-     - 0.919, 1.396, 1.107
-     - 0.477
-     - 0.322, 0.335, 0.328 (0.012)
-     - 275
-     - 120
+     - 0.940, 1.249, 1.035
+     - 0.308
+     - 0.320, 0.329, 0.324 (0.009)
+     - 243
+     - 97
      - pass
    * - fast
      - func, shift
-     - 0.639, 1.010, 0.774
-     - 0.371
-     - 0.218, 0.225, 0.221 (0.007)
-     - 248
-     - 112
+     - 0.691, 0.956, 0.758
+     - 0.265
+     - 0.215, 0.222, 0.219 (0.007)
+     - 229
+     - 86
      - pass
 
-Insertion delay is well inside 2.7 ns everywhere. The skew of core_clk misses
-at slow by 73 ps:
+Insertion delay is well inside 2.7 ns and skew inside 0.6 ns everywhere. The
+worst tree slew is at ``clkbuf_2_0__f__00455_/A`` at every corner, with 11,
+7 and 6 tree pins over 150 ps at slow, typical and fast. No clock pin is over
+150 ps at any corner, and the worst is the clock pin of
+``u_output_pass.u_low_gate``.
 
-- The memory clock pins come first, at 1.389 ns (``u_llrs``) to 1.517 ns
-  (``u_means``). The earliest flop follows at 1.564 ns, and the flops alone
-  spread over 0.497 ns.
-- Only three sinks arrive later than 0.6 ns after the first memory,
-  ``u_llr_store.store_addr[1]``, ``[4]`` and ``[5]``, at 2.061 ns. They sit
-  behind ``u_llr_store.u_store_gate``, whose own subtree adds 0.744 ns after
-  the gate in three buffers, with 281 ps of slew at the input of the last one.
-- Sign-off times the port registers against their mean arrival and leaves
-  the memories out of its clock figures, so it does not see this miss.
-
-The worst slew in the tree is at ``clkbuf_7_1__f_core_clk/A`` at every
-corner. Its net is driven by one ``sg13g2_buf_8`` and carries 0.24 pF of wire
-to two buffers about 370 um apart. At slow 46 tree pins are above 150 ps, at
-typical and fast 8. No clock pin is above 150 ps at any corner, and the worst
-is the clock pin of ``u_means.u_capture_gate``.
+The layout of run 6 missed the skew at slow by 73 ps (0.673 ns). Its memory
+clock pins came first, at 1.389 ns, and three registers behind
+``u_llr_store.u_store_gate`` last, at 2.061 ns. Sign-off times the port
+registers against their mean arrival and leaves the memories out of its
+clock figures, so it did not see this miss. The clock tree stage was changed
+for run 7 (runs/7_chain_ends_and_skew.rst).
 
 The fault run failed as it must, with six unreached flop clock pins and the
 detached buffer's output without parasitics.
@@ -293,17 +288,13 @@ detached buffer's output without parasitics.
 Open points
 ~~~~~~~~~~~
 
-- The skew at slow failed until the clock tree stage built the tree without
-  the memories and hung each memory on a leaf feed by its own buffer. The
-  final DEF of runs/7_chain_ends_and_skew.rst gives 0.362, 0.308 and
-  0.265 ns of skew and 11, 7 and 6 tree pins over 150 ps at slow, typical
-  and fast.
 - One extraction at nominal RC serves all three corners. Sign-off extracts
   with the largest RC at slow and the smallest at fast, so our slow figures
   may read a little early.
-- With the kit's Liberty in place of the platform's, slow gave 0.703 ns of
-  skew and 2.076 ns of insertion delay, so the verdict does not depend on the
-  views.
+- On the layout of run 6, the kit's Liberty in place of the platform's gave
+  0.703 ns of skew and 2.076 ns of insertion delay at slow, against 0.673 and
+  2.061 ns, so the verdict there did not depend on the views. This was not
+  repeated on the current layout.
 - ``clock-check`` runs in ``make signoff``, beside ``own-checks`` and
   ``check-floorplan``.
 
