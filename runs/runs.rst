@@ -120,6 +120,15 @@ Area is cells and macros after the last stage of the run.
      - 0 after detailed route
      - 0 (kit deck, main rules)
      - 1,205,881
+   * - 10_signoff_pass (layout of run 7)
+     - 37,581
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +0.701
+     - 0
+     - +0.064
+     - 0 after detailed route
+     - 0 (kit deck, main rules)
+     - 1,205,881
 
 The pictures of the current run are ``route.png`` (the routed layout, Metal1
 to Metal5 and TopMetal1), ``place.png`` (legal placement) and
