@@ -8,42 +8,43 @@ filter on timing and phase, a Rauch-Tung-Striebel backward pass, and an output p
 decoder), and uses the decoder's LLRs to steer the next iteration. The core runs at 115 MHz, the
 register port at 50 MHz, and the block holds five SRAMs.
 
-<img src="runs/place.png" width="280" alt="placed layout">
+<img src="runs/route.png" width="280" alt="routed layout">
 
-The picture shows the placed design of the routed run (runs/7_chain_ends_and_skew.rst): the memory column on
-the west, logic to the east, TopMetal1 straps. The design is **not signed off**: it has been
-routed and streamed to GDS. The sign-off command's timing and layout groups pass on this layout,
-and its function and logic groups passed on the layout before it (runs/6_route.rst, same RTL).
-No whole sign-off run has finished: DRC and LVS never got past the step that holds the GDS to
-the database, and signoff/pending lists them.
+The picture shows the routed layout (runs/10_signoff_pass.rst): the memory column on the west,
+logic to the east and in bands along the north and south edges, and the TopMetal1 straps. The
+design is **signed off**: the whole sign-off run on this layout, in the functional and scan-shift
+modes at the slow, typical and fast corners, ends in SIGNOFF PASS with nothing pending, and every
+own check passes (runs/10_signoff_pass.rst). The same layout was rebuilt bit for bit by
+`make signoff` from a clean checkout (runs/9_clean_signoff.rst).
 
 ## Targets and results
 
-Function figures come from commit `f86f77a`; layout figures from the routed runs of
-runs/6_route.rst (commit `73a8054`) and runs/7_chain_ends_and_skew.rst, on the sign-off command's own
-extraction.
+The figures come from the recorded sign-off run at commit `d35efac` (runs/10_signoff_pass.rst,
+runs/signoff.csv) on the layout of run 7, with the sign-off command's own extraction, unless the
+row says otherwise. The RTL has not changed since its freeze at `b8a7615`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | iteration of a 512-symbol burst | 11,000 cycles | 10,318 | bench workload run |
-| bit-exact to the model | every symbol | 12 of 12 bench runs pass, RTL and both netlists | `signoff --only bench,gatesim` |
-| coverage | 90% lines and branches | 97.3% lines, 92.3% branches (commit `dcd8fe4`) | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | pass, 29 of 30 and 18 of 20 at `dcd8fe4`, 3 survivors that no allowed port sequence shows | `signoff --only mutants`, doc/checks.rst |
-| equivalence, crossings, structure | clean | pass | `signoff --only equiv,rtl,structure,crossings` |
-| cells | about 32,000 (ceiling 64,000) | 37,581 after synthesis | runs/0_multiplier_count.rst |
+| bit-exact to the model | every symbol | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on both netlists | `signoff` bench, gatesim |
+| coverage | 90% lines and branches | 97.3% lines, 92.3% branches | `signoff` coverage |
+| mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; 3 survivors that no port can show | `signoff` mutants, doc/checks.rst |
+| equivalence, crossings, structure | clean | pass | `signoff` equiv, rtl, crossings, structure |
+| cells | about 32,000 (64,000 planned in the limits) | 37,576 synthesized (36,520 without buffers and ties), 43,401 placed | `signoff` size, placement |
 | outline | height 1.3 x width, 56% start | 1,276.8 x 1,659.84 um, 56.0% at floorplan, 58.6% routed | doc/floorplan.rst |
-| setup, every mode and corner | 0 ns slack | +0.701 ns | runs/7_chain_ends_and_skew.rst |
-| hold, every mode and corner | 0 ns slack | +0.064 ns | runs/7_chain_ends_and_skew.rst |
-| clock insertion delay | 2.7 ns | 1.737 ns (slow), 1.249 (typical), 0.956 (fast) | `make clock-check`, runs/7_chain_ends_and_skew.rst |
-| clock skew, flops and memory clock pins | 0.6 ns | 0.362 ns (slow), 0.308 (typical), 0.265 (fast) | `make clock-check`, runs/7_chain_ends_and_skew.rst |
-| static IR drop | 3% per rail | 0.065% at 30.7 mW | runs/6_route.rst |
-| router and antenna violations | none | 0 and 0 | runs/6_route.rst |
-| DRC, LVS | clean | not finished | |
+| setup, every mode and corner | 0 ns slack | +0.701 ns (func, slow), TNS 0 | `signoff` slack |
+| hold, every mode and corner | 0 ns slack | +0.064 ns (fast) | `signoff` slack |
+| clock insertion delay | 2.7 ns | 1.737 ns (slow), 1.249 (typical), 0.956 (fast) | `make clock-check`, runs/9_clean_signoff.rst |
+| clock skew, flops and memory clock pins | 0.6 ns | 0.362 ns (slow), 0.308 (typical), 0.265 (fast) | `make clock-check`, runs/9_clean_signoff.rst |
+| static IR drop | 3% per rail | 0.030% at 30.43 mW | `signoff` ir, power |
+| router violations, antennas | none | 0, pass | `signoff` routing, antenna |
+| DRC | no marker | 0 markers, main rules of the kit's deck (590) | `signoff` drc |
+| LVS | clean | clean, 116,938 instances, 43,768 nets, 184 ports | `signoff` lvs |
 | Liberty arcs against own STA | within 3% | 0.117% worst (fast), 0.107% (slow), 0.089% (typical), 706 arcs each | `make views-check`, doc/integration.rst |
 | east feed pins mirror the west | exact | pass | `make check-floorplan` |
-| scan shift through every chain | pass | pass, chains of 688 (7) and 75 | doc/checks.rst |
-| no control output unknown after reset | none | pass, RTL, placed and final netlist | runs/7_chain_ends_and_skew.rst |
-| TopMetal2 empty | empty | pass | doc/checks.rst |
+| scan shift through every chain | pass | pass, chains of 688 (6), 687 and 75 flops, final netlist | `make scan-check`, doc/checks.rst |
+| no control output unknown after reset | none | pass, RTL and final netlist | `make reset-check` |
+| TopMetal2 empty | empty | pass, DEF, GDS and memories | `make topmetal2-check` |
 
 ## What is closed and open
 
@@ -57,12 +58,14 @@ Closed:
 - the layout flow through placement, scan stitching, clock tree, routing and GDS (flow/), with
   its floorplan check, and equivalence of the placed netlist with the RTL in CI;
 - every clock-domain crossing listed with its scheme and reason;
+- the whole sign-off, SIGNOFF PASS with an empty signoff/pending, and its figures recorded in
+  runs/signoff.csv;
 - the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners, final netlist,
   SPEF, SDC by mode) from `make views`, with every port arc within 3% of the layout's own timing.
 
-Open:
-- DRC and LVS, and the whole sign-off run in both modes;
-- `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (doc/design_review.rst, DR-13);
+Open and known weaknesses:
+- `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (doc/design_review.rst, DR-13), and the
+  design at 3 has 37,576 cells against the estimate of about 32,000;
 - three mutants survive within the bars: lost resets of `u_llr_store.wait_timeout` and
   `u_rotator.rotated_valid`, and the slope term of `u_interpolator.pair_valid` stuck at 1. No
   port sequence that the specification allows tells them from the design, as doc/checks.rst
@@ -73,9 +76,13 @@ Open:
   (doc/floorplan.rst, Clock tree);
 - the wire corners of the sign-off timing and of the views scale one nominal extraction's
   capacitance by 1.12 and 0.88, since the PDK has no reference extraction rules per corner;
+- the kit's extra DRC rules and its density rules were not run (no metal fill is drawn);
+- the rtl check rests on random simulation for 247 of its 15,998 compare points
+  (`u_detector.error_phase`); the equivalence check of the netlist is a full proof;
 - `tests/run_bench.sh` with `DESIGN_FILES` set to the synthesized netlist fails from edge 16 of
   the `stalls` run with the simulator's own cell models, while sign-off's gate-level simulation
-  passes every run on both netlists; the cause is not found.
+  passes every run on both netlists; the cause is not found;
+- a whole sign-off run takes close to two hours and 31 GB, most of it in the power group.
 
 ## Using the repository
 
@@ -86,7 +93,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make test` | the landing checks (CI runs this): model sweep, vectors and schedule up to date, unit tests, bench with coverage and mutants, the flow through placement, equivalence, early sign-off |
 | `make bench` | the top-level testbench, every run |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views`, `make views-check` | the hand-off views under build/views, and their port arcs against the layout's own timing |
 | `make place`, `make groute`, `make cts` | layout stages, each saving a database under build/flow |
 | `make vectors`, `make schedule` | regenerate the test vectors and the engine schedule |
