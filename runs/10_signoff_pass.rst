@@ -54,3 +54,8 @@ at 4.99% to 5.04%).
 Left out: the kit's extra DRC rules and its density rules (``extra_rules =
 false``, no fill). The three surviving mutants are the ones argued in
 doc/checks.rst.
+
+The hand-off views were then built and checked in the clean clone of run 9,
+brought to commit ``e8bc7b1`` (``make views-check views-check-fault``). They
+gave the same worst arcs as in the working build: 0.107% at slow
+(``reg_rdata[0]``), 0.089% at typical and 0.117% at fast.
