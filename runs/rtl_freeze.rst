@@ -32,3 +32,11 @@ the floorplan of the frozen netlist.
 
 The misses still open at freeze are all in the layout (clock skew at the slow
 corner, the ends of four scan chains) and are listed in signoff/pending.
+
+Since the freeze
+----------------
+
+No file under rtl/ has changed. The layout misses above were mended in the
+layout stages (runs/7_chain_ends_and_skew.rst), and the whole sign-off of
+that layout passed with nothing pending (runs/10_signoff_pass.rst). The
+testbench gained runs that catch two more mutants, without any RTL change.
