@@ -52,7 +52,9 @@ views check included (four arcs of ``feed_out_valid`` scaled by 1.05 failed
 at 4.99% to 5.04%).
 
 Left out: the kit's extra DRC rules and its density rules (``extra_rules =
-false``, no fill). The three surviving mutants are the ones argued in
+false``, no fill). A run of DRC alone with the extra rules, from a scratch copy
+of the configuration, was stopped after 75 minutes at one core and 16 GB,
+still in the step that holds the GDS to the database, before any rule ran. The three surviving mutants are the ones argued in
 doc/checks.rst.
 
 The hand-off views were then built and checked in the clean clone of run 9,
