@@ -71,3 +71,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_iteration_cycles"   # FIGURE iteration_cycles of the workload run
 max = 11000
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"             # 1,276.8 x 1,659.84 um: height 1.3 x width, 56% starting utilization
+max = 2119300
