@@ -4,7 +4,7 @@ LEF_FAULT_DIR = $(VIEWS_DIR)/lef_fault
 LEF_FAULT_ANTENNA_PIN = llr_in_valid
 LEF_FAULT_FEED_PIN = feed_out_data[3]
 
-.PHONY: lef-check lef-check-fault
+.PHONY: lef-check lef-check-fault scan-description
 
 # ANTENNA AREAS FROM THE LAYOUT
 # Gate and diffusion area on the net of every signal pin, summed in the router session from the
@@ -38,3 +38,13 @@ lef-check-fault: $(VIEWS_DIR)/suleja_cas.lef $(ANTENNA_TABLE)
 	done; \
 	[ $$failed -eq 0 ] && echo "lef-check-fault: every broken copy failed as it must"
 
+# SCAN DESCRIPTION
+# Written from the walk of the delivered netlist, so that its names are the chip's.
+$(VIEWS_DIR)/suleja_cas_scan.txt $(VIEWS_DIR)/suleja_cas_scan.def &: $(VIEWS_DIR)/suleja_cas.v scripts/scan_chains.py
+	@mkdir -p $(VIEWS_WORK)/logs
+	@python3 scripts/scan_chains.py $(VIEWS_DIR)/suleja_cas.v --describe $(VIEWS_DIR)/suleja_cas_scan.txt \
+		--def $(VIEWS_DIR)/suleja_cas_scan.def > $(VIEWS_WORK)/logs/scan.log 2>&1 || \
+		{ cat $(VIEWS_WORK)/logs/scan.log; rm -f $(VIEWS_DIR)/suleja_cas_scan.txt $(VIEWS_DIR)/suleja_cas_scan.def; false; }
+	@grep -E "^(chain [0-9]|shift|scan flops)" $(VIEWS_WORK)/logs/scan.log
+
+scan-description: $(VIEWS_DIR)/suleja_cas_scan.txt $(VIEWS_DIR)/suleja_cas_scan.def
