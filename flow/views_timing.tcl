@@ -2,6 +2,8 @@ source flow/config.tcl
 set_thread_count $::env(VIEWS_THREADS)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
+set ::views_mode $::env(VIEWS_MODE)
+set library $::env(VIEWS_LIBRARY)
 
 # LIBRARIES
 # One corner a session: with several loaded, the model of the fast corner would take the slow
@@ -23,4 +25,4 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING MODEL
-write_timing_model -library_name suleja_cas_$corner -cell_name suleja_cas $views_dir/suleja_cas_$corner.lib
+write_timing_model -library_name $library -cell_name suleja_cas $views_dir/$library.lib

@@ -11,8 +11,14 @@ VIEWS_CAPACITANCE_slow = 1.12
 VIEWS_CAPACITANCE_typ = 1.00
 VIEWS_CAPACITANCE_fast = 0.88
 
+# The functional models keep the plain corner names, and the shift models carry the mode.
+VIEWS_LIBRARY_func = suleja_cas_
+VIEWS_LIBRARY_shift = suleja_cas_shift_
+FUNC_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_LIBRARY_func)$(corner).lib)
+SHIFT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_LIBRARY_shift)$(corner).lib)
+
 VIEWS_FILES = $(VIEWS_DIR)/suleja_cas.gds $(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/suleja_cas_$(corner).spef $(VIEWS_DIR)/suleja_cas_$(corner).lib) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/suleja_cas_$(corner).spef) $(FUNC_LIBS) $(SHIFT_LIBS) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/suleja_cas_$(mode).sdc)
 VIEWS_FIGURES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/timer_$(corner).txt)
 views_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) FLOW_BUILD_DIR=$(FLOW_DIR)
@@ -51,11 +57,20 @@ $(VIEWS_DIR)/suleja_cas_%.spef: $(VIEWS_WORK)/nominal.spef
 	@[ -n "$(VIEWS_CAPACITANCE_$*)" ] && grep -q "^\*D_NET" $@ || { echo "views: no parasitics for corner $*"; rm -f $@; false; }
 
 # TIMING MODELS
-$(VIEWS_DIR)/suleja_cas_%.lib: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash flow/views_timing.tcl \
-		flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC)
-	@echo "views: timing model, $* corner"
-	@$(views_session) VIEWS_CORNER=$* $(LAYOUT) flow/views_timing.tcl \
-		> $(VIEWS_WORK)/logs/timing_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/timing_$*.log; false; }
+# One session writes one model: the mode's constraints, the corner's libraries and parasitics.
+define views_model
+	@echo "views: timing model, $(1) mode, $* corner"
+	@$(views_session) VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_LIBRARY=$(basename $(@F)) $(LAYOUT) flow/views_timing.tcl \
+		> $(VIEWS_WORK)/logs/timing_$(1)_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/timing_$(1)_$*.log; false; }
+endef
+
+$(FUNC_LIBS): $(VIEWS_DIR)/$(VIEWS_LIBRARY_func)%.lib: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash \
+		flow/views_timing.tcl flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC)
+	$(call views_model,func)
+
+$(SHIFT_LIBS): $(VIEWS_DIR)/$(VIEWS_LIBRARY_shift)%.lib: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash \
+		flow/views_timing.tcl flow/config.tcl constraints/suleja_cas_views.sdc $(SHIFT_SDC)
+	$(call views_model,shift)
 
 # CONSTRAINTS
 $(VIEWS_DIR)/suleja_cas_%.sdc: $(VIEWS_DIR)/suleja_cas_slow.spef $(VIEWS_WORK)/layout.hash flow/views_constraints.tcl \
