@@ -3,7 +3,7 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift
 VIEWS_THREADS = 4
-VIEWS_FAULT_PIN = feed_out_valid
+VIEWS_UNTIMED = scan_en test_mode                # held by case analysis in every mode
 
 # Capacitance of each corner against the nominal extraction: the spread of the kit's Magic-derived
 # maximum and minimum rule sets about their nominal set.
@@ -20,7 +20,10 @@ SHIFT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_LIBRARY_shif
 VIEWS_FILES = $(VIEWS_DIR)/suleja_cas.gds $(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/suleja_cas_$(corner).spef) $(FUNC_LIBS) $(SHIFT_LIBS) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/suleja_cas_$(mode).sdc)
-VIEWS_FIGURES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/timer_$(corner).txt)
+VIEWS_PAIRS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(mode):$(corner):$(VIEWS_DIR)/$(VIEWS_LIBRARY_$(mode))$(corner).lib:$(VIEWS_WORK)/timer_$(mode)_$(corner).txt))
+VIEWS_FIGURES = $(foreach pair,$(VIEWS_PAIRS),$(lastword $(subst :, ,$(pair))))
+VIEWS_CHECK_FLAGS = $(foreach port,$(VIEWS_UNTIMED),--untimed $(port))
 views_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) FLOW_BUILD_DIR=$(FLOW_DIR)
 
 .PHONY: views views-check views-check-fault
@@ -83,32 +86,47 @@ views: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$NF, $$5 }'
 
 # CHECK
-# The routed layout is timed by itself at each corner on the same parasitics and constraints, and
-# every port arc of that corner's Liberty must agree with it within 3%.
-$(VIEWS_WORK)/timer_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash scripts/check_views_sta.tcl \
-		flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC)
-	@echo "views-check: timing the routed layout, $* corner"
-	@CHECK_CORNER=$* CHECK_VIEWS_DIR=$(VIEWS_DIR) CHECK_OUTPUT=$@.part FLOW_BUILD_DIR=$(FLOW_DIR) \
-		openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views_sta.tcl \
-		> $(VIEWS_WORK)/logs/timer_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/timer_$*.log; rm -f $@.part; false; }
-	@! grep -q "^Error" $(VIEWS_WORK)/logs/timer_$*.log || { grep "^Error" $(VIEWS_WORK)/logs/timer_$*.log; rm -f $@.part; false; }
+# The routed layout is timed by itself in each mode at each corner on the same parasitics and
+# constraints, and every port arc of that model must agree with it within 3%.
+define views_timer
+	@echo "views-check: timing the routed layout, $(1) mode, $* corner"
+	@CHECK_MODE=$(1) CHECK_CORNER=$* CHECK_VIEWS_DIR=$(VIEWS_DIR) CHECK_OUTPUT=$@.part CHECK_THREADS=$(VIEWS_THREADS) \
+		FLOW_BUILD_DIR=$(FLOW_DIR) openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views_sta.tcl \
+		> $(VIEWS_WORK)/logs/timer_$(1)_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/timer_$(1)_$*.log; rm -f $@.part; false; }
+	@! grep -q "^Error" $(VIEWS_WORK)/logs/timer_$(1)_$*.log || \
+		{ grep "^Error" $(VIEWS_WORK)/logs/timer_$(1)_$*.log; rm -f $@.part; false; }
 	@mv $@.part $@
+endef
+
+$(VIEWS_WORK)/timer_func_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash scripts/check_views_sta.tcl \
+		flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC)
+	$(call views_timer,func)
+
+$(VIEWS_WORK)/timer_shift_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash scripts/check_views_sta.tcl \
+		flow/config.tcl constraints/suleja_cas_views.sdc $(SHIFT_SDC)
+	$(call views_timer,shift)
 
 views-check: $(VIEWS_FILES) $(VIEWS_FIGURES)
-	@python3 scripts/check_views.py $(foreach corner,$(VIEWS_CORNERS),\
-		$(corner):$(VIEWS_DIR)/suleja_cas_$(corner).lib:$(VIEWS_WORK)/timer_$(corner).txt)
+	@python3 scripts/check_views.py $(VIEWS_CHECK_FLAGS) $(VIEWS_PAIRS)
 
-# A copy of the slow Liberty in which the clock-to-output tables of one pin are 5% slower must fail
-# the check on those arcs alone.
-views-check-fault: $(VIEWS_DIR)/suleja_cas_slow.lib $(VIEWS_WORK)/timer_slow.txt
-	@rm -rf $(VIEWS_DIR)/fault && mkdir -p $(VIEWS_DIR)/fault
-	@python3 scripts/check_views_fault.py $(VIEWS_DIR)/suleja_cas_slow.lib $(VIEWS_DIR)/fault/suleja_cas_slow.lib \
-		--pin $(VIEWS_FAULT_PIN) --factor 1.05
-	@python3 scripts/check_views.py slow:$(VIEWS_DIR)/fault/suleja_cas_slow.lib:$(VIEWS_WORK)/timer_slow.txt \
-		> $(VIEWS_DIR)/fault/check.log; status=$$?; cat $(VIEWS_DIR)/fault/check.log; \
-	if [ $$status -ne 1 ]; then echo "views-check-fault: the broken Liberty did not fail on its arcs (exit $$status)"; false; \
-	elif grep "^FAIL" $(VIEWS_DIR)/fault/check.log | grep -qv " $(VIEWS_FAULT_PIN) "; then \
-		echo "views-check-fault: arcs of other pins failed too"; false; \
-	elif ! grep -q "^FAIL slow $(VIEWS_FAULT_PIN) " $(VIEWS_DIR)/fault/check.log; then \
-		echo "views-check-fault: no arc of $(VIEWS_FAULT_PIN) failed"; false; \
-	else echo "views-check-fault: failed as it must"; fi
+# FAULTS
+# A copy of one model in which the clock-to-output tables of one pin are 5% slower must fail the
+# check on those arcs alone, with the other models as they are. Arguments: mode, corner, pin.
+define views_fault
+	@rm -rf $(VIEWS_DIR)/fault/$(1)_$(2) && mkdir -p $(VIEWS_DIR)/fault/$(1)_$(2)
+	@python3 scripts/check_views_fault.py $(VIEWS_DIR)/$(VIEWS_LIBRARY_$(1))$(2).lib \
+		$(VIEWS_DIR)/fault/$(1)_$(2)/$(VIEWS_LIBRARY_$(1))$(2).lib --pin $(3) --factor 1.05
+	@python3 scripts/check_views.py $(VIEWS_CHECK_FLAGS) \
+		$(patsubst $(1):$(2):$(VIEWS_DIR)/%,$(1):$(2):$(VIEWS_DIR)/fault/$(1)_$(2)/%,$(VIEWS_PAIRS)) \
+		> $(VIEWS_DIR)/fault/$(1)_$(2)/check.log; status=$$?; cat $(VIEWS_DIR)/fault/$(1)_$(2)/check.log; \
+	if [ $$status -ne 1 ]; then echo "views-check-fault: the broken $(1) $(2) model did not fail on its arcs (exit $$status)"; false; \
+	elif grep "^FAIL" $(VIEWS_DIR)/fault/$(1)_$(2)/check.log | grep -qv "^FAIL $(1) $(2) $(3) "; then \
+		echo "views-check-fault: arcs of other pins or models failed too"; false; \
+	elif ! grep -q "^FAIL $(1) $(2) $(3) " $(VIEWS_DIR)/fault/$(1)_$(2)/check.log; then \
+		echo "views-check-fault: no arc of $(3) failed"; false; \
+	else echo "views-check-fault: the broken $(1) $(2) model failed as it must"; fi
+endef
+
+views-check-fault: $(VIEWS_FILES) $(VIEWS_FIGURES)
+	$(call views_fault,func,slow,feed_out_valid)
+	$(call views_fault,shift,fast,reg_ack)

@@ -5,6 +5,8 @@ import re
 import sys
 
 LIMIT = 0.03
+MODES = ("func", "shift")
+CORNERS = ("slow", "typ", "fast")
 
 CHECK_TYPES = {
     "setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
@@ -151,18 +153,25 @@ def interpolate(axis, values, x):
 
 
 # ARCS OF THE MODEL
-def liberty_arcs(path, cell_name):
+def liberty_arcs(path, library_name, cell_name):
     with open(path) as handle:
         root = parse_liberty(handle.read())
     libraries = root.find("library")
     if len(libraries) != 1:
         raise CannotRun(f"{path}: expected one library")
     library = libraries[0]
+    if library.args != [library_name]:
+        raise CannotRun(f"{path}: library {' '.join(library.args)}, expected {library_name}")
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
     cells = [cell for cell in library.find("cell") if cell.args == [cell_name]]
     if len(cells) != 1:
         raise CannotRun(f"{path}: no cell {cell_name}")
     pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
+    directions = {pin.args[0]: "clock" if pin.attributes.get("clock") == "true" else pin.attributes.get("direction")
+                  for pin in cells[0].find("pin")}
+    for bus in cells[0].find("bus"):
+        directions.update({pin.args[0]: pin.attributes.get("direction", bus.attributes.get("direction"))
+                           for pin in bus.find("pin")})
 
     # Several groups of one arc are merged as a timer reads them: the latest for a late delay or a
     # check, the earliest for an early delay.
@@ -195,14 +204,17 @@ def liberty_arcs(path, cell_name):
                     for arc_kind, related_edge, merge in names:
                         key = (pin.args[0], related, arc_kind, related_edge, pin_edge)
                         arcs.setdefault(key, (merge, [], capacitance))[1].append(model)
-    return arcs, skipped
+    return arcs, skipped, directions
 
 
 # TIMER FIGURES
-def timer_arcs(path):
+def timer_arcs(path, mode, corner):
     arcs = {}
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
+        header = handle.readline().split()
+        if header != ["mode", mode, "corner", corner]:
+            raise CannotRun(f"{path}: first line names {' '.join(header[1::2]) or 'nothing'}, expected {mode} {corner}")
+        for number, line in enumerate(handle, 2):
             words = line.split()
             if len(words) != 10:
                 raise CannotRun(f"{path}:{number}: expected ten fields")
@@ -229,12 +241,21 @@ def operating_point(kind, related_slew, pin_slew, load, capacitance):
 
 
 # COMPARISON
-def compare(corner, liberty_path, timer_path, cell_name):
-    model, skipped = liberty_arcs(liberty_path, cell_name)
-    timer = timer_arcs(timer_path)
+def compare(mode, corner, liberty_path, timer_path, cell_name, untimed):
+    library_name = f"{cell_name}_{corner}" if mode == "func" else f"{cell_name}_{mode}_{corner}"
+    model, skipped, directions = liberty_arcs(liberty_path, library_name, cell_name)
+    timer = timer_arcs(timer_path, mode, corner)
     if not model:
         raise CannotRun(f"{liberty_path}: no port arcs")
+    corner = f"{mode} {corner}"
     failures, rows = [], []
+
+    # A port that lost its budget or its clock has no arcs in either view, so every port but the
+    # clocks and the test controls must have a setup or delay arc.
+    timed = {key[0] for key in set(model) | set(timer) if key[2] in ("setup", "clock_late", "combinational_late")}
+    for name, direction in sorted(directions.items()):
+        if direction in ("input", "output") and name not in untimed and name not in timed:
+            failures.append(f"FAIL {corner} {name}: {direction} without a setup or delay arc")
     for key in sorted(set(model) - set(timer)):
         failures.append(f"FAIL {corner} {' '.join(key)}: in the Liberty, not found by the timer")
     for key in sorted(set(timer) - set(model)):
@@ -266,20 +287,29 @@ def compare(corner, liberty_path, timer_path, cell_name):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the port arcs of Liberty views with the timer's own figures.")
-    parser.add_argument("pairs", nargs="+", metavar="CORNER:LIBERTY:FIGURES")
+    parser.add_argument("views", nargs="+", metavar="MODE:CORNER:LIBERTY:FIGURES")
     parser.add_argument("--cell", default="suleja_cas")
+    parser.add_argument("--untimed", action="append", default=[], metavar="PORT", help="an input held by case analysis")
     arguments = parser.parse_args()
     failures = []
     try:
-        for pair in arguments.pairs:
-            corner, liberty_path, timer_path = pair.split(":")
-            failures += compare(corner, liberty_path, timer_path, arguments.cell)
+        views = {}
+        for view in arguments.views:
+            mode, corner, liberty_path, timer_path = view.split(":")
+            if (mode, corner) in views:
+                raise CannotRun(f"{mode} {corner} is given twice")
+            views[(mode, corner)] = (liberty_path, timer_path)
+        missing = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in views]
+        if missing:
+            raise CannotRun(f"no model for {', '.join(missing)}")
+        for (mode, corner), (liberty_path, timer_path) in views.items():
+            failures += compare(mode, corner, liberty_path, timer_path, arguments.cell, set(arguments.untimed))
     except (CannotRun, OSError, ValueError) as error:
         print(f"FAIL cannot run: {error}")
         return 2
     for line in failures:
         print(line)
-    print(f"views-check: {'FAIL' if failures else 'PASS'}, {len(failures)} arcs over {LIMIT:.0%} or unmatched")
+    print(f"views-check: {'FAIL' if failures else 'PASS'}, {len(failures)} arcs or ports over {LIMIT:.0%}, unmatched or untimed")
     return 1 if failures else 0
 
 

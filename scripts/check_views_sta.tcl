@@ -1,6 +1,7 @@
 source flow/config.tcl
-set_thread_count 4
+set_thread_count $::env(CHECK_THREADS)
 set corner $::env(CHECK_CORNER)
+set ::views_mode $::env(CHECK_MODE)
 set views_dir $::env(CHECK_VIEWS_DIR)
 
 # DESIGN
@@ -19,9 +20,10 @@ set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 
 # RECORDS
-# One line an arc: pin, related pin or clock, kind, related edge, pin edge, value and scale in ns,
-# related and pin slews in ns, load in pF.
+# A line with the mode and corner, then one line an arc: pin, related pin or clock, kind, related
+# edge, pin edge, value and scale in ns, related and pin slews in ns, load in pF.
 set report [open $::env(CHECK_OUTPUT) w]
+puts $report "mode $::views_mode corner $corner"
 proc record {args} { puts $::report [join $args " "] }
 proc edge {transition} { expr {$transition in {^ rise} ? "rise" : "fall"} }
 proc clock_slew {clock} { get_property [lindex [get_property $clock sources] 0] slew_max }
