@@ -19,7 +19,8 @@ SHIFT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_LIBRARY_shif
 
 VIEWS_FILES = $(VIEWS_DIR)/suleja_cas.gds $(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/suleja_cas_$(corner).spef) $(FUNC_LIBS) $(SHIFT_LIBS) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/suleja_cas_$(mode).sdc)
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/suleja_cas_$(mode).sdc) \
+	$(VIEWS_DIR)/suleja_cas_scan.txt $(VIEWS_DIR)/suleja_cas_scan.def
 VIEWS_PAIRS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	$(mode):$(corner):$(VIEWS_DIR)/$(VIEWS_LIBRARY_$(mode))$(corner).lib:$(VIEWS_WORK)/timer_$(mode)_$(corner).txt))
 VIEWS_FIGURES = $(foreach pair,$(VIEWS_PAIRS),$(lastword $(subst :, ,$(pair))))
