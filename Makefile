@@ -5,6 +5,7 @@ include mk/handoff.mk
 include mk/checks.mk
 include mk/clock.mk
 include mk/signoff.mk
+include mk/netsim.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence
