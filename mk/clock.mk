@@ -4,10 +4,13 @@ CLOCK_CORNERS = slow typ fast
 CLOCK_MODES = func shift
 CLOCK_THREADS = 3
 
-.PHONY: clock-check clock-check-fault
+.PHONY: clock-check clock-check-fault clock-check-fault-slew
+
+# Capacitance of each corner against the nominal extraction, the same factors as the timing views'.
+CLOCK_CAPACITANCES = slow:$(VIEWS_CAPACITANCE_slow) typ:$(VIEWS_CAPACITANCE_typ) fast:$(VIEWS_CAPACITANCE_fast)
 
 # one openroad session for a corner and a mode: folder, DEF, corner, mode
-clock_session = CLOCK_CORNER=$(3) CLOCK_MODE=$(4) CLOCK_DEF=$(2) CLOCK_OUT=$(1) \
+clock_session = CLOCK_CAPACITANCE=$$(echo " $(CLOCK_CAPACITANCES) " | sed -n "s/.* $(3):\([^ ]*\) .*/\1/p") CLOCK_CORNER=$(3) CLOCK_MODE=$(4) CLOCK_DEF=$(2) CLOCK_OUT=$(1) \
 	openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/check_clock_tree.tcl > $(1)/$(3)_$(4).log 2>&1
 
 # CLOCK TREE
@@ -43,3 +46,20 @@ clock-check-fault:
 	@grep -q "not reached from a clock port" $(CLOCK_DIR)/fault/slow_func.log || \
 		{ echo "clock-check-fault: the check failed, but not on the unclocked flops"; false; }
 	@echo "clock-check-fault: the broken DEF failed as it must"
+	@$(MAKE) --no-print-directory clock-check-fault-slew
+
+# A copy of the functional constraints whose clock-path limit is lowered to 0.10 ns, below the
+# slowest edges of the tree. The check must fail at the slow corner on that limit.
+clock-check-fault-slew:
+	@rm -rf $(CLOCK_DIR)/fault_slew && mkdir -p $(CLOCK_DIR)/fault_slew
+	@cp $(CLOCK_SOURCE_DEF) $(CLOCK_DIR)/fault_slew/final.def
+	@sed 's/^set_max_transition -clock_path [0-9.]* /set_max_transition -clock_path 0.10 /' $(FUNC_SDC) \
+		> $(CLOCK_DIR)/fault_slew/func.sdc
+	@grep -q "^set_max_transition -clock_path 0.10 " $(CLOCK_DIR)/fault_slew/func.sdc || \
+		{ echo "clock-check-fault-slew: no clock-path limit found to lower"; false; }
+	@if CLOCK_SDC=$(CLOCK_DIR)/fault_slew/func.sdc $(call clock_session,$(CLOCK_DIR)/fault_slew,$(CLOCK_DIR)/fault_slew/final.def,slow,func); then \
+		echo "clock-check-fault-slew: the lowered limit passed"; false; fi
+	@grep -E "^    |^(PASS|FAIL) " $(CLOCK_DIR)/fault_slew/slow_func.log
+	@grep -q "^FAIL slow func: .*slew [0-9.]* ns at .* over 0.100" $(CLOCK_DIR)/fault_slew/slow_func.log || \
+		{ echo "clock-check-fault-slew: the check failed, but not on the clock-path transition"; false; }
+	@echo "clock-check-fault-slew: the lowered limit failed as it must"

@@ -45,7 +45,7 @@ foreach cell $macro_cells {
     lappend lefs [view $platform/lef/$cell.lef $kit/sg13g2_sram/lef/$cell.lef]
     lappend libs [view $platform/lib/${cell}_$macro_view.lib $kit/sg13g2_sram/lib/${cell}_$macro_view.lib]
 }
-set sdc_file constraints/suleja_cas_$mode.sdc
+set sdc_file [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/suleja_cas_$mode.sdc"}]
 set rules $platform/IHP_rcx_patterns.rules
 foreach path [concat $lefs $libs $sdc_file $rules $def_file] { need_file $path }
 
@@ -58,9 +58,13 @@ if {[llength [get_cells *]] == 0} { fail "$def_file holds no instances" }
 # PARASITICS
 # One extraction with the flow's rules, written and read back, since the timer sees only what a
 # SPEF gives it.
+# The corner's capacitance is the nominal extraction scaled, as for the timing views.
+set capacitance [expr {[info exists ::env(CLOCK_CAPACITANCE)] ? $::env(CLOCK_CAPACITANCE) : ""}]
+if {![string is double -strict $capacitance] || $capacitance <= 0} { fail "no capacitance factor for the $corner corner" }
 set spef $out_dir/${corner}_$mode.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
+adjust_rc -cc_factor $capacitance -gndc_factor $capacitance
 write_spef $spef
 need_file $spef
 
@@ -249,6 +253,18 @@ proc worst_slew {pins threshold} {
     list $worst $worst_pin $over
 }
 set threshold [expr {$sdc_limit ne "" ? $sdc_limit : $signoff_slew}]
+
+# Every tree pin with its worse edge, slowest first, for the run records.
+set slew_lines {}
+dict for {pin_name pin} $tree_pins {
+    set cell [get_cells -of_objects $pin]
+    lappend slew_lines [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] \
+        $pin_name [get_property [get_lib_cells -of_objects $cell] name]]
+}
+set stream [open $out_dir/${corner}_${mode}_slews.txt w]
+puts $stream "slew pin cell"
+foreach line [lsort -real -decreasing -index 0 $slew_lines] { puts $stream [format "%.4f %s %s" {*}$line] }
+close $stream
 lassign [worst_slew $tree_pins $threshold] tree_slew tree_slew_pin tree_over
 set clock_pins [dict filter $tree_pins script {pin_name pin} { get_property $pin is_clock }]
 lassign [worst_slew $clock_pins $threshold] pin_slew pin_slew_pin pin_over
@@ -266,6 +282,9 @@ puts [format "slew: %d tree pins, worst %.3f ns at %s, %d over %.3f ns" \
     [dict size $tree_pins] $tree_slew $tree_slew_pin $tree_over $threshold]
 puts [format "slew: %d clock pins, worst %.3f ns at %s, %d over %.3f ns (%s)" \
     [dict size $clock_pins] $pin_slew $pin_slew_pin $pin_over $threshold $limit_text]
+foreach line [lrange [lsort -real -decreasing -index 0 $slew_lines] 0 4] {
+    if {[lindex $line 0] > $threshold} { puts [format "    over: %.3f ns at %s (%s)" {*}$line] }
+}
 
 # VERDICT
 foreach problem [lrange $problems 0 19] { puts "    $problem" }
