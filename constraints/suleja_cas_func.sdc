@@ -14,6 +14,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# CLOCK-PATH TRANSITION
+# Every pin of both trees, clock gates and memory clock pins included. The floorplan notes (Clock
+# tree) derive the value from what the flops and the memory clock pins accept at the slow corner.
+set_max_transition -clock_path 0.15 [get_clocks {core_clk cfg_clk}]
+
 # TEST CONTROLS
 # Functional mode holds the scan muxes and clock-gate test enables off.
 set_case_analysis 0 [get_ports scan_en]

@@ -174,19 +174,61 @@ Both clock pins enter at the middle of the north edge. The trees are built
 after legal placement with clusters of at most eight sinks, since the kit's
 fanout limit of 8 holds for clock pins too, and a skew limit of 0.3 ns.
 
+No vertical wire crosses a memory, because Metal1 to Metal4 are blocked over
+it and Metal5 runs east and west. A tree net with loads on both sides of a
+memory therefore detours round the east end of the column, and in run 7 such
+nets were 1,000 to 1,800 um long and gave the slow edges at their far loads.
+The means channel, the burst channel and the band north of the column are
+closed by memories on both sides, so each gets a tap buffer at its east
+mouth that takes every clock pin inside it before the tree is built. The tree
+builder balances the branch behind a tap against the rest, as it does behind
+a clock gate, and no tree net spans a memory.
+
 The memories' clock pins are left out of the tree. Built with them, the tree
 clocked the memories about 175 ps ahead of the first register, and after
 routing the skew at slow reached 0.673 ns. Each memory is instead hung on the
 finished tree by an ``sg13g2_buf_8`` beside its clock pin, fed from the net
-of the nearest leaf buffer that has a free fanout and no clock gate above it.
-The plan's early memory clock is therefore not built, and the write hold of
-the memories is met with delay cells. Tree buffers whose loads see edges over
-0.1 ns in the placement estimate are raised one size, because the routes
-round the memories are longer than the estimate.
+of the nearest leaf buffer that has a free fanout and no clock gate above it,
+counting the way round the memories. Where no such leaf lies within 100 um,
+as for ``u_burst1`` in the burst channel, a net one level further up serves,
+and that memory is clocked one buffer ahead of its registers. The write hold
+of the memories is met with delay cells.
 
-On the routed design core_clk reaches its 4,820 sinks at 1.375 to 1.737 ns
-and cfg_clk its 75 sinks at 0.501 to 0.515 ns at the slow corner, inside the
-limits of 2.7 ns of insertion delay and 0.6 ns of skew.
+Clock-path transition
+~~~~~~~~~~~~~~~~~~~~~
+
+Both mode constraints limit the transition on every clock path to 0.15 ns.
+The value comes from what the clock pins accept at the slow corner:
+
+- The memories' Liberty allows 0.595 ns at A_CLK and is characterized up to
+  that slew. Their clock-to-output time grows by about 0.17 ps for each
+  picosecond of clock slew between 0.107 and 0.192 ns, by 0.21 ps up to
+  0.35 ns and by 0.35 ps beyond.
+- The scan flops are characterized up to 2.5 ns, but their clock-to-output
+  time grows by 0.44 ps for each picosecond of clock slew between 0.097 and
+  0.174 ns (``sg13g2_sdfrbpq_1``, 24 fF load).
+- Sign-off holds register and memory clock pins to 0.15 ns at the typical
+  corner.
+
+At 0.15 ns a flop's clock-to-output time is within about 25 ps of its value
+at 0.097 ns and a memory's within 10 ps of its value at 0.107 ns, under a
+tenth of the setup uncertainty of 0.26 ns. The limit holds at the slow
+corner, where edges are slowest, so sign-off's typical limit is met with
+margin. The limit
+binds every pin of the tree: buffers, clock gates, the channel taps and the
+memory clock pins.
+
+The kit has one clock gate, ``sg13g2_slgcp_1``. A lone first buffer behind a
+gate is moved beside it, so that the gate drives a few microns of wire, and
+is lowered from ``sg13g2_buf_16`` to ``sg13g2_buf_8`` where its own loads
+allow. The tree nets are then sized on global-route parasitics, which see the
+detours: every buffer whose loads see more than 0.12 ns is raised a size,
+until none is.
+
+On the routed design of run 11, core_clk reaches its 4,820 sinks at 1.476 to
+1.735 ns and cfg_clk its 75 sinks at 0.711 to 0.753 ns at the slow corner,
+inside the limits of 2.7 ns of insertion delay and 0.6 ns of skew, and the
+slowest tree pin sees 0.143 ns (``make clock-check``, runs/11_clock_tree.rst).
 
 Unit placement
 --------------

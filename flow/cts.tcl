@@ -20,15 +20,81 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# MEMORY COLUMN
+# No vertical wire crosses a memory: Metal1 to Metal4 are blocked over it and Metal5 runs across.
+# A clock net with loads on both sides of a memory detours round the east end of the column.
+set dbu [$block getDbUnitsPerMicron]
+set macros [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} \
+    [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]]
+set column_east [tcl::mathfunc::max {*}[lmap inst $macros { [$inst getBBox] xMax }]]
+
+# Manhattan distance, with the detour round every memory that lies between the two points
+proc route_distance {x1 y1 x2 y2} {
+    set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    foreach macro $::macros {
+        set box [$macro getBBox]
+        if {min($y1, $y2) >= [$box yMin] || max($y1, $y2) <= [$box yMax]} continue
+        if {max($x1, $x2) >= [$box xMax] || min($x1, $x2) <= [$box xMin]} continue
+        set distance [expr {$distance + 2 * ([$box xMax] - max($x1, $x2))}]
+    }
+    return $distance
+}
+
+# CHANNEL TAPS
+# Every channel that memories close on both sides, and the band north of the column, gets a tap
+# buffer at its east mouth that takes the clock pins inside it. The tree builder balances the
+# branch behind each tap against the rest, as behind a clock gate, and no tree net spans a memory.
+set channels {}
+foreach lower [lrange $macros 0 end-1] upper [lrange $macros 1 end] {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    if {[$high yMin] - [$low yMax] < 4 * round($macro_halo * $dbu)} continue
+    if {[$low xMax] < $column_east || [$high xMax] < $column_east} continue
+    lappend channels [list [$low yMax] [$high yMin]]
+}
+lappend channels [list [[[lindex $macros end] getBBox] yMax] [[$block getCoreArea] yMax]]
+
+set clock_port_net [[$block findBTerm core_clk] getNet]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set index 0
+foreach channel $channels {
+    lassign $channel bottom top
+    set pins {}
+    foreach iterm [$clock_port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$x < $column_east && $y > $bottom && $y < $top} { lappend pins $iterm }
+    }
+    if {![llength $pins]} continue
+    set name clktap_channel_$index
+    set tap [odb::dbInst_create $block $tap_master $name]
+    set net [odb::dbNet_create $block clknet_channel_$index]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect $clock_port_net
+    [$tap findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $tap setLocation [expr {$column_east - round(20 * $dbu)}] [expr {($bottom + $top) / 2}]
+    $tap setPlacementStatus PLACED
+    $tap setDoNotTouch 1
+    puts [format "%s: %d clock pins between y %.1f and %.1f um" $name [llength $pins] \
+        [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
+    incr index
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the clock pins as well, hence the cluster size.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # MEMORY BUFFERS
-# Each buffer takes the net that feeds the nearest leaf buffer with a spare fanout, so the memory
-# is clocked at about the time of that leaf's registers. Leaves behind a clock gate are passed
-# over, since they would gate the memory too.
+# Each buffer takes the net that feeds the nearest leaf buffer with a spare fanout, counting the
+# way round the memories, so the memory is clocked at about the time of that leaf's registers.
+# Leaves behind a clock gate are passed over, since they would gate the memory too. Where no leaf
+# within 100 um has a free fanout, a net one level further up serves, and that memory is clocked
+# one buffer earlier than its registers.
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -39,6 +105,19 @@ proc leaf_buffer {inst} {
         if {[$iterm isInputSignal] && ![is_register [$iterm getInst]]} { return 0 }
     }
     return 1
+}
+
+# Buffers between a tree buffer and the registers, itself included: a leaf buffer has height 1.
+proc buffer_height {inst} {
+    set height 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^clk(buf|tap)_} [$load getName]]} {
+            set height [expr {max($height, [buffer_height $load])}]
+        }
+    }
+    expr {$height + 1}
 }
 
 set memory_buffer [[ord::get_db] findMaster sg13g2_buf_8]
@@ -53,10 +132,23 @@ dict for {inst clock_net} $memory_clock {
         if {[driver_through_buffers $feed] ne [list port $clock_net]} continue
         if {[llength [$feed getITerms]] > 8} continue
         lassign [pin_center [$leaf findITerm X]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [route_distance $x $y $pin_x $pin_y]
         if {$distance < $best_distance} { set best_distance $distance; set best $feed }
     }
-    if {$best eq ""} { error "no leaf of $clock_net can take [$inst getName]" }
+    if {$best_distance > 100 * $dbu} {
+        foreach driver [$block getInsts] {
+            if {![regexp {^clk(buf|tap)_} [$driver getName]] || [string match clkbuf_memory_* [$driver getName]]} continue
+            if {[buffer_height $driver] != 3} continue
+            set net [[$driver findITerm X] getNet]
+            if {[driver_through_buffers $net] ne [list port $clock_net] || [llength [$net getITerms]] > 8} continue
+            foreach iterm [$net getITerms] {
+                lassign [pin_center $iterm] x y
+                set distance [route_distance $x $y $pin_x $pin_y]
+                if {$distance < $best_distance} { set best_distance $distance; set best $net }
+            }
+        }
+    }
+    if {$best eq ""} { error "no net of $clock_net can take [$inst getName]" }
     set name "clkbuf_memory_[string map {. _} [$inst getName]]"
     set buffer [odb::dbInst_create $block $memory_buffer $name]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -66,31 +158,79 @@ dict for {inst clock_net} $memory_clock {
     $pin connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "%s: %s on %s, %.1f um from the leaf" [$inst getName] $name [$best getName] [expr {$best_distance / 1000.0}]]
+    puts [format "%s: %s on %s, %.1f um away" [$inst getName] $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-# TREE SLEW
-# Routes round the memories are longer than the estimate, so every tree buffer whose loads see
-# over 0.1 ns here is raised a size; most are the first buffers behind clock gates.
-set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-estimate_parasitics -placement
-set raised 0
+# GATE OUTPUTS
+# The kit has one size of clock gate. A lone first buffer behind it moves beside the gate, so the
+# gate's output wire is a few microns long; legal placement after the repairs finds it a site.
+set moved 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set size [lsearch $sizes $master]
-    if {![string match clkbuf_* [$inst getName]] || $size < 0 || $size == 3} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { $iterm getInst } else continue
+    }]
+    if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} continue
+    set box [$inst getBBox]
+    [lindex $loads 0] setLocation [$box xMax] [$box yMin]
+    incr moved
+}
+puts "first buffers moved beside their clock gates: $moved"
+
+# TREE SLEW
+# Tree nets are sized on global-route parasitics, which see the detours round the memories. Every
+# tree buffer whose loads see over 0.12 ns there is raised a size, against the clock-path limit of
+# 0.15 ns after routing; most are the first buffers behind clock gates.
+proc worst_load_slew {inst} {
     set worst 0
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set worst [expr {max($worst, [get_property $load slew_max])}]
     }
-    if {$worst > 0.1} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
-        incr raised
+    return $worst
+}
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route
+estimate_parasitics -global_routing
+
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A raised buffer loads its driver more, so the pass is repeated until no buffer is raised.
+for {set round 1} {$round <= 4} {incr round} {
+    set raised 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch $sizes $master]
+        if {![string match clkbuf_* [$inst getName]] || $size < 0 || $size == 3} continue
+        if {[worst_load_slew $inst] > 0.12} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+            incr raised
+        }
+    }
+    puts "tree buffers raised a size for slew, round $round: $raised"
+    if {!$raised} break
+}
+
+# A gate's edge at the input of the largest buffer comes near the limit after routing, so the first
+# buffer behind a gate is lowered a size wherever its own loads still see 0.12 ns or less.
+set lowered 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] getName] ne "sg13g2_buf_16"} continue
+        $load swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        if {[worst_load_slew $load] > 0.12} {
+            $load swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        } else {
+            incr lowered
+        }
     }
 }
-puts "tree buffers raised a size for slew: $raised"
+puts "first buffers behind clock gates lowered to sg13g2_buf_8: $lowered"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now.

@@ -40,3 +40,8 @@ No file under rtl/ has changed. The layout misses above were mended in the
 layout stages (runs/7_chain_ends_and_skew.rst), and the whole sign-off of
 that layout passed with nothing pending (runs/10_signoff_pass.rst). The
 testbench gained runs that catch two more mutants, without any RTL change.
+
+The clock tree was then rebuilt without slow edges, again in the layout
+stages only, with the LLR memory's input registers fixed at its pins and a
+clock-path transition limit in both mode constraints
+(runs/11_clock_tree.rst). The RTL stayed unchanged.
