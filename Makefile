@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include mk/views.mk
 include mk/handoff.mk
+include mk/density.mk
 include mk/checks.mk
 include mk/clock.mk
 include mk/signoff.mk
