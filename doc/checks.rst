@@ -188,7 +188,10 @@ The targets are in ``mk/clock.mk`` and write under ``build/clock/``.
        ``CLOCK_SOURCE_DEF`` (default ``build/flow/final.def``)
    * - ``clock-check-fault``
      - the check at slow in func on a DEF copy in which one leaf buffer of
-       core_clk has lost its output
+       core_clk has lost its output, then ``clock-check-fault-slew``
+   * - ``clock-check-fault-slew``
+     - the check at slow in func with a copy of the functional SDC whose
+       clock-path limit is lowered to 0.10 ns
 
 Each corner and mode is one openroad session on three threads:
 
@@ -196,8 +199,10 @@ Each corner and mode is one openroad session on three threads:
   the corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C, with
   the memories' fast view at -55 C). The 512x16 memory, which the platform
   lacks, takes the kit's view.
-- Parasitics are extracted from the DEF with the platform's IHP rules, written
-  as SPEF and read back. The same extraction serves every corner.
+- Parasitics are extracted from the DEF with the platform's IHP rules, every
+  capacitance is scaled by the corner's factor (1.12 at slow, 1.00 at
+  typical, 0.88 at fast, as for the timing views), and the result is written
+  as SPEF and read back.
 - The mode's SDC is read with the tree marked as built, so both clocks are
   propagated. Its OCV derates are then removed, since the targets are the
   tree's own delay and sign-off applies the derates to slack.
@@ -213,11 +218,13 @@ empty input, SPEF or annotation report. A session that ends without its PASS
 or FAIL line counts as failed.
 
 The slew is read at every pin of the tree, from the first buffer to the
-sinks. Neither SDC sets a clock-path transition (``set_max_transition
--clock_path``). The clock pins of flops, memories and clock gates are
-therefore held to sign-off's 150 ps at typical, and the rest of the tree is
-reported. Once an SDC sets such a limit, the check applies it to every pin of
-the tree at every corner.
+sinks: buffers, the channel taps, clock gates, and the clock pins of flops
+and memories. Both SDCs set a clock-path transition of 0.15 ns
+(``set_max_transition -clock_path``), and the check applies it to every pin
+of the tree at every corner and mode; it fails on any pin over it. Each
+session writes every tree pin's slew, slowest first, to
+``build/clock/check/CORNER_MODE_slews.txt``. Without such a limit in the SDC
+the check would hold only the clock pins, to sign-off's 150 ps at typical.
 
 The fault run removes, with awk, the driver of the first leaf net of core_clk
 that clocks flops (``clknet_leaf_100_core_clk``, six flops). The check must
@@ -226,11 +233,10 @@ fail there on unreached clock pins.
 Results
 ~~~~~~~
 
-The figures below are from ``make signoff`` on a clean checkout of commit
-ccb05cb (runs/9_clean_signoff.rst), on the final DEF of the run 7 layout.
-Func and shift gave the same figures at every corner, since their case
-analysis changes no clock path. Arrivals are in ns (earliest, latest and
-mean), slews in ps.
+The figures below are from ``make clock-check`` on the layout of run 11
+(runs/11_clock_tree.rst). Func and shift gave the same figures at every
+corner, since their case analysis changes no clock path. Arrivals are in ns
+(earliest, latest and mean), slews in ps.
 
 .. list-table::
    :header-rows: 1
@@ -246,57 +252,97 @@ mean), slews in ps.
      - result
    * - slow
      - func, shift
-     - 1.375, 1.737, 1.512
-     - 0.362
-     - 0.501, 0.515, 0.507 (0.014)
-     - 267
-     - 119
+     - 1.476, 1.735, 1.629
+     - 0.259
+     - 0.711, 0.753, 0.727 (0.042)
+     - 143
+     - 112
      - pass
    * - typical
      - func, shift
-     - 0.940, 1.249, 1.035
-     - 0.308
-     - 0.320, 0.329, 0.324 (0.009)
-     - 243
-     - 97
+     - 0.938, 1.105, 1.037
+     - 0.167
+     - 0.441, 0.466, 0.451 (0.024)
+     - 109
+     - 74
      - pass
    * - fast
      - func, shift
-     - 0.691, 0.956, 0.758
-     - 0.265
-     - 0.215, 0.222, 0.219 (0.007)
-     - 229
-     - 86
+     - 0.634, 0.757, 0.702
+     - 0.123
+     - 0.289, 0.303, 0.296 (0.014)
+     - 88
+     - 59
      - pass
 
-Insertion delay is well inside 2.7 ns and skew inside 0.6 ns everywhere. The
-worst tree slew is at ``clkbuf_2_0__f__00455_/A`` at every corner, with 11,
-7 and 6 tree pins over 150 ps at slow, typical and fast. No clock pin is over
-150 ps at any corner, and the worst is the clock pin of
-``u_output_pass.u_low_gate``.
+Insertion delay is well inside 2.7 ns and skew inside 0.6 ns everywhere, and
+no tree pin is over 150 ps at any corner. The slowest is the input of the
+first buffer behind ``u_interpolator.u_input_gate`` at slow (143 ps).
 
-The layout of run 6 missed the skew at slow by 73 ps (0.673 ns). Its memory
-clock pins came first, at 1.389 ns, and three registers behind
-``u_llr_store.u_store_gate`` last, at 2.061 ns. Sign-off times the port
-registers against their mean arrival and leaves the memories out of its
-clock figures, so it did not see this miss. The clock tree stage was changed
-for run 7 (runs/7_chain_ends_and_skew.rst).
+The layout of run 7 passed the check as it then was, with 11 tree pins over
+150 ps at slow; measured as now, with the scaled capacitance and the limit
+in the SDC, it has 13 and fails (runs/11_clock_tree.rst). The layout of
+run 6 missed the skew at slow by 73 ps (0.673 ns). Its memory clock pins came
+first, at 1.389 ns, and three registers behind ``u_llr_store.u_store_gate``
+last, at 2.061 ns. Sign-off times the port registers against their mean
+arrival and leaves the memories out of its clock figures, so it did not see
+this miss.
 
-The fault run failed as it must, with six unreached flop clock pins and the
-detached buffer's output without parasitics.
+The fault runs failed as they must: the detached leaf left six flop clock
+pins unreached and its output without parasitics, and the limit lowered to
+0.10 ns failed at 0.143 ns on ``clkbuf_0__00393_/A``.
 
 Open points
 ~~~~~~~~~~~
 
-- One extraction at nominal RC serves all three corners. Sign-off extracts
-  with the largest RC at slow and the smallest at fast, so our slow figures
-  may read a little early.
+- The corners scale the nominal extraction's capacitance, not its
+  resistance, since the PDK has no reference rules for the other corners.
 - On the layout of run 6, the kit's Liberty in place of the platform's gave
   0.703 ns of skew and 2.076 ns of insertion delay at slow, against 0.673 and
   2.061 ns, so the verdict there did not depend on the views. This was not
   repeated on the current layout.
 - ``clock-check`` runs in ``make signoff``, beside ``own-checks`` and
   ``check-floorplan``.
+
+
+Hand-off checks
+---------------
+
+Three more checks look at what the chip receives. Each runs in
+``make signoff`` beside the checks above, with its broken-input run, except
+the density report, which only measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - runs
+   * - ``lef-check``
+     - the delivered LEF against the routed database: every signal pin
+       carries its antenna figures, with gate and diffusion areas equal to
+       the sums over its net; each ``feed_out_*`` pin mirrors its
+       ``feed_in_*`` pin in layer, offset, width and depth; nothing on
+       TopMetal2
+   * - ``lef-check-fault``
+     - three broken copies (one pin without antenna figures, one feed pin
+       moved by a track, an obstruction on TopMetal2), each of which must
+       fail on its own fault alone
+   * - ``netlist-bench``
+     - every run of the top-level testbench on the final netlist, with the
+       kit's cell and memory models at zero delay, each within 900 s
+   * - ``netlist-bench-fault``
+     - the stalls run on a copy whose core reset synchronizer never
+       releases; it must fail
+   * - ``density``, ``density-fault``
+     - the density of each layer over the outline and in the kit's windows,
+       from the final GDS; the script must fail on a missing top cell, a
+       missing layer map and an empty GDS
+
+On the run 11 layout ``lef-check`` passes on 182 signal pins and 38 feed
+pairs, and each broken copy fails on its own fault; ``netlist-bench`` passes
+all 12 runs in 30 s, and its fault run fails from the core never leaving
+reset. The integration notes give the figures.
 
 
 Testbench runs and mutants

@@ -101,9 +101,12 @@ testbench.
        315 endpoints miss hold.
      - medium
      - Macro clock pins at the early end of the skew window, and one or two
-       delay cells per input, counted in the channel area.
-     - run 7_chain_ends_and_skew: hold met at both corners, worst SRAM
-       write pin 0.10 ns over its 1.01 ns requirement at the slow corner
+       delay cells per input, counted in the channel area. As built, the
+       memories are clocked at about the time of their registers (one a
+       buffer earlier), and the delay cells alone meet the hold.
+     - run 11_clock_tree: hold met at every corner, the worst SRAM write pin
+       holds with 0.236 ns to spare at the slow corner and 0.078 ns at the
+       fast one, 533 delay cells in all
    * - DR-10
      - An LLR wait times out, and the decoder's reply for that burst then
        arrives. The next burst's wait takes it as its own. If the count
