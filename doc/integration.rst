@@ -26,6 +26,13 @@ The row
   cannot take a burst drops it and counts it. The row stalls only when the
   east end stops taking words.
 - The east end needs a sink, or ``feed_out_ready`` of the last copy tied high.
+- Every copy in a row takes the same orientation. The macro is signed off as
+  placed (R0), with the feed flowing west to east. Each ``feed_out_*`` pin
+  mirrors its ``feed_in_*`` pin across the macro, so a row of copies that are
+  all mirrored about the vertical axis (MY) abuts too, with the feed flowing
+  east to west, and so does a row all flipped about the horizontal axis (MX)
+  or turned by 180 degrees. A copy turned by 90 degrees would run its rows
+  and its memories across the chip's rows and cannot be placed.
 
 Feed hop timing
 ~~~~~~~~~~~~~~~
@@ -35,8 +42,9 @@ Both halves of an abutted hop are budgeted at 4.5 ns outside. As the
 is what the chip may spend on the difference in core_clk arrival between the
 clock pins of neighbouring copies.
 Hold across the hop depends on the minimum delays of both halves, which the
-chip checks with the Liberty arcs. The models of the run 7 layout give these
-figures for the hop between two copies on one clock arrival:
+chip checks with the Liberty arcs. The models of the run 11 layout (the
+release layout) give these figures for the hop between two copies on one
+clock arrival:
 
 .. list-table::
    :header-rows: 1
@@ -47,22 +55,23 @@ figures for the hop between two copies on one clock arrival:
      - latest ``feed_out`` clock-to-output
      - largest ``feed_in`` setup
    * - fast
-     - 0.956 ns (``feed_out_data[19]``)
-     - 0.406 ns (``feed_in_data[35]``)
-     - 1.222 ns
-     - -0.266 ns
+     - 0.960 ns (``feed_out_data[19]``)
+     - 0.425 ns (``feed_in_data[34]``)
+     - 1.250 ns
+     - -0.204 ns
    * - slow
-     - 2.371 ns
-     - 0.984 ns
-     - 3.181 ns (``feed_out_data[2]``)
-     - -0.633 ns (``feed_in_data[7]``)
+     - 2.394 ns
+     - 1.040 ns
+     - 3.306 ns (``feed_out_data[4]``)
+     - -0.492 ns (``feed_in_data[30]``)
 
 At the fast corner, with the 5% early derate on the clock-to-output and the
-50 ps hold uncertainty, the hop holds with about 0.45 ns. This is how much
-later core_clk may reach the receiving copy than the sending one, wire delay
-between the pins included on the favourable side. At the slow corner the
-hop uses about 2.7 ns of the 8.435 ns left after the setup uncertainty, so
-the 4.5 ns budgets of the two halves are conservative.
+50 ps hold uncertainty, the hop holds with about 0.44 ns, and the ready
+going back (``feed_in_ready`` to ``feed_out_ready``) with about 0.46 ns. This
+is how much later core_clk may reach the receiving copy than the sending one,
+wire delay between the pins included on the favourable side. At the slow
+corner the hop uses about 2.8 ns of the 8.435 ns left after the setup
+uncertainty, so the 4.5 ns budgets of the two halves are conservative.
 
 
 Resets
@@ -119,6 +128,12 @@ mean clock arrival at the port registers, and the Liberty models carry the
 insertion delay in their port arcs. Port timing therefore does not depend on
 which slot of the row a copy takes, and the chip balances the eight core_clk
 pins as ordinary sinks.
+
+Both mode constraints limit the transition on every clock path inside the
+copy to 0.15 ns, and the routed tree meets it at every pin and corner
+(0.143 ns at the slow corner). Sign-off drives every input, the clock pins
+included, from an ``sg13g2_buf_4``, so the chip's edge at a clock pin should
+be no slower than that cell's into the pin's load.
 
 
 Port budgets
@@ -191,13 +206,205 @@ Pins, layers and power
 - The power grid uses Metal5 and TopMetal1. The supply pins are on TopMetal1.
 - TopMetal2 is left free over the whole macro for the chip.
 
+Antennas
+~~~~~~~~
+
+Every signal pin of ``suleja_cas.lef`` carries its antenna figures, as the
+router writes them into the abstract. They let the chip's router check the
+nets that cross the macro edge and add its own diodes to them. The supply
+pins carry none.
+
+- Each input gives the gate area that its net reaches inside the macro
+  (``ANTENNAGATEAREA``, model ``OXIDE1``). The value is given for the layer at
+  which the gates join the pin, and where they join on two layers the
+  values are cumulative (``test_mode``: 0.4069 um2 at Metal2, 0.8138 um2 at
+  Metal3).
+- Each output gives the diffusion area of its driver (``ANTENNADIFFAREA``).
+- Every pin gives the metal area that joins it inside the macro per layer
+  (``ANTENNAPARTIALMETALAREA``), and the cut area where it has vias
+  (``ANTENNAPARTIALCUTAREA``). Each input
+  gives the ratio that it has already reached inside the macro
+  (``ANTENNAMAXAREACAR``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - figure
+     - pins
+     - range
+   * - gate area, inputs
+     - 93
+     - 0.1092 um2 (35 pins, for example ``feed_in_data[0]`` and
+       ``llr_in_valid``) to 1.4508 um2 (``core_clk``)
+   * - diffusion area, outputs
+     - 89
+     - 0.7086 um2 on every output
+   * - diffusion area, inputs
+     - 0
+     - no input has a diode
+
+``make lef-check`` sums the cell LEF figures over every instance pin on each
+pin's net in the routed database and requires the gate and diffusion area of
+every signal pin in the LEF to equal them within 0.0005 um2. It fails on a
+signal pin without its figures. The same check holds each ``feed_out_*`` pin
+to its ``feed_in_*`` pin in layer, offset along the edge, width and depth,
+with ``feed_in_*`` on the west edge and ``feed_out_*`` on the east, and
+fails on any pin or obstruction on TopMetal2. ``make lef-check-fault`` gives
+it three broken copies (``llr_in_valid`` without its figures,
+``feed_out_data[3]`` moved by one track, an obstruction on TopMetal2), and
+each fails on its own fault alone.
+
+We put no diode on the inputs. The kit allows a cumulative metal area of 200
+times the gate area on a net without a diode, and 20 times for the cuts
+(the technology LEF, and rules Ant.b and Ant.d of the SG13G2 layout rules,
+section 7.1). A diffusion of about 0.16 um2 or more on the net raises the metal
+limit to 3,200 times in the LEF and 20,000 times in the rules. At the
+minimum width of 0.2 um on Metal2 to Metal5, this allows the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - input
+     - gate area
+     - metal allowed
+     - wire length at 0.2 um
+   * - smallest (``feed_in_data[0]`` and 34 more)
+     - 0.1092 um2
+     - 21.8 um2
+     - 109 um
+   * - largest (``core_clk``)
+     - 1.4508 um2
+     - 290 um2
+     - 1,451 um
+
+Inside the macro, some inputs have already spent most of this. The largest
+ratios are 171.2 on ``feed_in_data[10]`` and 165.7 on ``feed_in_data[13]``
+at Metal3, and 165.2 on ``llr_in_data[9]`` at Metal4, which leaves about 16
+to 19 um of minimum-width wire on or above those layers. Every input is driven at the
+chip by a cell output whose diffusion protects the net once the route joins
+it (0.39 um2 for the kit's tie-high cell, 0.7086 um2 for the macro's own
+outputs). The feed pins abut the outputs of the neighbouring copy, and the
+``feed_out_ready`` of the last copy is tied high. A diode is therefore
+needed only where the chip's route reaches a pin on or above the layer of
+its gates before it joins its driver. The chip's router finds these nets
+from the LEF figures and can place its diode beside the pin.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The macro draws no fill, and its abstract blocks Metal1 to TopMetal1 over
+the whole outline, so the chip's fill step cannot add fill inside it. The
+macro's own density therefore counts as drawn in the chip's density checks,
+which usually take windows across the macro edges. ``make density`` measures
+it from the final GDS, with the SRAMs' layout merged, against the kit's
+density rules (its rule values, windows of 800 um stepped by 400 um). On the
+run 11 layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 18 18
+
+   * - layer
+     - over the outline
+     - kit's limit
+     - windows, min to max
+     - kit's window limit
+   * - Activ
+     - 33.4%
+     - 35 to 55%
+     - 32.7 to 35.6%
+     - 25 to 65%
+   * - GatPoly
+     - 23.3%
+     - at least 15%
+     - 19.7 to 24.3%
+     - none
+   * - Metal1
+     - 27.3%
+     - 35 to 60%
+     - 26.2 to 33.3%
+     - 25 to 75%
+   * - Metal2
+     - 15.0%
+     - 35 to 60%
+     - 10.4 to 27.3%
+     - 25 to 75%
+   * - Metal3
+     - 18.6%
+     - 35 to 60%
+     - 14.3 to 32.8%
+     - 25 to 75%
+   * - Metal4
+     - 18.0%
+     - 35 to 60%
+     - 12.0 to 33.0%
+     - 25 to 75%
+   * - Metal5
+     - 10.7%
+     - 35 to 60%
+     - 10.0 to 16.2%
+     - 25 to 75%
+   * - TopMetal1
+     - 13.0%
+     - 25 to 70%
+     - 12.8 to 13.4%
+     - none
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+     - 0%
+     - none
+
+No layer is above a maximum. Every layer but GatPoly is below the kit's
+minimum over the outline, and Metal2 to Metal5 are below it in some windows
+too, most in the memory column. The chip must therefore fill round the eight
+copies to reach the die's density, or the macro must be rebuilt with fill
+and an abstract that leaves its free tracks open; the macro as delivered
+does neither. TopMetal2 stays empty, as the chip needs it.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
 The static IR drop limit of 3% per rail holds from the macro's supply
 pins inward. The chip's drop up to those pins adds to it, so the chip's grid
 must keep its share within whatever the chip allows in total less the
-macro's measured drop. Sign-off measures 0.030% on each rail (0.36 mV) at
-30.43 mW, the workload's power at the typical corner, with both rails fed at
-their 21 TopMetal1 pins (runs/9_clean_signoff.rst). The chip may therefore
-spend nearly all of its allowance outside the macro.
+macro's measured drop. On the run 11 layout sign-off measures 0.043% on VDD
+(0.51 mV) and 0.032% on VSS (0.38 mV), with both rails fed at their 21
+TopMetal1 pins (runs/12_recorded_signoff.rst). The chip may therefore spend
+nearly all of its allowance outside the macro.
+
+Power
+~~~~~
+
+One copy takes 30.15 mW at the typical corner (1.2 V, 25 C) on the bench's
+workload run, which loads a burst, runs its four iterations and returns its
+LLRs (83,603 core_clk cycles), with core_clk at 115 MHz and cfg_clk at
+50 MHz. The activity comes from that simulation without cell delays, so
+glitch power is not counted; 100% of the 153,984 pins are annotated. Eight
+copies take about 241 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - part
+     - mW
+   * - internal
+     - 20.96
+   * - switching
+     - 9.17
+   * - leakage
+     - 0.01
+   * - of which the clock network
+     - 5.19
+   * - of which registers
+     - 12.93
+   * - of which logic
+     - 7.91
+   * - of which the five memories
+     - 4.12
 
 
 The decoder
@@ -237,6 +444,76 @@ The host
   status, not data.
 - The counters saturate at 0xFFFF and are cleared by any write.
 
+Scan test
+---------
+
+``make scan-description`` writes ``suleja_cas_scan.txt`` and
+``suleja_cas_scan.def`` from the walk of the delivered netlist
+``suleja_cas.v``, the same walk as the scan shift check, so the names are
+those of the netlist. The text file contains three header lines (design,
+netlist, shift period of 40 ns), a table of the pins that must be held during
+shift, and a table of the chains. Columns are separated by spaces, and no
+name contains a space.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - pin
+     - level
+     - flops that depend on it
+   * - ``scan_en``
+     - 1
+     - 4,890, every scan enable
+   * - ``test_mode``
+     - 1
+     - 909, whose reset it takes straight from the pin
+   * - ``core_rst_n``
+     - 1
+     - 904
+   * - ``cfg_rst_n``
+     - 1
+     - 9
+
+The levels are read from the netlist. The scan enable and the reset of every
+flop on a chain are traced to a pin through buffers, inverters and the reset
+bypass muxes with ``test_mode`` high. The description is not written if a
+flop is held in reset or its scan enable comes from logic.
+
+Each chain row gives the chain number, its ``scan_in`` and ``scan_out`` bits,
+its clock and edge, its length in flops, whether it inverts, and its first
+flop (next to ``scan_in``) and last flop (next to ``scan_out``). A bit driven
+on ``scan_in`` appears on ``scan_out`` after as many rising clock edges as the
+chain has flops. Chains 0 to 6 are on core_clk (688 flops each, 687 on chain
+6), and chain 7 is on cfg_clk (75 flops). The scan shift check shifts the
+core_clk chains with cfg_clk stopped and then chain 7 with core_clk stopped.
+
+The DEF file contains one ``SCANCHAINS`` section with the full order of every
+chain (``+ ORDERED``, scan input ``SCD``, output ``Q``), from
+``scan_in[n]`` to ``scan_out[n]``. The chains are grouped by clock in the
+partitions ``core_clk`` and ``cfg_clk``. Instance names follow the DEF of the
+layout, with brackets escaped.
+
+
+Netlist simulation
+------------------
+
+The final netlist simulates with the kit's Verilog cell and memory models
+at zero delay in the simulator of tools/README.rst, from an unknown start.
+``make netlist-bench`` runs every run of the top-level testbench on it, and
+all 12 pass on the run 11 netlist in about 30 s; they pass on the
+synthesized netlist as well. ``make netlist-bench-fault`` ties the data input
+of the core reset synchronizer's first flop low in a copy, and the bench
+must then fail.
+
+Two other simulators were seen to fail on these models, not on the design.
+Verilator never drives the delayed reset net that the kit's flops take from
+their recovery check, so every reset flop stays in reset, and the bench
+script (``tests/run_bench.sh`` with ``DESIGN_FILES`` set to a netlist) fails
+for that reason. Icarus at zero delay loses a bit behind two or more clock
+buffers. tools/README.rst gives the smallest case of each. A timing
+simulation with delays from the layout is not delivered.
+
 
 Hand-off views
 --------------
@@ -263,11 +540,15 @@ as it stands (``build/flow/final.*``). It never starts a layout stage, so
      - final netlist without supplies and without filler cells
    * - ``suleja_cas_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the functional mode at each corner
+   * - ``suleja_cas_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the scan shift mode at each corner
    * - ``suleja_cas_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the routed design at each corner
    * - ``suleja_cas_func.sdc``, ``suleja_cas_shift.sdc``
      - constraints of each mode as they apply to the final netlist, with
        the port budgets tied to a named register clock pin
+   * - ``suleja_cas_scan.txt``, ``suleja_cas_scan.def``
+     - the eight scan chains and the pin levels of shift (Scan test)
 
 Corners
 ~~~~~~~
@@ -314,12 +595,23 @@ The macro is one flat level with no hardened block inside it, so its own
 sign-off timing is the flat timing of everything under its pins. The chip
 reads it only through the models below.
 
-Each corner's model is written in a timer session of its own, with only that
-corner's libraries and parasitics loaded. With several corners loaded, the
+The chip reads ``suleja_cas_<corner>.lib`` (library ``suleja_cas_<corner>``)
+when it times the functional mode, and ``suleja_cas_shift_<corner>.lib``
+(library ``suleja_cas_shift_<corner>``) when it times scan shift at 25 MHz
+with ``scan_en`` and ``test_mode`` high. The cell is ``suleja_cas`` in both.
+The shift models agree with the functional ones to within 0.3 ps except at
+the reset pins: with ``test_mode`` high the resets reach the clear pins
+directly, so their recovery arcs change (``core_rst_n`` from -0.94 ns to
++3.98 ns at the slow corner) and five reset arcs appear only in shift. The
+functional inputs keep their setup and hold arcs in shift, since the cells'
+checks at the D pin do not depend on the scan enable.
+
+Each model is written in a timer session of its own, with only that corner's
+libraries and parasitics loaded. With several corners loaded, the
 fast model would take the slow corner's clock-to-output delays and hide hold
 misses at the chip.
 
-The models are written from the functional constraints with the
+The models are written from each mode's constraints with the
 ``set_driving_cell`` lines left out (``constraints/suleja_cas_views.sdc``).
 A driving cell would be counted into every arc, and the chip puts its own
 drivers in front of the pins. The clocks are propagated, and the clock tree
@@ -368,40 +660,63 @@ one of the two, a file that cannot be read, or no arcs at all fail the check.
 The minimum pulse width, minimum period and clock tree path groups of the
 clock pins are not compared.
 
-Run 7 layout, commit ``fcb1014``:
+Run 11 layout (the release layout), commit ``3b8f237``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 16 42 18
+   :widths: 10 10 10 12 40 18
 
-   * - corner
+   * - mode
+     - corner
      - arcs
      - worst
      - at
      - largest difference, any arc
-   * - slow
+   * - func
+     - slow
      - 706
-     - 0.107%
-     - ``reg_rdata[0]`` clock-to-output, late, rise
-     - +2.38 ps
-   * - typical
+     - 0.103%
+     - ``feed_out_data[29]`` clock-to-output, late, rise
+     - +3.28 ps
+   * - func
+     - typical
      - 706
-     - 0.089%
-     - ``feed_out_data[30]`` clock-to-output, early, fall
-     - -1.33 ps
-   * - fast
+     - 0.100%
+     - ``scan_out[1]`` clock-to-output, early, rise
+     - -1.57 ps
+   * - func
+     - fast
      - 706
-     - 0.117%
-     - ``reg_rdata[4]`` clock-to-output, late, fall
-     - +1.23 ps
+     - 0.120%
+     - ``reg_rdata[14]`` clock-to-output, late, fall
+     - -0.88 ps
+   * - shift
+     - slow
+     - 711
+     - 0.103%
+     - ``feed_out_data[29]`` clock-to-output, late, rise
+     - +3.32 ps
+   * - shift
+     - typical
+     - 711
+     - 0.095%
+     - ``scan_out[1]`` clock-to-output, early, rise
+     - -1.50 ps
+   * - shift
+     - fast
+     - 711
+     - 0.120%
+     - ``reg_rdata[14]`` clock-to-output, late, fall
+     - +0.87 ps
 
-Each corner has 176 setup, 174 hold and 356 clock-to-output values. Every
-corner passes.
+Each functional model has 176 setup, 174 hold and 356 clock-to-output
+values, and each shift model 181 setup, 174 hold and 356 clock-to-output.
+Every model passes. A port other than the clocks, ``scan_en`` and
+``test_mode`` that has no setup or delay arc in either view fails the check,
+and so do a missing mode or corner and figures of another mode or corner.
 
-``make views-check-fault`` scales the clock-to-output tables of
-``feed_out_valid`` in a copy of the slow model by 1.05
-(``build/views/fault``). The check must then fail on those four arcs alone,
-and it does, at 4.99% to 5.04%.
-
-The Liberty models cover the functional mode only. The scan shift mode at
-25 MHz is handed over as constraints.
+``make views-check-fault`` scales the clock-to-output tables of one pin in a
+copy of one model of each mode by 1.05: ``feed_out_valid`` in the functional
+slow model and ``reg_ack`` in the shift fast model (``build/views/fault``).
+The check must then fail on exactly those four arcs of each, and it does, at
+4.99% to 5.12%.

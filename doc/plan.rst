@@ -9,9 +9,10 @@ eight, runs four smoothing iterations on it, and sends the corrected symbols
 to the decoder after each iteration. The decoder returns two 6-bit LLRs per
 symbol, which steer the next iteration.
 
-The copy is about 32,000 cells around five SRAM macros, with three
-update-engine multipliers (``MUL_COUNT`` = 3). The top module is
-``suleja_cas``, and the other modules carry the prefix ``cas_``.
+The copy is about 37,600 cells around five SRAM macros, with three
+update-engine multipliers (``MUL_COUNT`` = 3), against the hand-off sheet's
+estimate of about 32,000. The top module is ``suleja_cas``, and the other
+modules carry the prefix ``cas_``.
 
 Units
 -----
@@ -151,9 +152,10 @@ macro pin. No logic may stand between a macro output and its capture register,
 and the capture registers are placed at the macro pins. The architecture plan
 (Memories) puts the result at about 1.3 ns. The macro clock pins were meant to
 arrive at the early end of the skew window, which would help. The built tree
-clocks them within the spread of the flops instead, since the skew limit
-covers the macro clock pins too (floorplan notes, Clock tree). On the routed layout of run 7 the
-read path has 1.30 ns to spare (``u_means.rdata[29]``).
+clocks them at about the time of their registers instead, one of them a
+buffer earlier, since the skew limit covers the macro clock pins too
+(floorplan notes, Clock tree). On the routed layout of run 11 the read path
+has 1.29 ns to spare in the flow's timing (``u_means.rdata[29]``).
 
 Write hold
 ~~~~~~~~~~
@@ -162,8 +164,9 @@ The slow Liberty asks 1.05 ns of hold on A_DIN and 0.97 ns on A_ADDR, while a
 scan flop at the pin launches in about 0.37 ns. Each of the roughly 315 data
 and address inputs therefore gets one or two delay cells, about 600 cells and
 10,000 um2 in the channels, which the area budget counts. On the routed
-layout of run 7, hold repair added 714 cells in all, and the worst SRAM
-write pin holds with 0.10 ns to spare at the slow corner.
+layout of run 11, hold repair added 533 cells in all, and sign-off finds the
+worst SRAM write pin with 0.236 ns to spare at the slow corner and 0.078 ns
+at the fast one.
 
 
 Clocks, resets and test
@@ -313,6 +316,49 @@ after ``reg_ack`` rises, so an access takes 9 to 11 cfg_clk cycles, about
 core uses them, which the constraints bound with a maximum delay of one core
 period on all crossing paths.
 
+
+Departures from the hand-off sheet
+----------------------------------
+
+The design departs from the wording of the hand-off sheet in five places.
+Each has its reason in the design review and a run or test behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - hand-off sheet
+     - design and reason
+     - support
+   * - two's-complement fixed point throughout, covariances as six 10-bit
+       terms
+     - The six stored covariance terms are 10-bit floating values. A 10-bit
+       fixed term of the phase track rounds to zero from symbol 307 with a
+       wide prior, and the stored matrix stops being positive definite. The
+       engine itself keeps fixed-point covariances.
+     - DR-2; model sweep over the register ranges, bench run wide_prior
+   * - round half up at every narrowing
+     - The stored diagonal covariance terms round up and the off-diagonal
+       term toward zero, the one exception. Round half up made the stored
+       matrix singular by symbol 4 with a small prior.
+     - DR-14; covariance sweep (``make sweep``), bench run wide_prior
+   * - output pass of the architecture at one symbol a cycle (the sheet
+       gives the iteration budget)
+     - Two cycles a symbol, since a symbol's four-sample window spans two
+       buffer words in general. The iteration still meets 11,000 cycles.
+     - DR-12; bench workload, 10,318 cycles
+   * - macro clock pins at the early end of the skew window (architecture
+       plan), within 0.6 ns of skew
+     - The memories are hung on the finished tree at about the time of
+       their registers, one of them a buffer earlier, and their write hold
+       is met by delay cells. Clocked early by the tree builder, they took
+       the routed skew to 0.673 ns.
+     - DR-9; runs 6_route and 11_clock_tree, floorplan notes (Clock tree)
+   * - about 32,000 cells
+     - 37,576 cells at ``MUL_COUNT`` 3 from synthesis, 36,520 without
+       buffers and ties, and 43,204 placed. Two multipliers would be smaller
+       but need about 13,900 cycles an iteration, over the 13,000 allowed.
+     - DR-13; sign-off size figure, runs/runs.rst
 
 Changes
 -------

@@ -138,6 +138,15 @@ Area is cells and macros after the last stage of the run.
      - 1,854 at global route
      - 0 (router)
      - 1,203,258
+   * - 12_recorded_signoff (layout of run 11)
+     - 37,576
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +0.265
+     - 0
+     - +0.078
+     - 0 after detailed route
+     - 0 (kit deck, main rules)
+     - 1,203,258
 
 The pictures of the current run are ``route.png`` (the routed layout, Metal1
 to Metal5 and TopMetal1), ``place.png`` (legal placement) and
