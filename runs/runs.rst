@@ -139,7 +139,7 @@ Area is cells and macros after the last stage of the run.
      - 0 (router)
      - 1,203,258
    * - 12_recorded_signoff (layout of run 11)
-     - 37,576
+     - 37,581
      - whole sign-off, SIGNOFF PASS, recorded
      - +0.265
      - 0
