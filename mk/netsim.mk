@@ -1,5 +1,3 @@
-include tools/sim.mk
-
 NETSIM_DIR = build/netsim
 NETSIM_NETLIST ?= $(FLOW_DIR)/final.v
 NETSIM_TESTS = workload stalls carriers resets reset_cut registers phase_wrap wide_prior soft_reset decoder capture owed
