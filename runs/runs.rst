@@ -147,6 +147,15 @@ Area is cells and macros after the last stage of the run.
      - 0 after detailed route
      - 0 (kit deck, main rules)
      - 1,203,258
+   * - 13_extra_drc (layout of run 11)
+     - 37,581
+     - the kit's DRC deck outside sign-off, extra rules included
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 (147 main rules without the filler tables, 292 extra rules)
+     - 1,203,258
 
 The pictures of the current run are ``route.png`` (the routed layout, Metal1
 to Metal5 and TopMetal1), ``place.png`` (legal placement) and
