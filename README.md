@@ -10,41 +10,77 @@ register port at 50 MHz, and the block holds five SRAMs.
 
 <img src="runs/route.png" width="280" alt="routed layout">
 
-The picture shows the routed layout (runs/10_signoff_pass.rst): the memory column on the west,
-logic to the east and in bands along the north and south edges, and the TopMetal1 straps. The
-design is **signed off**: the whole sign-off run on this layout, in the functional and scan-shift
-modes at the slow, typical and fast corners, ends in SIGNOFF PASS with nothing pending, and every
-own check passes (runs/10_signoff_pass.rst). The same layout was rebuilt bit for bit by
-`make signoff` from a clean checkout (runs/9_clean_signoff.rst).
+The picture shows the routed layout of release 1.0 (runs/11_clock_tree.rst): the memory column on
+the west, logic to the east and in bands along the north and south edges, and the TopMetal1
+straps. The design is **signed off**: the whole sign-off run on this layout ends in SIGNOFF PASS with
+nothing pending and every own check passing (runs/12_recorded_signoff.rst). The release run with
+the release bars, from a clean checkout of commit `c1b3b59`, has not yet given its verdict.
 
 ## Targets and results
 
-The figures come from the recorded sign-off run at commit `d35efac` (runs/10_signoff_pass.rst,
-runs/signoff.csv) on the layout of run 7, with the sign-off command's own extraction, unless the
-row says otherwise. The RTL has not changed since its freeze at `b8a7615`.
+The figures come from the recorded sign-off run (runs/12_recorded_signoff.rst, runs/signoff.csv),
+on the layout of run 11, with the sign-off command's own extraction, unless the row says otherwise. The RTL has not
+changed since its freeze at `b8a7615`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | iteration of a 512-symbol burst | 11,000 cycles | 10,318 | bench workload run |
-| bit-exact to the model | every symbol | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on both netlists | `signoff` bench, gatesim |
+| bit-exact to the model | every symbol | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on both netlists, 12 of 12 on the final netlist with the kit's models | `signoff` bench, gatesim; `make netlist-bench` |
 | coverage | 90% lines and branches | 97.3% lines, 92.3% branches | `signoff` coverage |
 | mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; 3 survivors that no port can show | `signoff` mutants, doc/checks.rst |
 | equivalence, crossings, structure | clean | pass | `signoff` equiv, rtl, crossings, structure |
-| cells | about 32,000 (64,000 planned in the limits) | 37,576 synthesized (36,520 without buffers and ties), 43,401 placed | `signoff` size, placement |
-| outline | height 1.3 x width, 56% start | 1,276.8 x 1,659.84 um, 56.0% at floorplan, 58.6% routed | doc/floorplan.rst |
-| setup, every mode and corner | 0 ns slack | +0.701 ns (func, slow), TNS 0 | `signoff` slack |
-| hold, every mode and corner | 0 ns slack | +0.064 ns (fast) | `signoff` slack |
-| clock insertion delay | 2.7 ns | 1.737 ns (slow), 1.249 (typical), 0.956 (fast) | `make clock-check`, runs/9_clean_signoff.rst |
-| clock skew, flops and memory clock pins | 0.6 ns | 0.362 ns (slow), 0.308 (typical), 0.265 (fast) | `make clock-check`, runs/9_clean_signoff.rst |
-| static IR drop | 3% per rail | 0.030% at 30.43 mW | `signoff` ir, power |
+| cells | about 32,000 (64,000 planned in the limits) | 37,576 synthesized (36,520 without buffers and ties), 43,204 placed | `signoff` size, placement |
+| outline | height 1.3 x width, 56% start, at most 2,119,300 um2 | 1,276.8 x 1,659.84 um (2,119,284 um2), 56.0% at floorplan, 59% routed | `signoff` goals, doc/floorplan.rst |
+| setup, every mode and corner | 0 ns slack | +0.265 ns (func, slow), TNS 0 | `signoff` slack |
+| hold, every mode and corner | 0 ns slack | +0.078 ns (fast) | `signoff` slack |
+| clock insertion delay | 2.7 ns | 1.735 ns (slow), 1.105 (typical), 0.757 (fast) | `make clock-check` |
+| clock skew, flops and memory clock pins | 0.6 ns | 0.259 ns (slow), 0.167 (typical), 0.123 (fast) | `make clock-check` |
+| clock-path transition, every tree pin | 0.15 ns (constraints) | 0.143 ns (slow), 0.109 (typical), 0.088 (fast) | `make clock-check`, `signoff` electrical |
+| static IR drop | 3% per rail | 0.043% (VDD), 0.032% (VSS) at 30.15 mW | `signoff` ir, power |
 | router violations, antennas | none | 0, pass | `signoff` routing, antenna |
-| DRC | no marker | 0 markers, main rules of the kit's deck (590) | `signoff` drc |
-| LVS | clean | clean, 116,938 instances, 43,768 nets, 184 ports | `signoff` lvs |
-| Liberty arcs against own STA | within 3% | 0.117% worst (fast), 0.107% (slow), 0.089% (typical), 706 arcs each | `make views-check`, doc/integration.rst |
-| east feed pins mirror the west | exact | pass | `make check-floorplan` |
+| DRC | no marker | 0 markers, main rules of the kit's deck (590); 0 in its 292 extra rules, run outside sign-off | `signoff` drc, runs/13_extra_drc.rst |
+| LVS | clean | clean, 116,828 instances, 43,571 nets, 184 ports | `signoff` lvs |
+| Liberty arcs against own STA | within 3% | 0.120% worst (fast), 706 arcs a model in func and 711 in shift, three corners each | `make views-check`, doc/integration.rst |
+| east feed pins mirror the west | exact | pass, on the layout and in the LEF | `make check-floorplan`, `make lef-check` |
 | scan shift through every chain | pass | pass, chains of 688 (6), 687 and 75 flops, final netlist | `make scan-check`, doc/checks.rst |
 | no control output unknown after reset | none | pass, RTL and final netlist | `make reset-check` |
-| TopMetal2 empty | empty | pass, DEF, GDS and memories | `make topmetal2-check` |
+| TopMetal2 empty | empty | pass, DEF, GDS, memories and LEF | `make topmetal2-check`, `make lef-check` |
+
+## Release 1.0
+
+Release 1.0 is to be commit `c1b3b59`: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
+with an empty build/ was started and has not given its verdict, so the release is not yet signed
+off. The hand-off views come from `make views` after `make final`, under build/views:
+
+| view | files |
+|---|---|
+| layout | `suleja_cas.gds` (memories merged), `suleja_cas.lef` (abstract with antenna figures) |
+| netlist | `suleja_cas.v`, without supplies and filler |
+| timing | `suleja_cas_{slow,typ,fast}.lib` (functional), `suleja_cas_shift_{slow,typ,fast}.lib` (scan shift), `suleja_cas_{slow,typ,fast}.spef` |
+| constraints | `suleja_cas_func.sdc`, `suleja_cas_shift.sdc` |
+| test | `suleja_cas_scan.txt`, `suleja_cas_scan.def` (the eight scan chains) |
+
+`make views-check` and `make lef-check` hold them to the layout. doc/integration.rst tells the chip
+team how to use them: the row and its orientations, clocks, port budgets, antennas, fill and
+density, power, scan test and netlist simulation.
+
+## Departures from the hand-off sheet
+
+The design departs from the hand-off sheet's wording in five places, each with its reason in the
+design review (doc/design_review.rst) and listed with its support in the plan (doc/plan.rst,
+Departures from the hand-off sheet):
+
+- the six stored covariance terms are 10-bit floating values, not fixed point, since a 10-bit
+  fixed term of the phase track rounds to zero with a wide prior (DR-2);
+- the stored diagonal terms round up and the off-diagonal term toward zero, the one exception to
+  round half up, so that the stored matrix stays positive definite (DR-14);
+- the output pass takes two cycles a symbol, not the architecture's one, since a symbol's window
+  spans two buffer words; an iteration still takes 10,318 cycles (DR-12);
+- the memory clock pins are clocked at about the time of their registers, one memory a buffer
+  earlier, not at the early end of the skew window, and their write hold is met by delay cells
+  (DR-9);
+- the design has 37,576 cells at `MUL_COUNT` 3 against the estimate of about 32,000; two
+  multipliers would need about 13,900 cycles an iteration, over the 13,000 allowed (DR-13).
 
 ## What is closed and open
 
@@ -54,35 +90,50 @@ Closed:
   (tests/cases/);
 - the full RTL at `MUL_COUNT` 3 (rtl/), unit tests (tests/unit/) and the top-level testbench
   (tb/), passing every run, with coverage and mutants over their bars;
-- constraints for the functional and scan-shift modes (constraints/);
+- constraints for the functional and scan-shift modes (constraints/), with a clock-path
+  transition limit of 0.15 ns that every tree pin meets at every corner;
 - the layout flow through placement, scan stitching, clock tree, routing and GDS (flow/), with
   its floorplan check, and equivalence of the placed netlist with the RTL in CI;
 - every clock-domain crossing listed with its scheme and reason;
-- the whole sign-off, SIGNOFF PASS with an empty signoff/pending, and its figures recorded in
-  runs/signoff.csv;
-- the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners, final netlist,
-  SPEF, SDC by mode) from `make views`, with every port arc within 3% of the layout's own timing.
+- the whole sign-off of the run 11 layout, SIGNOFF PASS with an empty signoff/pending, recorded in
+  runs/signoff.csv (runs/12_recorded_signoff.rst);
+- the hand-off views (GDS, LEF with antenna figures, Liberty of both modes at the slow, typical
+  and fast corners, final netlist, SPEF, SDC by mode, scan chain description) from `make views`,
+  with every port arc within 3% of the layout's own timing;
+- every bench run on the final netlist with the kit's cell models (`make netlist-bench`);
+- the kit's extra DRC rules on the release GDS, 292 rules with no marker, beside the main
+  deck's 590 in sign-off (runs/13_extra_drc.rst).
 
 Open and known weaknesses:
-- `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (doc/design_review.rst, DR-13), and the
-  design at 3 has 37,576 cells against the estimate of about 32,000;
+- `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (DR-13), and the design at 3 has 37,576
+  cells against the estimate of about 32,000;
 - three mutants survive within the bars: lost resets of `u_llr_store.wait_timeout` and
   `u_rotator.rotated_valid`, and the slope term of `u_interpolator.pair_valid` stuck at 1. No
   port sequence that the specification allows tells them from the design, as doc/checks.rst
   argues and shows in simulation. A bounded proof of the third did not finish, so the argument
   rests on reasoning and port traces, not on a proof;
-- the memory clock pins are clocked within the spread of the flops, not at the early end of the
-  skew window as the plan intended, and the write hold of the memories is met by delay cells
-  (doc/floorplan.rst, Clock tree);
-- the wire corners of the sign-off timing and of the views scale one nominal extraction's
-  capacitance by 1.12 and 0.88, since the PDK has no reference extraction rules per corner;
-- the kit's extra DRC rules and its density rules were not run (no metal fill is drawn);
+- setup slack is +0.265 ns, down from +0.701 ns before the clock tree change; the worst path
+  crosses the block through small drivers on long wires, and the flow's nominal extraction reads
+  it 0.6 ns better than sign-off does (runs/11_clock_tree.rst);
+- the tree's sizing rule works on global-route wires and leaves 7 ps of the 0.15 ns transition
+  limit at the slowest pin; on placement estimates the same rule missed the limit on a few pins;
+- global routing ends 1,854 tracks over the adjusted capacity at the channel mouths (188 before
+  the change), all within the free tracks; the detailed route is clean;
+- the wire corners of the sign-off timing, the clock check and the views scale one nominal
+  extraction's capacitance by 1.12 and 0.88, since the PDK has no reference extraction rules per
+  corner;
+- no fill is drawn and the abstract blocks every layer but TopMetal2, so the chip cannot fill
+  inside; Activ and Metal1 to TopMetal1 are below the kit's minimum density over the outline
+  (doc/integration.rst, Fill and density), and the kit's density rules were not run;
+- the kit's extra DRC rules run outside sign-off (1 h 41 min); sign-off's release bars leave them
+  out above 10,000 cells, so a later layout is checked by them only if that run is repeated;
 - the rtl check rests on random simulation for 247 of its 15,998 compare points
   (`u_detector.error_phase`); the equivalence check of the netlist is a full proof;
-- `tests/run_bench.sh` with `DESIGN_FILES` set to the synthesized netlist fails from edge 16 of
-  the `stalls` run with the simulator's own cell models, while sign-off's gate-level simulation
-  passes every run on both netlists; the cause is not found;
-- a whole sign-off run takes close to two hours and 31 GB, most of it in the power group.
+- the bench script `tests/run_bench.sh` with `DESIGN_FILES` set to a netlist still fails: its
+  simulator never releases the kit's flops from reset (tools/README.rst); `make netlist-bench`
+  runs the same bench on the netlist with the team's simulator and passes; no timing simulation
+  with delays from the layout is delivered;
+- a whole sign-off run takes about two hours and up to 31 GB, most of it in the power group.
 
 ## Using the repository
 
@@ -92,10 +143,14 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make test` | the landing checks (CI runs this): model sweep, vectors and schedule up to date, unit tests, bench with coverage and mutants, the flow through placement, equivalence, early sign-off |
-| `make bench` | the top-level testbench, every run |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make bench` | the top-level testbench on the RTL, every run |
+| `make netlist-bench` | every bench run on the final netlist with the kit's cell models, about 30 s; the sign-off's own gate-level simulation (gatesim) builds its cells from Liberty instead |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views`, `make views-check` | the hand-off views under build/views, and their port arcs against the layout's own timing |
-| `make place`, `make groute`, `make cts` | layout stages, each saving a database under build/flow |
+| `make lef-check`, `make scan-description` | the delivered LEF's antenna figures and mirrored feed pins; the scan chain description |
+| `make clock-check` | insertion delay, skew and the slew at every clock tree pin, each corner and mode |
+| `make density` | metal density of each layer over the outline, from the final GDS |
+| `make place`, `make groute`, `make cts`, `make final` | layout stages, each saving a database under build/flow |
 | `make vectors`, `make schedule` | regenerate the test vectors and the engine schedule |
 | `make sweep` | the covariance sweep over the register ranges |
 
@@ -112,7 +167,7 @@ committed files.
 | tb/, tests/ | top-level testbench, unit tests, model vectors |
 | constraints/ | SDC by mode |
 | flow/ | layout stages in Tcl |
-| scripts/ | schedule generator, table generators, floorplan check |
+| scripts/ | checks, table generators and the scan, LEF and density scripts |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs, run records, pictures |
 | tools/ | tool-specific scripts and make include |
