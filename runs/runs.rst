@@ -156,6 +156,15 @@ Area is cells and macros after the last stage of the run.
      - not routed again
      - 0 (147 main rules without the filler tables, 292 extra rules)
      - 1,203,258
+   * - 14_release (layout of run 11, clean checkout)
+     - 37,581
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +0.265
+     - 0
+     - +0.078
+     - 0 after detailed route
+     - 0 (kit deck, main rules)
+     - 1,203,258
 
 The pictures of the current run are ``route.png`` (the routed layout, Metal1
 to Metal5 and TopMetal1), ``place.png`` (legal placement) and

@@ -12,14 +12,14 @@ register port at 50 MHz, and the block holds five SRAMs.
 
 The picture shows the routed layout of release 1.0 (runs/11_clock_tree.rst): the memory column on
 the west, logic to the east and in bands along the north and south edges, and the TopMetal1
-straps. The design is **signed off**: the whole sign-off run on this layout ends in SIGNOFF PASS with
-nothing pending and every own check passing (runs/12_recorded_signoff.rst). The release run with
-the release bars, from a clean checkout of commit `c1b3b59`, has not yet given its verdict.
+straps. The design is **signed off**: release 1.0, built from a clean checkout at commit
+`c1b3b59`, ends in SIGNOFF PASS with the release bars, nothing pending, and every own check
+passing (runs/14_release.rst).
 
 ## Targets and results
 
-The figures come from the recorded sign-off run (runs/12_recorded_signoff.rst, runs/signoff.csv),
-on the layout of run 11, with the sign-off command's own extraction, unless the row says otherwise. The RTL has not
+The figures come from the release run at commit `c1b3b59` (runs/14_release.rst), on the layout of
+run 11, with the sign-off command's own extraction, unless the row says otherwise. The RTL has not
 changed since its freeze at `b8a7615`.
 
 | target | limit | measured | source |
@@ -48,9 +48,13 @@ changed since its freeze at `b8a7615`.
 
 ## Release 1.0
 
-Release 1.0 is to be commit `c1b3b59`: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
-with an empty build/ was started and has not given its verdict, so the release is not yet signed
-off. The hand-off views come from `make views` after `make final`, under build/views:
+Release 1.0 is commit `c1b3b59`. Cloned into a fresh folder with an empty build/,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt synthesis, every layout stage and the GDS, ran the
+whole sign-off with the release bars and the own checks, and ended in SIGNOFF PASS
+(runs/14_release.rst). Its 15 main figures agree with runs/signoff.csv, recorded by the whole run
+on the same layout (runs/12_recorded_signoff.rst).
+
+The hand-off views come from `make views` after `make final`, under build/views:
 
 | view | files |
 |---|---|
@@ -63,6 +67,10 @@ off. The hand-off views come from `make views` after `make final`, under build/v
 `make views-check` and `make lef-check` hold them to the layout. doc/integration.rst tells the chip
 team how to use them: the row and its orientations, clocks, port budgets, antennas, fill and
 density, power, scan test and netlist simulation.
+
+What stays open in the release, each with its reason in the list below: no fill is drawn and
+the density rules were not run, the wire corners are scaled from one nominal extraction, and
+three surviving mutants rest on an argument rather than a proof.
 
 ## Departures from the hand-off sheet
 
@@ -96,7 +104,7 @@ Closed:
   its floorplan check, and equivalence of the placed netlist with the RTL in CI;
 - every clock-domain crossing listed with its scheme and reason;
 - the whole sign-off of the run 11 layout, SIGNOFF PASS with an empty signoff/pending, recorded in
-  runs/signoff.csv (runs/12_recorded_signoff.rst);
+  runs/signoff.csv (runs/12_recorded_signoff.rst), and the release run (runs/14_release.rst);
 - the hand-off views (GDS, LEF with antenna figures, Liberty of both modes at the slow, typical
   and fast corners, final netlist, SPEF, SDC by mode, scan chain description) from `make views`,
   with every port arc within 3% of the layout's own timing;
