@@ -11,3 +11,5 @@ LAYOUT = laypnr -exit
 # EQUIVALENCE
 PROVE = eqcheck --config
 PROVE_JOB = tools/eqcheck_job.sh
+# The verdict line of a proof that found a difference.
+PROVE_DIFFERS = Verdict: NOT-EQUIVALENT
