@@ -23,7 +23,7 @@ endif
 stamp = mkdir -p $(dir $(1)) && new=$$(cat $(2) | sha256sum | cut -c1-64) && \
 	{ [ -f $(1) ] && [ "$$(cat $(1))" = "$$new" ] || echo $$new > $(1); }
 
-.PHONY: synth floorplan place groute cts route final ci-flow checks equivalence check-floorplan check-floorplan-fault pictures FORCE
+.PHONY: synth floorplan place groute cts route final ci-flow checks equivalence equivalence-final equivalence-final-fault prove-netlist check-floorplan check-floorplan-fault pictures FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -97,14 +97,38 @@ ci-flow: checks
 
 # EQUIVALENCE
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the
-# real folder with its inputs one level below.
-EQ_DIR = $(realpath build)/flow/equivalence
+# real folder with its inputs one level below. The placed netlist is proved in CI, the final one
+# in sign-off.
+EQ_ROOT = $(realpath build)/flow
+
 equivalence: $(FLOW_DIR)/place.odb
+	@$(MAKE) --no-print-directory prove-netlist EQ_NETLIST=$(FLOW_DIR)/place.v EQ_DIR=$(EQ_ROOT)/equivalence
+
+equivalence-final: $(FLOW_DIR)/final.odb
+	@$(MAKE) --no-print-directory prove-netlist EQ_NETLIST=$(FLOW_DIR)/final.v EQ_DIR=$(EQ_ROOT)/equivalence_final
+
+# A copy of the final netlist with one gate of the register port turned from AND to OR must fail.
+EQ_FAULT_GATE = _33191_
+
+equivalence-final-fault: $(FLOW_DIR)/final.odb
+	@rm -rf $(EQ_ROOT)/equivalence_fault && mkdir -p $(EQ_ROOT)/equivalence_fault
+	@grep -q "sg13g2_and2_1 $(EQ_FAULT_GATE) " $(FLOW_DIR)/final.v || \
+		{ echo "equivalence-final-fault: gate $(EQ_FAULT_GATE) is no AND in the final netlist"; false; }
+	@sed 's/sg13g2_and2_1 $(EQ_FAULT_GATE) /sg13g2_or2_1 $(EQ_FAULT_GATE) /' $(FLOW_DIR)/final.v \
+		> $(EQ_ROOT)/equivalence_fault/netlist.v
+	@if $(MAKE) --no-print-directory prove-netlist EQ_NETLIST=$(EQ_ROOT)/equivalence_fault/netlist.v \
+		EQ_DIR=$(EQ_ROOT)/equivalence_fault/prove; then \
+		echo "equivalence-final-fault: the broken netlist was proved equal"; false; fi
+	@grep -q "$(PROVE_DIFFERS)" $(EQ_ROOT)/equivalence_fault/prove/prove.log || \
+		{ echo "equivalence-final-fault: the proof ended without finding the difference"; false; }
+	@echo "equivalence-final-fault: the broken netlist failed as it must"
+
+prove-netlist:
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	@$(REFERENCE) $(REFERENCE_LIBS) --remove-port scan_out -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) \
 		> $(EQ_DIR)/reference.log 2>&1 || { tail $(EQ_DIR)/reference.log; false; }
 	@sed -e '/^module suleja_cas/,/;/s/ *scan_out,//' -e 's/^ *output \[7:0\] scan_out;/  wire [7:0] scan_out;/' \
-		$(FLOW_DIR)/place.v > $(EQ_DIR)/inputs/layout.v
+		$(EQ_NETLIST) > $(EQ_DIR)/inputs/layout.v
 	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/inputs/stages
 	@$(PROVE_JOB) $(EQ_DIR)/job.yaml inputs $(SLOW_LIBS)
 	@cd $(EQ_DIR) && $(PROVE) job.yaml > prove.log 2>&1; status=$$?; tail -5 prove.log; exit $$status
