@@ -7,6 +7,7 @@ include mk/checks.mk
 include mk/clock.mk
 include mk/signoff.mk
 include mk/netsim.mk
+include mk/trace.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence
