@@ -345,6 +345,39 @@ all 12 runs in 30 s, and its fault run fails from the core never leaving
 reset. The integration notes give the figures.
 
 
+Equivalence of the final netlist
+--------------------------------
+
+The sign-off command's rtl check compares the final netlist with the RTL
+register by register and leaves the points it cannot prove (about 246 of
+15,959 on this design: multiplier and reciprocal products, the detector's
+errors, the rotator and some interpolator terms) to 64 random runs of 20,000
+cycles. Beside it, ``make equivalence-final`` proves the final netlist equal
+to the RTL with the team's equivalence checker (tools/README.rst), and runs in
+``make signoff``:
+
+- from both resets, with ``scan_en`` at 0 and ``scan_out`` removed from both
+  sides (the RTL has no scan);
+- registers free rather than paired by name, and the RTL in whatever power-up
+  state serves, so a register without reset may differ at power-up as long as
+  no output and no memory pin ever does;
+- the five memories as boxes compared at their pins;
+- the filler, decap and antenna cells of the layout dropped (73,619 on the
+  release 1.0 layout), and nothing else.
+
+A verdict other than ``EQUIVALENT`` fails it. ``equivalence-final-fault``
+turns one AND gate of the register port (``_33191_``) into an OR in a copy
+of the netlist and passes only if the proof ends in ``NOT-EQUIVALENT``.
+
+The two checks answer different questions. The rtl check also compares the
+registers that reach no output, such as the multiplier lanes' operand
+registers, and a difference there is reported; the proof compares what the
+ports and memories see. runs/15_rtl_check.rst gives the one case where they
+disagreed, and why: in the first kernel pass of every forward pass the
+operand B registers take register-file and error values that nothing has
+written since power-up. ``make operand-trace`` shows it in four states.
+
+
 Testbench runs and mutants
 --------------------------
 
