@@ -51,8 +51,8 @@ the netlist and RTL of the failing run (the same files, byte for byte):
      - 4,660 of 4,906
      - 246 of 15,959
      - 0
-   * - ``--seed`` 2, 3, 4 and 5, each alone
-     - pass, about 5 min each
+   * - ``--seed`` 2, 3, 4 and 5, the four beside each other
+     - pass, 325 to 331 s each
      - 4,660 of 4,906
      - 246 of 15,959
      - 0 in each
