@@ -7,7 +7,9 @@ tree and timing is over the slow and fast corners. Runs 6 and 7 are routed, and
 their timing is sign-off's, on extracted wires in both modes at both corners. The
 DRC column is the router's own count up to run 8. Run 9 gives the count of the
 kit's deck, which had not finished before.
-Area is cells and macros after the last stage of the run.
+Area is cells and macros after the last stage of the run. Records from run 15
+on name the sign-off command's version (``signoff 1.6d``); the earlier ones
+do not, so runs 10, 12 and 14 cannot show which version judged them.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +161,24 @@ Area is cells and macros after the last stage of the run.
    * - 14_release (layout of run 11, clean checkout)
      - 37,581
      - whole sign-off with the release bars, SIGNOFF PASS
+     - +0.265
+     - 0
+     - +0.078
+     - 0 after detailed route
+     - 0 (kit deck, main rules)
+     - 1,203,258
+   * - 15_rtl_check (release 1.0 netlist and layout)
+     - 37,581
+     - a clean rerun of release 1.0 failed rtl; the rtl check alone, seven draws, and the operand trace
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 1,203,258
+   * - 16_release (1.0.1, layout of run 11, clean checkout)
+     - 37,581
+     - whole sign-off with the release bars, SIGNOFF PASS, and a recorded repeat
      - +0.265
      - 0
      - +0.078

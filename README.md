@@ -10,17 +10,19 @@ register port at 50 MHz, and the block holds five SRAMs.
 
 <img src="runs/route.png" width="280" alt="routed layout">
 
-The picture shows the routed layout of release 1.0 (runs/11_clock_tree.rst): the memory column on
-the west, logic to the east and in bands along the north and south edges, and the TopMetal1
-straps. The design is **signed off**: release 1.0, built from a clean checkout at commit
-`c1b3b59`, ends in SIGNOFF PASS with the release bars, nothing pending, and every own check
-passing (runs/14_release.rst).
+The picture shows the routed layout of releases 1.0 and 1.0.1 (runs/11_clock_tree.rst): the memory
+column on the west, logic to the east and in bands along the north and south edges, and the
+TopMetal1 straps. The design is **signed off**: release 1.0.1, built from a clean checkout at commit
+`11f0696`, ends in SIGNOFF PASS with the release bars of `signoff 1.6d`, nothing pending, and every
+own check passing (runs/16_release.rst). A clean rerun of release 1.0 had failed the rtl check;
+the section Release 1.0.1 says why.
 
 ## Targets and results
 
-The figures come from the release run at commit `c1b3b59` (runs/14_release.rst), on the layout of
-run 11, with the sign-off command's own extraction, unless the row says otherwise. The RTL has not
-changed since its freeze at `b8a7615`.
+The figures come from the release run of 1.0.1 at commit `11f0696` with `signoff 1.6d`
+(runs/16_release.rst), on the layout of run 11, with the sign-off command's own extraction, unless
+the row says otherwise. They equal those of release 1.0's run (runs/14_release.rst), on the same
+netlist and layout byte for byte. The RTL has not changed since its freeze at `b8a7615`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -28,7 +30,7 @@ changed since its freeze at `b8a7615`.
 | bit-exact to the model | every symbol | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on both netlists, 12 of 12 on the final netlist with the kit's models | `signoff` bench, gatesim; `make netlist-bench` |
 | coverage | 90% lines and branches | 97.3% lines, 92.3% branches | `signoff` coverage |
 | mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; 3 survivors that no port can show | `signoff` mutants, doc/checks.rst |
-| equivalence, crossings, structure | clean | pass | `signoff` equiv, rtl, crossings, structure |
+| equivalence, crossings, structure | clean | pass; rtl: 4,660 of 4,906 registers and 81 of 81 outputs proved, 246 of 15,959 points on 64 random runs with 0 differences; final netlist proved equal to the RTL at every output and memory pin from reset | `signoff` equiv, rtl, crossings, structure; `make equivalence-final` |
 | cells | about 32,000 (64,000 planned in the limits) | 37,576 synthesized (36,520 without buffers and ties), 43,204 placed | `signoff` size, placement |
 | outline | height 1.3 x width, 56% start, at most 2,119,300 um2 | 1,276.8 x 1,659.84 um (2,119,284 um2), 56.0% at floorplan, 59% routed | `signoff` goals, doc/floorplan.rst |
 | setup, every mode and corner | 0 ns slack | +0.265 ns (func, slow), TNS 0 | `signoff` slack |
@@ -45,6 +47,61 @@ changed since its freeze at `b8a7615`.
 | scan shift through every chain | pass | pass, chains of 688 (6), 687 and 75 flops, final netlist | `make scan-check`, doc/checks.rst |
 | no control output unknown after reset | none | pass, RTL and final netlist | `make reset-check` |
 | TopMetal2 empty | empty | pass, DEF, GDS, memories and LEF | `make topmetal2-check`, `make lef-check` |
+
+## Release 1.0.1
+
+**A clean rerun of release 1.0's commit failed the rtl check.** A fresh clone of `fd6ab00` (release
+1.0 with documentation changes only), with an empty build/ and the sign-off command `signoff 1.6d`,
+ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`. It rebuilt a netlist and a layout
+byte-identical to release 1.0, passed every other group and every own check, and ended:
+
+```
+FAIL  rtl          6 of 7 items passed, 7923 s
+        fail random: 5 differences from the RTL in 64 random runs of 20000 cycles:
+          u_engine.g_multiplier[0].g_present.u_multiplier.b[13] in cycle 600,
+          u_engine.g_multiplier[0].g_present.u_multiplier.b[14] in cycle 600,
+          u_engine.g_multiplier[0].g_present.u_multiplier.b[15] in cycle 600,
+          u_engine.g_multiplier[2].g_present.u_multiplier.b[15] in cycle 683,
+          u_engine.g_multiplier[0].g_present.u_multiplier.b[12] in cycle 916
+        note: compared only with scan_en = 0, test_mode = 0
+        note: not a full proof: 251 of 15743 compare points rest on 20000 random cycles
+          (u_detector.error_phase[0], u_detector.error_phase[10], u_detector.error_phase[11] and 248 more)
+SIGNOFF FAIL suleja_cas (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
+```
+
+The cause lies in the check, not in the netlist (runs/15_rtl_check.rst):
+
+- that whole run built a smaller compare model than the check does on the same files: 15,743
+  points with 4,830 registers, against 15,959 with 4,906 in every run of the check alone (seven
+  draws: the default and `--seed` 2, 3, 4, 5, 7 and 8, each with 0 differences in 64 random runs);
+- the differing registers are operand B registers of the multiplier lanes. In the first kernel
+  pass of every forward pass, operations of no symbol select register-file entries and the phase
+  error register that nothing has written since power-up, so these registers hold power-up state
+  for a few cycles, and the runner writes nothing from them (`make operand-trace` shows it in four
+  states, with every bench run passing). A register left out of the smaller model starts from a
+  value of its own in each design, and then such an operand register differs;
+- a full proof finds the final netlist equal to the RTL at every output and memory pin from reset,
+  with the RTL in any power-up state (`make equivalence-final`, now part of `make signoff`, with a
+  broken copy that it must and does find different).
+
+No RTL or synthesis change follows; the RTL stays frozen at `b8a7615`, and the layout is release
+1.0's.
+
+Release 1.0.1 is commit `11f0696`, which adds that proof to the own checks. Cloned into a fresh
+folder with an empty build/, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` with
+`signoff 1.6d` rebuilt synthesis, every layout stage and the GDS byte for byte as in release 1.0,
+ran the whole sign-off with the release bars and every own check, and ended in SIGNOFF PASS in
+2 h 02 min (runs/16_release.rst). The rtl group passed with the model of the check run alone:
+4,660 of 4,906 registers proved, 246 of 15,959 points on random runs, 0 differences. The record
+check found all 17 main figures equal to runs/signoff.csv, so the targets above are unchanged.
+Run again in the same clone with `--only rtl` and two other draws (`--seed` 7 and 8), the rtl
+check passed with the same model and no difference. Later commits add only the operand trace (`make operand-trace` and its top under
+tests/xtrace) and documentation, which neither the sign-off nor the own checks read.
+
+The verdict of a whole run's rtl check has not been shown to repeat in every run: of the four
+whole runs at this layout (runs 12, 14 and 16 and the rerun of release 1.0), the rerun built the
+smaller model and failed. Nothing in signoff/pending
+stands for it, since a row under which nothing fails must go; the open list below keeps it.
 
 ## Release 1.0
 
@@ -68,9 +125,10 @@ The hand-off views come from `make views` after `make final`, under build/views:
 team how to use them: the row and its orientations, clocks, port budgets, antennas, fill and
 density, power, scan test and netlist simulation.
 
-What stays open in the release, each with its reason in the list below: no fill is drawn and
-the density rules were not run, the wire corners are scaled from one nominal extraction, and
-three surviving mutants rest on an argument rather than a proof.
+What stays open in releases 1.0 and 1.0.1, each with its reason in the list below: no fill is
+drawn and the density rules were not run, the wire corners are scaled from one nominal
+extraction, three surviving mutants rest on an argument rather than a proof, and the rtl check of
+a whole run did not repeat in one of three runs.
 
 ## Departures from the hand-off sheet
 
@@ -104,7 +162,11 @@ Closed:
   its floorplan check, and equivalence of the placed netlist with the RTL in CI;
 - every clock-domain crossing listed with its scheme and reason;
 - the whole sign-off of the run 11 layout, SIGNOFF PASS with an empty signoff/pending, recorded in
-  runs/signoff.csv (runs/12_recorded_signoff.rst), and the release run (runs/14_release.rst);
+  runs/signoff.csv (runs/12_recorded_signoff.rst), and the release runs of 1.0
+  (runs/14_release.rst) and 1.0.1 (runs/16_release.rst);
+- the rtl check's failure on a clean rerun of release 1.0, traced to the check's compare model and
+  to operand registers that hold power-up state (runs/15_rtl_check.rst), with the final netlist
+  proved equal to the RTL from reset in every `make signoff` (`make equivalence-final`);
 - the hand-off views (GDS, LEF with antenna figures, Liberty of both modes at the slow, typical
   and fast corners, final netlist, SPEF, SDC by mode, scan chain description) from `make views`,
   with every port arc within 3% of the layout's own timing;
@@ -135,8 +197,14 @@ Open and known weaknesses:
   (doc/integration.rst, Fill and density), and the kit's density rules were not run;
 - the kit's extra DRC rules run outside sign-off (1 h 41 min); sign-off's release bars leave them
   out above 10,000 cells, so a later layout is checked by them only if that run is repeated;
-- the rtl check rests on random simulation for 247 of its 15,998 compare points
-  (`u_detector.error_phase`); the equivalence check of the netlist is a full proof;
+- the rtl check rests on random simulation for 246 of its 15,959 compare points (multiplier and
+  reciprocal products, the detector's errors, the rotator and seven interpolator terms; release
+  1.0.1's run). Its whole-run verdict did not repeat once: a clean rerun of release 1.0 built a
+  model of 15,743 points and found differences in the multiplier lanes' operand registers, which
+  the check alone never did in seven draws, nor the whole run of release 1.0.1 (runs/15_rtl_check.rst). Which registers that
+  model left out was not seen, since that run's folder was not kept. The operand registers take
+  power-up state in the first kernel pass of each forward pass, by design; `make
+  equivalence-final` proves every output and memory pin equal to the RTL from reset;
 - the bench script `tests/run_bench.sh` with `DESIGN_FILES` set to a netlist still fails: its
   simulator never releases the kit's flops from reset (tools/README.rst); `make netlist-bench`
   runs the same bench on the netlist with the team's simulator and passes; no timing simulation
@@ -145,7 +213,8 @@ Open and known weaknesses:
 
 ## Using the repository
 
-The sign-off command `signoff` must be installed; the other tools, their versions and which step
+The sign-off command `signoff` must be installed (the runs from run 15 on name its version,
+`signoff 1.6d`); the other tools, their versions and which step
 each runs are listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
@@ -157,6 +226,8 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make views`, `make views-check` | the hand-off views under build/views, and their port arcs against the layout's own timing |
 | `make lef-check`, `make scan-description` | the delivered LEF's antenna figures and mirrored feed pins; the scan chain description |
 | `make clock-check` | insertion delay, skew and the slew at every clock tree pin, each corner and mode |
+| `make equivalence-final` | proves the final netlist equal to the RTL from reset at every output and memory pin; `equivalence-final-fault` must find a broken copy different |
+| `make operand-trace` | a bench run on the RTL in four states that names the never-written state the multiplier lanes' operand registers take (`TRACE_TEST=` picks the run) |
 | `make density` | metal density of each layer over the outline, from the final GDS |
 | `make place`, `make groute`, `make cts`, `make final` | layout stages, each saving a database under build/flow |
 | `make vectors`, `make schedule` | regenerate the test vectors and the engine schedule |
