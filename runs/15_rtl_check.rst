@@ -67,9 +67,16 @@ the netlist and RTL of the failing run (the same files, byte for byte):
      - 4,660 of 4,906
      - 246 of 15,959
      - 0
+   * - default, within the recorded whole run after it (runs/16_release.rst)
+     - pass, at 6,246 s
+     - 4,698 of 4,945
+     - 247 of 15,998
+     - 0
 
-Every one of these runs built the same compare model, and none found a
-difference in 512 random runs. The failing whole run built a smaller one. Its
+Every run of the check alone built the same compare model, and none of
+these runs found a difference in 576 random runs. The whole runs did not all
+build the same model: the recorded whole run built a larger one (15,998
+points, the figure of run 9 too), and the failing whole run a smaller one. Its
 15,743 points are its registers, the 81 outputs, one clock and one reset point
 for each netlist register and the 1,224 macro inputs: 15,743 = 4,830 + 81 +
 2 x 4,804 + 1,224, against 15,959 = 4,906 + 81 + 2 x 4,874 + 1,224 in every
@@ -84,8 +91,13 @@ release run of 1.0.1 its folder shows three short proof rounds on a 125 KB
 model between 12 and 24 minutes into the run, then nothing until the lvs
 group had ended at 6,547 s, and then the last round on the 196 KB model that
 the check alone reaches in its first minutes; the group ended at 6,673 s,
-against 320 to 346 s alone. The failing run's group ended at 7,923 s. Whether
-the smaller model came from that wait was not shown.
+against 320 to 346 s alone. In the recorded whole run after it, on the same
+files, the second round came at 28 minutes, and then, from 98 minutes on, at
+least eight rounds on models of 121,520 down to 120,826 bytes (the folder was
+sampled every 5 s) before the last round on a 161 KB model, where the release
+run had a single round on 125,129 bytes. The rounds that a whole run takes, and so its compare
+model, are not the same from run to run; the failing run's group ended at
+7,923 s. What makes them differ was not shown.
 
 Where the differing registers get their values
 ----------------------------------------------

@@ -178,7 +178,7 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 1,203,258
    * - 16_release (1.0.1, layout of run 11, clean checkout)
      - 37,581
-     - whole sign-off with the release bars, SIGNOFF PASS; the rtl check again with two other draws
+     - whole sign-off with the release bars, SIGNOFF PASS; the rtl check again with two other draws, and a recorded whole repeat, SIGNOFF PASS
      - +0.265
      - 0
      - +0.078

@@ -95,12 +95,15 @@ ran the whole sign-off with the release bars and every own check, and ended in S
 4,660 of 4,906 registers proved, 246 of 15,959 points on random runs, 0 differences. The record
 check found all 17 main figures equal to runs/signoff.csv, so the targets above are unchanged.
 Run again in the same clone with `--only rtl` and two other draws (`--seed` 7 and 8), the rtl
-check passed with the same model and no difference. Later commits add only the operand trace (`make operand-trace` and its top under
+check passed with the same model and no difference, and `make signoff SIGNOFF_FLAGS=--record`
+then repeated the whole sign-off there: SIGNOFF PASS with every own check, in 1 h 50 min, writing
+the same 15 figures to runs/signoff.csv. Later commits add only the operand trace (`make operand-trace` and its top under
 tests/xtrace) and documentation, which neither the sign-off nor the own checks read.
 
-The verdict of a whole run's rtl check has not been shown to repeat in every run: of the four
-whole runs at this layout (runs 12, 14 and 16 and the rerun of release 1.0), the rerun built the
-smaller model and failed. Nothing in signoff/pending
+The verdict of a whole run's rtl check has not been shown to repeat in every run. Its compare
+model varies between whole runs on the same files (15,743, 15,959 and 15,998 points in the rerun,
+the 1.0.1 release run and its recorded repeat), and of the five whole runs at this layout (runs
+12, 14, the rerun, 16 and its repeat) the rerun's smaller model failed. Nothing in signoff/pending
 stands for it, since a row under which nothing fails must go; the open list below keeps it.
 
 ## Release 1.0
@@ -199,7 +202,8 @@ Open and known weaknesses:
   out above 10,000 cells, so a later layout is checked by them only if that run is repeated;
 - the rtl check rests on random simulation for 246 of its 15,959 compare points (multiplier and
   reciprocal products, the detector's errors, the rotator and seven interpolator terms; release
-  1.0.1's run). Its whole-run verdict did not repeat once: a clean rerun of release 1.0 built a
+  1.0.1's run; 247 of 15,998 in its recorded repeat). Its whole-run model varies from run to run,
+  and its verdict did not repeat once: a clean rerun of release 1.0 built a
   model of 15,743 points and found differences in the multiplier lanes' operand registers, which
   the check alone never did in seven draws, nor the whole run of release 1.0.1 (runs/15_rtl_check.rst). Which registers that
   model left out was not seen, since that run's folder was not kept. The operand registers take
