@@ -17,7 +17,11 @@ empty build/, and ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``
 rebuilt synthesis, every layout stage and the GDS, ran the whole sign-off
 with the release bars (nothing may be open), compared the main figures with
 runs/signoff.csv, and ran the own checks. It started at 21:42 and ended after
-2 h 02 min, with at most 29.8 GB in use on the machine (sampled every 5 s).
+2 h 02 min, with at most 29.8 GB in use on the machine (sampled every 5 s). A
+first start a few minutes earlier, with ``--release --record`` together, was
+refused by the command at once (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``); it was stopped,
+and the clone and its build/ were made again from nothing before this run.
 
 The netlist and layout are release 1.0's, byte for byte: synthesized netlist
 ``b9d67521...``, final DEF ``82668b5e...``, final GDS ``9757bc44...``
