@@ -378,6 +378,34 @@ operand B registers take register-file and error values that nothing has
 written since power-up. ``make operand-trace`` shows it in four states.
 
 
+Timing with the fill
+--------------------
+
+Sign-off extracts its parasitics afresh from the routed DEF, and the
+extraction reads wires and special wires, not fill; the fill is drawn into
+the GDS alone (doc/floorplan.rst, Fill). ``make fill-timing`` therefore
+shows what the fill changes, by an extraction that does see it: the fill
+stage writes a copy of the routed database (``filled.odb``, ``filled.def``)
+that carries every metal fill rectangle as the special wiring of one net
+that nothing connects to, and the extraction counts its coupling as
+capacitance to ground. That is more than the floating fill of the layout
+adds, never less.
+
+The check times the routed layout at the slow, typical and fast corners in
+the functional and shift modes twice, once from the DEF without fill, as
+sign-off extracts it, and once from the filled copy, with the same rules, the
+same 1.12 and 0.88 capacitance factors as the views and the clock check, the
+modes' constraints and their derates and uncertainty. It prints the worst
+setup and hold slack of each case and the change, and fails when a slack
+with the fill is negative or a case gave no figures. ``fill-timing-fault``
+times the filled copy at the slow corner with three times the capacitance,
+and passes only if the table then fails. Both run in ``make signoff``.
+
+The hand-off views (``make views``) and the clock check (``make
+clock-check``) read the fill the same way: the views' extraction adds the
+fill as grounded wiring before it writes the SPEF from which every timing
+model is made, and the clock check reads the filled DEF.
+
 Testbench runs and mutants
 --------------------------
 

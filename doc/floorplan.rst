@@ -230,6 +230,130 @@ On the routed design of run 11, core_clk reaches its 4,820 sinks at 1.476 to
 inside the limits of 2.7 ns of insertion delay and 0.6 ns of skew, and the
 slowest tree pin sees 0.143 ns (``make clock-check``, runs/11_clock_tree.rst).
 
+Fill
+----
+
+The kit requires fill on every layer that carries a density rule, so that
+etching and polishing see an even pattern (SG13G2 Layout Rules, sections
+5.6, 5.9, 5.18, 5.23). The macro draws its own fill in the fill stage of the
+flow, after the routed repair, on the routed database; TopMetal2 stays empty
+for the chip. Values below are the layout rules' (SG13G2 Layout Rules,
+Rev. 0.4); where the kit's rule-deck defaults set a larger value for a rule,
+the larger one is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - rule
+     - what it holds
+     - value
+     - used here
+   * - AFil.a, AFil.a1
+     - Activ:filler width, most and least (5.6)
+     - 5.00, 1.00 um
+     - squares of 3.4, 2.0 and 1.2 um
+   * - AFil.b
+     - Activ:filler space (5.6; 1.0 in the rule-deck defaults)
+     - 0.42 um
+     - 1.0 um or more
+   * - AFil.c, AFil.c1, AFil.d
+     - Activ:filler space to Cont and GatPoly, to Activ, to NWell (5.6)
+     - 1.10, 0.42, 1.00 um
+     - 1.2 um from every cell outline, 1.5 um from the memories
+   * - AFil.g to AFil.g3
+     - Activ density over the layout and in every 800 um window (5.6)
+     - 35 to 55%, 25 to 65%
+     - target 37% over the outline
+   * - GFil.g
+     - GatPoly density over the layout (5.9)
+     - at least 15%
+     - met by the cells; no GatPoly fill
+   * - M1.j, M1.k, Mn.j, Mn.k
+     - Metal1 to Metal5 density over the layout (5.16, 5.17)
+     - 35 to 60%
+     - target 38% and more
+   * - MFil.a1, MFil.a2
+     - Metal(n):filler width, least and most (5.18)
+     - 1.00, 5.00 um
+     - 1.0 to 4.8 um, in passes of 3.8 x 3.8, 1.6 x 1.6, 1.0 x 4.8
+       along the layer's direction, 1.0 x 2.0 and 1.0 x 1.0
+   * - MFil.b, MFil.c
+     - Metal(n):filler space, and space to Metal(n) (5.18)
+     - 0.42, 0.42 um
+     - 0.45 um; Metal1 0.6 um
+   * - MFil.h, MFil.k
+     - Metal(n) with filler in every 800 um window (5.18)
+     - 25 to 75%
+     - at least 30% where the routing leaves room
+   * - TM1.c, TM1.d
+     - TopMetal1 density over the layout (5.22)
+     - 25 to 70%
+     - target 38%
+   * - TM1Fil.a, a1, b, c
+     - TopMetal1:filler width, space, space to TopMetal1 (5.23)
+     - 5 to 10, 3.0, 3.0 um
+     - 8 and 5 um squares, 3 um space
+   * - TM2.c, TM2.d
+     - TopMetal2 density over the layout (5.25)
+     - 25 to 70%
+     - not met in the macro: the chip's rule, TopMetal2 left to the chip
+
+Targets. Each layer aims a few points above the kit's minimum over the
+outline and at least 30% in each 800 um window where the routing leaves
+room: the layout rules note that minimum-width lines gain about 10% of
+sheet resistance under 30% coverage (5.18, note 1), and the margin keeps the
+chip's own windows, which straddle the macro's edges, above 25%. The
+maxima are far away: the densest fill pattern is 63% and is drawn only
+where a layer is empty.
+
+Activ and GatPoly. Fill may not draw a device layer over a cell, and the
+fillers cover every free site of the rows, so Activ fill goes only into the
+core margin, the memory halos and the channel ends, at 1.2 um from every
+cell outline. The rows take their Activ from decoupling cells instead: the
+fill stage swaps each ``sg13g2_fill_8`` and ``sg13g2_fill_4`` for the
+``sg13g2_decap_8`` or ``sg13g2_decap_4`` of the same width, in place, where
+no signal Via1 lands within 0.6 um of it; no wire moves. That adds about
+1 um2 of Activ per eight sites. GatPoly is above its minimum from the cells
+alone and gets no fill.
+
+Memories. Fill on Metal1 to Metal4 keeps 1.0 um from each memory outline
+and never enters it, since the memories own those layers; the memories
+draw Metal2 at about 41% of their area, above the windows' minimum.
+Metal5 and TopMetal1 fill runs over the memories, keeping the rule's space
+from the Metal5 straps and the routing that crosses them.
+
+Timing-critical nets. Fill keeps 1.5 um, not 0.45 um, from every clock net
+and from every net of a setup path under 1.0 ns of slack at the slow corner
+in either mode, on an extraction that agrees with sign-off's, and 1.0 um
+from their wiring on the layers just above and below its own, since fill
+over or under a wire adds plate capacitance to it. On the first filled
+layout, with the space on the wire's own layer only, the worst setup path
+lost 0.29 ns and the slowest clock-tree pin rose from 0.143 to 0.162 ns;
+with the neighbouring layers kept clear as well, 0.03 ns and 0.145 ns
+(``make fill-timing``, ``make clock-check``; runs/17_fill.rst). The
+windows' density is measured with those spaces in place.
+
+Routed repair before fill. The stage before fill (``flow/eco.tcl``) reads
+the routed design's parasitics per corner from an extraction that agrees
+with sign-off's (the router's own reads the worst setup path about a
+nanosecond better) and repairs setup to a margin of 0.45 ns, which covers
+what the fill costs: it sized three drivers up on the worst path, from
+``u_engine.u_runner`` ``g_register[18]`` to ``u_interpolator.input_window``,
+whose small drivers saw 100 to 300 fF of wire. Nothing else moved, and no
+constraint, derate or uncertainty changed.
+
+Outline. Fill keeps 1.0 um from the outline (TopMetal1 1.5 um), so two
+abutted copies leave at least 2.0 um between their fill, above every
+filler space rule.
+
+Each pass fills the free region of its layer, cut into tiles 100 um wide,
+with a grid whose origin is chosen for each free piece, so that rectangles
+also land in the narrow gaps of the routing. The stage is
+``scripts/fill.py``, run by ``make final`` on the GDS streamed from the
+routed database; ``make density`` measures the result, and the
+kit's density rules run in every whole sign-off on the filled GDS.
+
 Unit placement
 --------------
 

@@ -1,15 +1,15 @@
 source flow/config.tcl
 set ::clock_tree_built 1
-read_stage route 1
+read_stage fill 1
 
 # GDS
-# No metal fill yet: the writer does not read the platform's fill rules.
+# Streamed without fill; scripts/fill.py then draws the fill into the top cell of final.gds.
 # A few cells of the memories' bit-cell kit are empty in the memories' own layouts, so they are
 # allowed to stay empty here.
 set cell_gds [concat $platform/gds/sg13g2_stdcell.gds [lmap cell $macro_cells {
     view $platform/gds/$cell.gds $kit/sg13g2_sram/gds/$cell.gds
 }]]
-write_gds -tech $platform/sg13g2.lyt -cells $cell_gds -allow_empty {RM_IHPSG13_1P_BITKIT_.*} $build_dir/final.gds
+write_gds -tech $platform/sg13g2.lyt -cells $cell_gds -allow_empty {RM_IHPSG13_1P_BITKIT_.*} $build_dir/unfilled.gds
 
 save_stage final
 write_verilog $build_dir/final.v

@@ -157,6 +157,72 @@ cts: $(FLOW_DIR)/cts.odb
 $(eval $(call layout_stage,route,route,$(FLOW_DIR)/cts.odb))
 route: $(FLOW_DIR)/route.odb
 
+# ROUTED REPAIR ON SIGN-OFF PARASITICS
+# The routed design is extracted per corner as sign-off extracts it, and the stage repairs setup to
+# a margin that covers what the fill costs (flow/eco.tcl).
+
+$(FLOW_DIR)/eco_slow.spef $(FLOW_DIR)/eco_fast.spef &: $(FLOW_DIR)/route.odb scripts/extract_spef.tcl
+	@for corner in slow:1.12 fast:0.88; do \
+		SPEF_DEF=$(FLOW_DIR)/route.def SPEF_CAPACITANCE=$${corner#*:} SPEF_OUT=$(FLOW_DIR)/eco_$${corner%%:*}.spef \
+			openroad -exit -no_init -threads 8 scripts/extract_spef.tcl > $(FLOW_DIR)/logs/eco_spef_$${corner%%:*}.log 2>&1 || \
+			{ tail -20 $(FLOW_DIR)/logs/eco_spef_$${corner%%:*}.log; exit 1; }; \
+	done
+
+$(FLOW_DIR)/stamps/eco.hash: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco_slow.spef $(FLOW_DIR)/eco_fast.spef FORCE
+	@$(call stamp,$@,flow/eco.tcl flow/config.tcl $(FUNC_SDC) $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco_slow.spef $(FLOW_DIR)/eco_fast.spef)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco.hash
+	@echo "layout: eco"
+	@FLOW_BUILD_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/suleja_cas.v $(LAYOUT) flow/eco.tcl \
+		> $(FLOW_DIR)/logs/eco.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/eco.log; false; }
+	@grep -E "^eco:|^worst slack" $(FLOW_DIR)/logs/eco.log
+
+# FILL, DECOUPLING CELLS
+# The fillers that a decoupling cell may replace are listed from the routed DEF; the stage swaps them.
+$(FLOW_DIR)/decap_sites.txt: $(FLOW_DIR)/eco.odb scripts/decap_sites.py
+	@python3 scripts/decap_sites.py $(FLOW_DIR)/eco.def > $@.part 2> $(FLOW_DIR)/logs/decap_sites.log || \
+		{ cat $(FLOW_DIR)/logs/decap_sites.log; rm -f $@.part; false; }
+	@mv $@.part $@
+	@cat $(FLOW_DIR)/logs/decap_sites.log
+
+$(eval $(call layout_stage,fill,fill,$(FLOW_DIR)/eco.odb $(FLOW_DIR)/decap_sites.txt))
+
 # GDS
-$(eval $(call layout_stage,final,final,$(FLOW_DIR)/route.odb))
-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
+$(eval $(call layout_stage,final,final,$(FLOW_DIR)/fill.odb))
+
+# FILL, SHAPES
+# The nets of the setup paths under FILL_CRITICAL_SLACK at the slow corner in each mode are listed
+# first, on an extraction that agrees with sign-off's (the router's own reads the worst path about
+# a nanosecond better; runs/11_clock_tree.rst). The fill is then drawn into the top cell of the
+# streamed GDS, keeping the clock nets' wider space from those nets too. A copy of the database
+# then carries the fill as wiring for the extraction that counts it.
+FILL_CRITICAL_SLACK = 1.0
+
+$(FLOW_DIR)/stamps/fill_shapes.hash: $(FLOW_DIR)/final.odb FORCE
+	@$(call stamp,$@,scripts/fill.py scripts/fill_timing.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/unfilled.gds $(FLOW_DIR)/final.def)
+
+$(FLOW_DIR)/final.gds $(FLOW_DIR)/fill.gds $(FLOW_DIR)/fill_rects.txt &: $(FLOW_DIR)/stamps/fill_shapes.hash
+	@echo "layout: fill shapes"
+	@for mode in func shift; do \
+		FILL_DEF=$(FLOW_DIR)/final.def FILL_CORNER=slow FILL_MODE=$$mode FILL_CAPACITANCE=1.12 \
+		FILL_OUT=$(FLOW_DIR)/fill_critical_$$mode.slack FILL_CRITICAL_OUT=$(FLOW_DIR)/fill_critical_$$mode.txt \
+		FILL_CRITICAL_SLACK=$(FILL_CRITICAL_SLACK) openroad -exit -no_init -threads 8 scripts/fill_timing.tcl \
+			> $(FLOW_DIR)/logs/fill_critical_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/fill_critical_$$mode.log; exit 1; }; \
+		grep "^critical:" $(FLOW_DIR)/logs/fill_critical_$$mode.log || { echo "fill: no critical-net count in $$mode mode"; exit 1; }; \
+	done
+	@$(PYTHON_EXE) scripts/fill.py $(FLOW_DIR)/unfilled.gds --def $(FLOW_DIR)/final.def --top suleja_cas \
+		--critical $(FLOW_DIR)/fill_critical_func.txt --critical $(FLOW_DIR)/fill_critical_shift.txt \
+		--out $(FLOW_DIR)/final.gds --fill $(FLOW_DIR)/fill.gds --rects $(FLOW_DIR)/fill_rects.txt \
+		--report $(FLOW_DIR)/fill_report.txt > $(FLOW_DIR)/logs/fill_shapes.log 2>&1 || \
+		{ tail -20 $(FLOW_DIR)/logs/fill_shapes.log; rm -f $(FLOW_DIR)/final.gds; false; }
+	@cat $(FLOW_DIR)/fill_report.txt
+
+$(FLOW_DIR)/stamps/filled.hash: $(FLOW_DIR)/final.gds FORCE
+	@$(call stamp,$@,flow/fill_net.tcl flow/fill_wiring.tcl flow/config.tcl $(FLOW_DIR)/final.odb $(FLOW_DIR)/fill_rects.txt)
+
+$(FLOW_DIR)/filled.odb: $(FLOW_DIR)/stamps/filled.hash
+	@echo "layout: fill as wiring for the extraction"
+	@FLOW_BUILD_DIR=$(FLOW_DIR) $(LAYOUT) flow/fill_net.tcl > $(FLOW_DIR)/logs/filled.log 2>&1 || \
+		{ tail -20 $(FLOW_DIR)/logs/filled.log; false; }
+
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/filled.odb $(FLOW_DIR)/final.png

@@ -1,5 +1,6 @@
 CLOCK_DIR = build/clock
-CLOCK_SOURCE_DEF ?= build/flow/final.def
+# The copy of the routed DEF that carries the fill as wiring, so that the check counts the fill.
+CLOCK_SOURCE_DEF ?= build/flow/filled.def
 CLOCK_CORNERS = slow typ fast
 CLOCK_MODES = func shift
 CLOCK_THREADS = 3
@@ -63,3 +64,33 @@ clock-check-fault-slew:
 	@grep -q "^FAIL slow func: .*slew [0-9.]* ns at .* over 0.100" $(CLOCK_DIR)/fault_slew/slow_func.log || \
 		{ echo "clock-check-fault-slew: the check failed, but not on the clock-path transition"; false; }
 	@echo "clock-check-fault-slew: the lowered limit failed as it must"
+
+# TIMING WITH THE FILL
+# The routed layout is timed at each corner in each mode twice with the same extraction: once from
+# the DEF without fill, as sign-off extracts it, and once from the copy that carries the fill as
+# grounded wiring. The table shows what the fill changes; a session without its figures fails.
+FILL_TIMING_DIR = build/fill_timing
+FILL_TIMING_CASES = $(foreach def,final filled,$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(def):$(corner):$(mode))))
+
+.PHONY: fill-timing
+fill-timing: $(FLOW_DIR)/filled.odb
+	@rm -rf $(FILL_TIMING_DIR) && mkdir -p $(FILL_TIMING_DIR)
+	@echo "$(FILL_TIMING_CASES)" | tr ' ' '\n' | xargs -P 4 -I{} sh -c 'set -- $$(echo {} | tr : " "); \
+		FILL_DEF=$(FLOW_DIR)/$$1.def FILL_CORNER=$$2 FILL_MODE=$$3 FILL_OUT=$(FILL_TIMING_DIR)/$$1_$$2_$$3.txt \
+		FILL_CAPACITANCE=$$(echo " $(CLOCK_CAPACITANCES) " | sed -n "s/.* $$2:\([^ ]*\) .*/\1/p") \
+		openroad -exit -no_init -threads 3 scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$$1_$$2_$$3.log 2>&1'
+	@python3 scripts/fill_timing.py $(FILL_TIMING_DIR) $(CLOCK_CORNERS) -- $(CLOCK_MODES)
+
+# The filled copy timed at the slow corner with three times the capacitance of the slow extraction
+# must miss setup, and the table must then fail.
+.PHONY: fill-timing-fault
+fill-timing-fault: $(FLOW_DIR)/filled.odb
+	@rm -rf $(FILL_TIMING_DIR)/fault && mkdir -p $(FILL_TIMING_DIR)/fault
+	@FILL_DEF=$(FLOW_DIR)/filled.def FILL_CORNER=slow FILL_MODE=func FILL_CAPACITANCE=3.36 \
+		FILL_OUT=$(FILL_TIMING_DIR)/fault/filled_slow_func.txt openroad -exit -no_init -threads 8 scripts/fill_timing.tcl \
+		> $(FILL_TIMING_DIR)/fault/filled_slow_func.log 2>&1 || { tail $(FILL_TIMING_DIR)/fault/filled_slow_func.log; false; }
+	@cp $(FILL_TIMING_DIR)/final_slow_func.txt $(FILL_TIMING_DIR)/fault/ 2>/dev/null || \
+		{ echo "fill-timing-fault: run make fill-timing first"; false; }
+	@if python3 scripts/fill_timing.py $(FILL_TIMING_DIR)/fault slow -- func; then \
+		echo "fill-timing-fault: the tripled capacitance passed"; false; \
+	else echo "fill-timing-fault: the tripled capacitance failed as it must"; fi

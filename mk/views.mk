@@ -33,10 +33,10 @@ views_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) FLOW_BUILD
 # The views read the routed files as they stand and never start a layout stage, so make final comes
 # first. The stamp changes only with the contents of those files.
 $(VIEWS_WORK)/layout.hash: FORCE
-	@for file in final.odb final.def final.gds; do \
+	@for file in final.odb final.def final.gds fill_rects.txt; do \
 		[ -f $(FLOW_DIR)/$$file ] || { echo "views: $(FLOW_DIR)/$$file is missing, make final first"; exit 1; }; \
 	done
-	@$(call stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds)
+	@$(call stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/fill_rects.txt)
 
 # GDS
 $(VIEWS_DIR)/suleja_cas.gds: $(VIEWS_WORK)/layout.hash
@@ -44,7 +44,7 @@ $(VIEWS_DIR)/suleja_cas.gds: $(VIEWS_WORK)/layout.hash
 
 # ABSTRACT, NETLIST, EXTRACTION
 $(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v $(VIEWS_WORK)/nominal.spef &: $(VIEWS_WORK)/layout.hash \
-		flow/views_layout.tcl flow/config.tcl
+		flow/views_layout.tcl flow/fill_wiring.tcl flow/config.tcl
 	@mkdir -p $(VIEWS_WORK)/logs
 	@echo "views: abstract, netlist and extraction"
 	@$(views_session) VIEWS_NOMINAL_SPEF=$(VIEWS_WORK)/nominal.spef $(LAYOUT) flow/views_layout.tcl \

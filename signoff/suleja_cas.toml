@@ -74,3 +74,6 @@ reason = "read data is held in the core domain before the acknowledge level rise
 # out above 10,000 cells as well.
 [decks]
 extra_rules = false
+# The kit's density rules, judged on the filled GDS; the fill stage draws to the targets in
+# doc/floorplan.rst (Fill).
+density = true

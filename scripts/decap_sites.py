@@ -1,0 +1,50 @@
+"""List the filler cells of a routed DEF that a decoupling cell of the same width may replace.
+
+The fill stage swaps sg13g2_fill_8 and sg13g2_fill_4 for sg13g2_decap_8 and sg13g2_decap_4, which
+carry more Activ (doc/floorplan.rst, Fill). A decoupling cell draws Metal1 across its middle, so a
+filler is kept where a signal Via1 of the routing lands within the clearance of its outline; the
+routing itself stays as it is. Prints one "INSTANCE MASTER" line a swap, and exits with 1 on a DEF
+without fillers or vias.
+"""
+import re
+import sys
+
+SWAPS = {"sg13g2_fill_8": ("sg13g2_decap_8", 3840), "sg13g2_fill_4": ("sg13g2_decap_4", 1920)}
+ROW_HEIGHT = 3780
+CLEARANCE = 600          # database units (nm) round the outline, beyond the rule's Metal1 space
+BIN = 10000
+
+
+def main():
+    path = sys.argv[1]
+    text = open(path).read()
+    fillers = re.findall(r"^    - (\S+) (sg13g2_fill_[48]) \+ SOURCE DIST \+ PLACED \( (\d+) (\d+) \) \w+ ;",
+                         text, re.M)
+    nets = text[text.find("\nNETS "):]
+    vias = [(int(x), int(y)) for x, y in re.findall(r"(?:ROUTED|NEW) Metal1 \( (\d+) (\d+) \) Via1_\w+", nets)]
+    if not fillers or not vias:
+        print(f"decap_sites: {path} has {len(fillers)} fillers and {len(vias)} signal Via1 cuts", file=sys.stderr)
+        sys.exit(1)
+    bins = {}
+    for x, y in vias:
+        bins.setdefault((x // BIN, y // BIN), []).append((x, y))
+    kept = 0
+    for name, master, x, y in fillers:
+        x, y = int(x), int(y)
+        width = SWAPS[master][1]
+        x1, y1, x2, y2 = x - CLEARANCE, y - CLEARANCE, x + width + CLEARANCE, y + ROW_HEIGHT + CLEARANCE
+        near = False
+        for bx in range(x1 // BIN, x2 // BIN + 1):
+            for by in range(y1 // BIN, y2 // BIN + 1):
+                if any(x1 <= vx <= x2 and y1 <= vy <= y2 for vx, vy in bins.get((bx, by), [])):
+                    near = True
+        if near:
+            kept += 1
+        else:
+            print(name, SWAPS[master][0])
+    print(f"decap_sites: {len(fillers) - kept} of {len(fillers)} fillers swapped, {kept} kept beside "
+          f"{len(vias)} signal Via1 cuts", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
