@@ -294,13 +294,15 @@ from the LEF figures and can place its diode beside the pin.
 Fill and density
 ~~~~~~~~~~~~~~~~
 
-The macro draws no fill, and its abstract blocks Metal1 to TopMetal1 over
-the whole outline, so the chip's fill step cannot add fill inside it. The
-macro's own density therefore counts as drawn in the chip's density checks,
-which usually take windows across the macro edges. ``make density`` measures
-it from the final GDS, with the SRAMs' layout merged, against the kit's
-density rules (its rule values, windows of 800 um stepped by 400 um). On the
-run 11 layout:
+The macro is delivered filled. The fill stage of the flow swaps fillers for
+decoupling cells where no wire stops it, draws Activ fill where no cell
+stands, and draws metal fill on Metal1 to Metal5 and round the straps on
+TopMetal1 (doc/floorplan.rst, Fill, with the kit's rules and the targets).
+TopMetal2 stays empty. The abstract still blocks Metal1 to TopMetal1 over the
+whole outline, so the chip adds no fill inside the macro. ``make density``
+measures the filled GDS, with the memories' layout merged, against the kit's
+density rules (its rule values, windows of 800 um stepped by 400 um, the last
+ending on the outline). On the release 1.1 layout (runs/17_fill.rst):
 
 .. list-table::
    :header-rows: 1
@@ -312,44 +314,44 @@ run 11 layout:
      - windows, min to max
      - kit's window limit
    * - Activ
-     - 33.4%
+     - 37.6%
      - 35 to 55%
-     - 32.7 to 35.6%
+     - 35.7 to 39.0%
      - 25 to 65%
    * - GatPoly
-     - 23.3%
+     - 23.1%
      - at least 15%
-     - 19.7 to 24.3%
+     - 19.7 to 24.0%
      - none
    * - Metal1
-     - 27.3%
+     - 38.6%
      - 35 to 60%
-     - 26.2 to 33.3%
+     - 37.9 to 38.9%
      - 25 to 75%
    * - Metal2
-     - 15.0%
+     - 35.9%
      - 35 to 60%
-     - 10.4 to 27.3%
+     - 27.8 to 37.4%
      - 25 to 75%
    * - Metal3
-     - 18.6%
+     - 37.0%
      - 35 to 60%
-     - 14.3 to 32.8%
+     - 29.1 to 39.3%
      - 25 to 75%
    * - Metal4
-     - 18.0%
+     - 41.3%
      - 35 to 60%
-     - 12.0 to 33.0%
+     - 32.5 to 44.4%
      - 25 to 75%
    * - Metal5
-     - 10.7%
+     - 48.5%
      - 35 to 60%
-     - 10.0 to 16.2%
+     - 36.2 to 58.2%
      - 25 to 75%
    * - TopMetal1
-     - 13.0%
+     - 34.2%
      - 25 to 70%
-     - 12.8 to 13.4%
+     - 30.1 to 35.2%
      - none
    * - TopMetal2
      - 0%
@@ -357,12 +359,48 @@ run 11 layout:
      - 0%
      - none
 
-No layer is above a maximum. Every layer but GatPoly is below the kit's
-minimum over the outline, and Metal2 to Metal5 are below it in some windows
-too, most in the memory column. The chip must therefore fill round the eight
-copies to reach the die's density, or the macro must be rebuilt with fill
-and an abstract that leaves its free tracks open; the macro as delivered
-does neither. TopMetal2 stays empty, as the chip needs it.
+Every layer that the macro draws is within the kit's limits over the
+outline and in every window, and the kit's density rules run in every whole
+sign-off on the filled GDS. The thinnest margin is Metal2, 0.9 points over
+its minimum of 35%: its fill is limited by the pin access and short jogs of
+the routing in the logic column, and the windows that take in the memory
+column are the highest on Metal2 to Metal4, since the memories draw those
+layers at about 41% of their area. TopMetal2 is empty by the hand-off
+sheet; the kit's deck fails the block on its global minimum of 25%, which
+is a rule of the whole chip (signoff/pending).
+
+What the chip still fills:
+
+- TopMetal2, over the whole row, to the kit's 25 to 70%;
+- the space between and round the copies, and everything outside them, on
+  every layer; the macro's fill keeps 1.0 um (TopMetal1 1.5 um) from its
+  outline, so abutted copies leave a 2.0 um strip at each joint that nobody
+  fills, under 0.3% of any 800 um window.
+
+A window that straddles two abutted copies covers the east part of one copy
+(the logic column) and the west part of the next (the memory column), and its
+density is the mean of the two parts weighted by their areas. Each part is
+inside the macro's own windows, whose lowest and highest values are in the
+table, so such a window lies between those values on every layer but
+TopMetal2. This follows from the figures; no two-copy layout was measured.
+
+A later metal-only change must treat the fill as part of the routing it
+sits beside. The fill is drawn into the GDS alone, never into the routed
+database, so a change is made on the database of the stage before fill
+(``eco.odb``, or ``route.odb`` ahead of the routed repair), and ``make final``
+then swaps the fillers again, streams the GDS and draws the whole fill anew
+round the changed wires (``scripts/fill.py``); no fill from the earlier
+layout is kept. The chip's own fill round the macro is not touched.
+
+Power and IR drop of the filled layout. Sign-off extracts the routed
+database, which holds the decoupling cells but not the fill, so its power
+and drop figures count the decoupling cells' leakage (about 0.03 mW for the
+45,019 of them) and not the fill's capacitance. With the fill counted as
+grounded wiring, the total net capacitance of the typical extraction rises
+from 398.0 to 436.0 pF (9.5%), the clock nets included; the switching
+power, 9.17 mW in release 1.0, rises by at most that share, about 0.9 mW,
+and the static drop with it. That is an estimate from the extraction, not a
+power run on the filled parasitics.
 
 Static IR drop
 ~~~~~~~~~~~~~~

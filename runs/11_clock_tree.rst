@@ -146,4 +146,4 @@ items::
     figures: period_ns=8.695 setup_slack_ns=0.26455 hold_slack_ns=0.078067
 
 Not checked here: the whole sign-off of this layout, which the release run
-makes (runs/12_release.rst).
+makes (runs/14_release.rst).

@@ -10,7 +10,7 @@ suleja_cas,hold_slack_ns,0.078067
 suleja_cas,max_delays_ns,80.695
 suleja_cas,period_ns,8.695
 suleja_cas,power_mw,30.1484
-suleja_cas,setup_slack_ns,0.264547
+suleja_cas,setup_slack_ns,0.657137
 suleja_cas,synth_cells,37576
 suleja_cas,timed_endpoints,22332
 suleja_cas,wire_length_um,2.52892e+06
