@@ -45,3 +45,14 @@ density-fault:
 		else sed "s|^|$$name: |" $(DENSITY_FAULT_DIR)/$$name.log; fi; \
 	done; \
 	if [ -n "$$failed" ]; then false; else echo "density-fault: every bad input failed as it must"; fi
+
+# PICTURES OF THE FILL
+# The whole outline with the fill of every layer and the TopMetal1 straps, and a window of
+# 60 x 40 um in the south band with Metal2 and Metal3, drawing and fill (runs/17_fill.rst).
+.PHONY: fill-pictures
+fill-pictures:
+	@[ -f $(DENSITY_GDS) ] || { echo "fill-pictures: $(DENSITY_GDS) is missing, make final first"; exit 1; }
+	@$(PYTHON_EXE) scripts/picture_gds.py $(DENSITY_GDS) $(DENSITY_LAYERS) runs/fill.png --width 500 \
+		--layers 1/22,8/22,10/22,30/22,50/22,67/22,126/0,126/22
+	@$(PYTHON_EXE) scripts/picture_gds.py $(DENSITY_GDS) $(DENSITY_LAYERS) runs/fill_zoom.png --width 600 \
+		--window 1000,300,1060,340 --layers 10/0,10/22,30/0,30/22

@@ -185,9 +185,19 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0 after detailed route
      - 0 (kit deck, main rules)
      - 1,203,258
+   * - 17_fill (release 1.0 netlist, fill stage, routed repair on sign-off parasitics)
+     - 37,581
+     - fill to the kit's density rules, timing with the fill counted, views and clock check on the filled layout
+     - +0.657 (+0.626 with fill)
+     - 0
+     - +0.078 (+0.084 with fill)
+     - 0 after detailed route
+     - not run here (release run)
+     - 1,203,263
 
-The pictures of the current run are ``route.png`` (the routed layout, Metal1
-to Metal5 and TopMetal1), ``place.png`` (legal placement) and
+The pictures of the current run are ``fill.png`` and ``fill_zoom.png`` (the
+filled layout of run 17, made by ``make fill-pictures``), ``route.png`` (the
+routed layout of run 11, Metal1 to Metal5 and TopMetal1), ``place.png`` (legal placement) and
 ``congestion.png`` (every gcell over capacity after global route, drawn in
 red). The -0.22 ns of the second 96 um run was one register-port read path
 (``u_reg_port.rdata_hold[3]``) whose wire grew in global routing, before any
