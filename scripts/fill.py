@@ -287,11 +287,14 @@ def main():
     rects.close()
 
     # OUTPUT
-    out.write(args.fill)
+    # Without time stamps, the same layout gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    out.write(args.fill, options)
     for name in list(PATTERNS) + ["Activ"]:
         index = layout.layer(LAYERS[name], FILLER)
         top.shapes(index).insert(fill_top.shapes(out.layer(LAYERS[name], FILLER)))
-    layout.write(args.out)
+    layout.write(args.out, options)
     area = die.width() * die.height() * layout.dbu ** 2
     with open(args.report, "w") as handle:
         handle.write(f"outline {area:.0f} um2\n")
