@@ -272,7 +272,7 @@ the larger one is used.
    * - M1.j, M1.k, Mn.j, Mn.k
      - Metal1 to Metal5 density over the layout (5.16, 5.17)
      - 35 to 60%
-     - target 38% and more
+     - target 38% and more; Metal2 reaches 35.9%
    * - MFil.a1, MFil.a2
      - Metal(n):filler width, least and most (5.18)
      - 1.00, 5.00 um
@@ -289,7 +289,7 @@ the larger one is used.
    * - TM1.c, TM1.d
      - TopMetal1 density over the layout (5.22)
      - 25 to 70%
-     - target 38%
+     - target 30% and more
    * - TM1Fil.a, a1, b, c
      - TopMetal1:filler width, space, space to TopMetal1 (5.23)
      - 5 to 10, 3.0, 3.0 um
@@ -300,12 +300,19 @@ the larger one is used.
      - not met in the macro: the chip's rule, TopMetal2 left to the chip
 
 Targets. Each layer aims a few points above the kit's minimum over the
-outline and at least 30% in each 800 um window where the routing leaves
-room: the layout rules note that minimum-width lines gain about 10% of
+outline (Activ 37%, Metal1 to Metal5 38%, TopMetal1 30%) and at least 30% in
+each 800 um window where the routing leaves room: the layout rules note that minimum-width lines gain about 10% of
 sheet resistance under 30% coverage (5.18, note 1), and the margin keeps the
 chip's own windows, which straddle the macro's edges, above 25%. The
-maxima are far away: the densest fill pattern is 63% and is drawn only
-where a layer is empty.
+densest fill pattern, 3.8 um squares 0.45 um apart, would cover 80% of a
+layer that is empty over a whole window, above the window maximum of 75%;
+no window of this layout is empty on any layer, and the highest measured is
+58.2% (Metal5, over the memories), so the maxima are not reached. On the release 1.1 layout every
+layer meets its target over the outline but Metal2, at 35.9%, and every
+window is at 30% or more but the lowest on Metal2 (27.8%) and Metal3
+(29.1%), all above the kit's 25%. Metal2's fill is limited by the pin access and short jogs of the routing in the logic column,
+which leave gaps narrower than the least filler width of 1.0 um and its
+spaces (doc/integration.rst, Fill and density).
 
 Activ and GatPoly. Fill may not draw a device layer over a cell, and the
 fillers cover every free site of the rows, so Activ fill goes only into the
