@@ -56,3 +56,11 @@ fill-pictures:
 		--layers 1/22,8/22,10/22,30/22,50/22,67/22,126/0,126/22
 	@$(PYTHON_EXE) scripts/picture_gds.py $(DENSITY_GDS) $(DENSITY_LAYERS) runs/fill_zoom.png --width 600 \
 		--window 1000,300,1060,340 --layers 10/0,10/22,30/0,30/22
+
+# pSD PROBE
+# The pSD space and area beside the decoupling cells, in a minute; the kit's extra rules, run outside
+# sign-off, remain the judge (runs/18_release.rst).
+.PHONY: psd-probe
+psd-probe:
+	@[ -f $(DENSITY_GDS) ] || { echo "psd-probe: $(DENSITY_GDS) is missing, make final first"; exit 1; }
+	@$(PYTHON_EXE) scripts/psd_probe.py $(DENSITY_GDS)
