@@ -318,10 +318,14 @@ Activ and GatPoly. Fill may not draw a device layer over a cell, and the
 fillers cover every free site of the rows, so Activ fill goes only into the
 core margin, the memory halos and the channel ends, at 1.2 um from every
 cell outline. The rows take their Activ from decoupling cells instead: the
-fill stage swaps each ``sg13g2_fill_8`` and ``sg13g2_fill_4`` for the
-``sg13g2_decap_8`` or ``sg13g2_decap_4`` of the same width, in place, where
-no signal Via1 lands within 0.6 um of it; no wire moves. That adds about
-1 um2 of Activ per eight sites. GatPoly is above its minimum from the cells
+fill stage swaps each ``sg13g2_fill_8`` for a ``sg13g2_decap_8``, in place,
+where no signal Via1 lands within 0.6 um of it; no wire moves. That adds
+about 1 um2 of Activ per eight sites. The filler stays where a
+``sg13g2_buf_8`` abuts it on the east or where it ends a row (with at most a
+``sg13g2_fill_1`` beyond it), and ``sg13g2_decap_4`` is not used: in those
+places the kit's extra rules found pSD closer than 0.31 um (pSD.b) or a pSD
+piece under 0.25 um2 (pSD.k) on release 1.1's layout, which swapped
+``sg13g2_fill_4`` too (runs/18_release.rst). GatPoly is above its minimum from the cells
 alone and gets no fill.
 
 Memories. Fill on Metal1 to Metal4 keeps 1.0 um from each memory outline

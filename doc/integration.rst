@@ -393,14 +393,20 @@ round the changed wires (``scripts/fill.py``); no fill from the earlier
 layout is kept. The chip's own fill round the macro is not touched.
 
 Power and IR drop of the filled layout. Sign-off extracts the routed
-database, which holds the decoupling cells but not the fill, so its power
-and drop figures count the decoupling cells' leakage (about 0.03 mW for the
-45,019 of them) and not the fill's capacitance. With the fill counted as
-grounded wiring, the total net capacitance of the typical extraction rises
-from 398.0 to 436.0 pF (9.5%), the clock nets included; the switching
-power, 9.17 mW in release 1.0, rises by at most that share, about 0.9 mW,
-and the static drop with it. That is an estimate from the extraction, not a
-power run on the filled parasitics.
+database, which holds the decoupling cells but not the fill. On the release
+1.1 layout it measures 30.18 mW at the typical corner (release 1.0: 30.15),
+of which leakage 0.044 mW with the decoupling cells, and a static drop of
+0.043% (0.511 mV), the same as release 1.0's (runs/18_release.rst). With the
+fill counted as grounded wiring, the total net capacitance of the typical
+extraction rises from 398.0 to 436.0 pF (9.5%), the clock nets included; the
+switching power, 9.17 mW, rises by at most that share, about 0.9 mW, and
+the static drop in proportion, to about 0.045%. That is an estimate from the
+extraction, not a power run on the filled parasitics.
+
+Since commit ``3d20eca`` the rows take 41,618 decoupling cells, all
+``sg13g2_decap_8``, instead of release 1.1's 45,019 with ``sg13g2_decap_4``:
+Activ is 37.44% over the outline (windows 35.61 to 38.69%) and Metal1 38.40%
+(37.60 to 38.66%); the other layers are as in the table.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -194,6 +194,15 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0 after detailed route
      - not run here (release run)
      - 1,203,263
+   * - 18_release (1.1, commit 04aa88a, clean checkout)
+     - 37,581
+     - whole sign-off without the release bars: every group it finished passed and every own check, then the command ran out of memory in its decks step, no verdict; the rest by --only; extra DRC rules 1,997 pSD markers
+     - +0.657 (+0.626 with fill)
+     - 0
+     - +0.078 (+0.084 with fill)
+     - 0 after detailed route
+     - not judged by sign-off; extra rules 1,997 (pSD)
+     - 1,203,263
 
 The pictures of the current run are ``fill.png`` and ``fill_zoom.png`` (the
 filled layout of run 17, made by ``make fill-pictures``), ``route.png`` (the

@@ -8,21 +8,27 @@ filter on timing and phase, a Rauch-Tung-Striebel backward pass, and an output p
 decoder), and uses the decoder's LLRs to steer the next iteration. The core runs at 115 MHz, the
 register port at 50 MHz, and the block holds five SRAMs.
 
-<img src="runs/route.png" width="280" alt="routed layout">
+<img src="runs/route.png" width="280" alt="routed layout"> <img src="runs/fill.png" width="280" alt="filled layout">
 
-The picture shows the routed layout of releases 1.0 and 1.0.1 (runs/11_clock_tree.rst): the memory
-column on the west, logic to the east and in bands along the north and south edges, and the
-TopMetal1 straps. The design is **signed off**: release 1.0.1, built from a clean checkout at commit
-`11f0696`, ends in SIGNOFF PASS with the release bars of `signoff 1.6d`, nothing pending, and every
-own check passing (runs/16_release.rst). A clean rerun of release 1.0 had failed the rtl check;
-the section Release 1.0.1 says why.
+The pictures show the routed layout (runs/11_clock_tree.rst): the memory column on the west, logic
+to the east and in bands along the north and south edges, and the TopMetal1 straps; and the fill
+of release 1.1 on every layer (runs/17_fill.rst), thinnest where the south band's logic is
+densest. The signed-off release is still 1.0.1: commit `11f0696`, SIGNOFF PASS with
+the release bars of `signoff 1.6d` (runs/16_release.rst), without fill. Release 1.1 (commit
+`04aa88a`) adds the fill and passes every own check from a clean checkout, but its whole sign-off
+run ended without a verdict: the kernel stopped the sign-off command out of memory in its decks
+step (runs/18_release.rst), so DRC and LVS of the filled layout are open and 1.1 is **not signed
+off**.
 
 ## Targets and results
 
-The figures come from the release run of 1.0.1 at commit `11f0696` with `signoff 1.6d`
-(runs/16_release.rst), on the layout of run 11, with the sign-off command's own extraction, unless
-the row says otherwise. They equal those of release 1.0's run (runs/14_release.rst), on the same
-netlist and layout byte for byte. The RTL has not changed since its freeze at `b8a7615`.
+The figures come from the release run of 1.1 at commit `04aa88a` with `signoff 1.6d`
+(runs/18_release.rst) and from run 17 on the same layout (runs/17_fill.rst), with the sign-off
+command's own extraction, unless the row says otherwise. Where the 1.1 run reported nothing, the
+row names the run that gave its figure. Sign-off extracts the routed database, which holds no fill; the
+rows marked "with fill" come from an extraction that counts the fill as grounded wiring (`make
+fill-timing`, `make clock-check`, `make views-check`; doc/checks.rst, Timing with the fill). The
+RTL has not changed since its freeze at `b8a7615`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -30,23 +36,75 @@ netlist and layout byte for byte. The RTL has not changed since its freeze at `b
 | bit-exact to the model | every symbol | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on both netlists, 12 of 12 on the final netlist with the kit's models | `signoff` bench, gatesim; `make netlist-bench` |
 | coverage | 90% lines and branches | 97.3% lines, 92.3% branches | `signoff` coverage |
 | mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; 3 survivors that no port can show | `signoff` mutants, doc/checks.rst |
-| equivalence, crossings, structure | clean | pass; rtl: 4,660 of 4,906 registers and 81 of 81 outputs proved, 246 of 15,959 points on 64 random runs with 0 differences; final netlist proved equal to the RTL at every output and memory pin from reset | `signoff` equiv, rtl, crossings, structure; `make equivalence-final` |
+| equivalence, crossings, structure | clean | pass: equiv, crossings, structure (1.1 run); final netlist proved equal to the RTL at every output and memory pin from reset (1.1 run); rtl: 4,660 of 4,906 registers and 81 of 81 outputs proved, 246 of 15,959 points on 64 random runs with 0 differences (`--only` run on the same layout, runs/18_release.rst) | `signoff` equiv, rtl, crossings, structure; `make equivalence-final` |
 | cells | about 32,000 (64,000 planned in the limits) | 37,576 synthesized (36,520 without buffers and ties), 43,204 placed | `signoff` size, placement |
 | outline | height 1.3 x width, 56% start, at most 2,119,300 um2 | 1,276.8 x 1,659.84 um (2,119,284 um2), 56.0% at floorplan, 59% routed | `signoff` goals, doc/floorplan.rst |
-| setup, every mode and corner | 0 ns slack | +0.265 ns (func, slow), TNS 0 | `signoff` slack |
-| hold, every mode and corner | 0 ns slack | +0.078 ns (fast) | `signoff` slack |
-| clock insertion delay | 2.7 ns | 1.735 ns (slow), 1.105 (typical), 0.757 (fast) | `make clock-check` |
-| clock skew, flops and memory clock pins | 0.6 ns | 0.259 ns (slow), 0.167 (typical), 0.123 (fast) | `make clock-check` |
-| clock-path transition, every tree pin | 0.15 ns (constraints) | 0.143 ns (slow), 0.109 (typical), 0.088 (fast) | `make clock-check`, `signoff` electrical |
-| static IR drop | 3% per rail | 0.043% (VDD), 0.032% (VSS) at 30.15 mW | `signoff` ir, power |
-| router violations, antennas | none | 0, pass | `signoff` routing, antenna |
-| DRC | no marker | 0 markers, main rules of the kit's deck (590); 0 in its 292 extra rules, run outside sign-off | `signoff` drc, runs/13_extra_drc.rst |
-| LVS | clean | clean, 116,828 instances, 43,571 nets, 184 ports | `signoff` lvs |
-| Liberty arcs against own STA | within 3% | 0.120% worst (fast), 706 arcs a model in func and 711 in shift, three corners each | `make views-check`, doc/integration.rst |
+| setup, every mode and corner | 0 ns slack | +0.657 ns (func, slow), TNS 0; with fill +0.626 ns | `signoff` slack; `make fill-timing` |
+| hold, every mode and corner | 0 ns slack | +0.078 ns (fast); with fill +0.084 ns | `signoff` slack; `make fill-timing` |
+| clock insertion delay, with fill | 2.7 ns | 1.753 ns (slow), 1.113 (typical), 0.762 (fast) | `make clock-check` |
+| clock skew, flops and memory clock pins, with fill | 0.6 ns | 0.266 ns (slow), 0.168 (typical), 0.124 (fast) | `make clock-check` |
+| clock-path transition, every tree pin, with fill | 0.15 ns (constraints) | 0.145 ns (slow), 0.111 (typical), 0.089 (fast) | `make clock-check`, `signoff` electrical |
+| density, every layer the macro draws | the kit's density rules | every rule met: Activ 37.6%, Metal1 38.6, Metal2 35.9, Metal3 37.0, Metal4 41.3, Metal5 48.5, TopMetal1 34.2% over the outline, every 800 um window at 27.8% or more; TopMetal2 0%, left to the chip (signoff/pending) | `make density`, doc/integration.rst; `signoff` drc (density) did not get to run, runs/18_release.rst |
+| static IR drop | 3% per rail | 0.043% (0.511 mV) at 30.18 mW, without the fill's capacitance (`--only` run on the same layout) | `signoff` ir, power |
+| router violations, antennas | none | 0, pass (antenna in the 1.1 run, routing in the `--only` run) | `signoff` routing, antenna |
+| DRC | no marker | **not judged on the filled layout**: the sign-off command ran out of memory holding the filled GDS to the database; 0 markers on the unfilled 1.0.1 layout; the kit's extra rules found 1,997 pSD markers beside decoupling cells, mended since in `3d20eca` (probe only) | `signoff` drc, runs/18_release.rst |
+| LVS | clean | **not judged on the filled layout**, for the same reason; clean on the unfilled 1.0.1 layout | `signoff` lvs, runs/16_release.rst |
+| Liberty arcs against own STA, with fill | within 3% | 0.119% worst (fast), 706 arcs a model in func and 711 in shift, three corners each | `make views-check`, doc/integration.rst |
 | east feed pins mirror the west | exact | pass, on the layout and in the LEF | `make check-floorplan`, `make lef-check` |
 | scan shift through every chain | pass | pass, chains of 688 (6), 687 and 75 flops, final netlist | `make scan-check`, doc/checks.rst |
 | no control output unknown after reset | none | pass, RTL and final netlist | `make reset-check` |
 | TopMetal2 empty | empty | pass, DEF, GDS, memories and LEF | `make topmetal2-check`, `make lef-check` |
+
+## Release 1.1
+
+Release 1.1 makes the macro manufacturable as delivered: it draws its own fill to the kit's
+density rules, counts the fill in its timing and views, and has the kit's density rules judged in
+every whole sign-off. The RTL and the netlist of synthesis are those of release 1.0.
+
+What changed from 1.0, and what it gained:
+
+- **Fill stage in `make final`** (doc/floorplan.rst, Fill; runs/17_fill.rst). After the routed
+  repair, fillers become decoupling cells of the same width where no wire stops it (45,019), which
+  lifts Activ, since Activ fill may not lie over a cell; Activ fill goes where no cell stands;
+  metal fill is drawn on Metal1 to Metal5 and round the TopMetal1 straps, to the kit's filler
+  rules, cited with their values. TopMetal2 stays empty. `make density` measures every density
+  rule on a layer the macro draws as met, over the outline and in every 800 um window (Metal2 is
+  the thinnest, 35.9% against 35%); sign-off's own density rules did not get to run (below).
+- **Fill kept off the critical wiring.** Fill keeps 1.5 um from clock nets and from the nets of
+  every setup path under 1.0 ns, and 1.0 um from their wiring on the layers above and below. On
+  the worst path this took the fill's cost from 0.29 ns to 0.03 ns, and at the slowest tree pin
+  from 19 ps to 2 ps.
+- **Routed repair on sign-off parasitics.** A stage before the fill reads the routed design's
+  parasitics from an extraction that agrees with sign-off's, where the router's own read the
+  worst path about a nanosecond better, and repairs setup to a 0.45 ns margin. It sized three
+  drivers up on release 1.0's worst path (`u_engine.u_runner` `g_register[18]` to
+  `u_interpolator.input_window`): sign-off setup went from +0.265 to +0.657 ns, +0.626 with the
+  fill counted. Uncertainty, derates and constraints are unchanged.
+- **Timing, clock check and views count the fill.** The fill is drawn into the GDS alone, and
+  sign-off's extraction reads the routed database, so it does not see the fill. A copy of the
+  database carries the fill as grounded wiring; `make fill-timing` times every corner and mode
+  with and without it, and the clock check and the views' SPEF and Liberty read it. All three run
+  in `make signoff`.
+- **The kit's density rules in sign-off** (`density = true`). TopMetal2's global minimum is a
+  rule of the chip, which the deck judges over the block alone; it is the one row of
+  signoff/pending, with a reason starting `tool:`, and `make topmetal2-check` stands in.
+
+The release run (runs/18_release.rst): commit `04aa88a`, cloned into a fresh folder with an empty
+build/, `make signoff SIGNOFF_CORES=8` without the release bars, since the TopMetal2 row is
+pending. It rebuilt the layout (DEF byte-identical to the working build's) and passed all 19
+groups it finished, timing included, and every own check; then the kernel stopped the sign-off
+command out of memory (45.8 GB) while its decks step held the filled GDS to the database, so the
+run has **no verdict**. Run alone, that step again grew past 46 GB, on a machine of 47 GB. The
+groups the run did not reach passed in an `--only` run on the same layout (power 30.18 mW, drop
+0.043%, routing, gatesim, macros, mutants, rtl, record). DRC and LVS of the filled layout remain
+unjudged. The kit's extra DRC rules, run outside sign-off on that GDS, found 1,992 pSD.b and 5
+pSD.k markers, all beside decoupling cells; commit `3d20eca` mends their placement (`make
+psd-probe` then counts 0 and 0; the extra rules were not run again).
+
+Open in release 1.1, each with its reason in the list below: the verdict itself, with DRC and LVS
+of the filled layout; TopMetal2's chip-wide minimum (pending, `tool:`); the extra DRC rules on the
+mended layout; the fill's effect on power and IR drop, estimated from the extraction, not run;
+the rest as in release 1.0.1.
 
 ## Release 1.0.1
 
@@ -174,8 +232,12 @@ Closed:
   and fast corners, final netlist, SPEF, SDC by mode, scan chain description) from `make views`,
   with every port arc within 3% of the layout's own timing;
 - every bench run on the final netlist with the kit's cell models (`make netlist-bench`);
-- the kit's extra DRC rules on the release GDS, 292 rules with no marker, beside the main
-  deck's 590 in sign-off (runs/13_extra_drc.rst).
+- the kit's extra DRC rules on the release 1.0 GDS, 292 rules with no marker, beside the main
+  deck's 590 in sign-off (runs/13_extra_drc.rst);
+- fill to the kit's density rules on every layer the macro draws, as `make density` measures it,
+  with the timing, the clock check and the views counting the fill, and the kit's density rules
+  turned on in the sign-off configuration (release 1.1, runs/17_fill.rst); the whole run that was
+  to judge them did not get that far (runs/18_release.rst).
 
 Open and known weaknesses:
 - `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (DR-13), and the design at 3 has 37,576
@@ -185,21 +247,38 @@ Open and known weaknesses:
   port sequence that the specification allows tells them from the design, as doc/checks.rst
   argues and shows in simulation. A bounded proof of the third did not finish, so the argument
   rests on reasoning and port traces, not on a proof;
-- setup slack is +0.265 ns, down from +0.701 ns before the clock tree change; the worst path
-  crosses the block through small drivers on long wires, and the flow's nominal extraction reads
-  it 0.6 ns better than sign-off does (runs/11_clock_tree.rst);
-- the tree's sizing rule works on global-route wires and leaves 7 ps of the 0.15 ns transition
-  limit at the slowest pin; on placement estimates the same rule missed the limit on a few pins;
+- closed in 1.1: setup slack was +0.265 ns in 1.0, through small drivers on long wires that the
+  router's own extraction read about a nanosecond better than sign-off; the routed repair on
+  sign-off parasitics takes it to +0.657 ns (+0.626 with the fill);
+- the tree's sizing rule works on global-route wires; with the fill counted, 5 ps of the 0.15 ns
+  transition limit remain at the slowest pin (7 ps in 1.0), and on placement estimates the same
+  rule missed the limit on a few pins;
 - global routing ends 1,854 tracks over the adjusted capacity at the channel mouths (188 before
   the change), all within the free tracks; the detailed route is clean;
 - the wire corners of the sign-off timing, the clock check and the views scale one nominal
   extraction's capacitance by 1.12 and 0.88, since the PDK has no reference extraction rules per
   corner;
-- no fill is drawn and the abstract blocks every layer but TopMetal2, so the chip cannot fill
-  inside; Activ and Metal1 to TopMetal1 are below the kit's minimum density over the outline
-  (doc/integration.rst, Fill and density), and the kit's density rules were not run;
-- the kit's extra DRC rules run outside sign-off (1 h 41 min); sign-off's release bars leave them
-  out above 10,000 cells, so a later layout is checked by them only if that run is repeated;
+- releases 1.0 and 1.0.1 draw no fill and were below the kit's minimum density on most layers;
+  1.1 draws it, and `make density` finds every layer it draws within the kit's limits, but
+  sign-off has not judged it yet (below);
+- TopMetal2 stays empty for the chip, so the kit's deck fails the block on TopMetal2's global
+  minimum (TM2.c), a rule of the whole chip: the one row of signoff/pending (`tool:`), with `make
+  topmetal2-check` standing in;
+- the fill is drawn into the GDS alone; sign-off's timing, power and IR drop extract the routed
+  database without it. `make fill-timing` shows the timing with the fill (grounded, so on the
+  safe side); the power and drop with the fill are estimated from the 9.5% rise of net
+  capacitance, about 0.9 mW at most, not run (doc/integration.rst);
+- Metal2 density is 35.9% over the outline, 0.9 points over the kit's minimum and under the
+  design target of 38%: the routing's pin access and jogs in the logic column leave gaps too
+  narrow for the 1.0 um least filler width;
+- the kit's extra DRC rules run outside sign-off; sign-off's release bars leave them out above
+  10,000 cells, so a later layout is checked by them only if that run is repeated. On release
+  1.1's GDS they found 1,997 pSD markers beside decoupling cells; commit `3d20eca` changes where
+  decoupling cells go, and only `make psd-probe`, not the kit's deck, has checked it since;
+- release 1.1 has no sign-off verdict: the sign-off command runs out of the machine's 47 GB while
+  it holds the filled GDS to the database, in a whole run and alone, so DRC (filler and density
+  rules included) and LVS of the filled layout are not judged. Which part of the filled GDS drives
+  the memory was not found (runs/18_release.rst);
 - the rtl check rests on random simulation for 246 of its 15,959 compare points (multiplier and
   reciprocal products, the detector's errors, the rotator and seven interpolator terms; release
   1.0.1's run; 247 of 15,998 in its recorded repeat). Its whole-run model varies from run to run,
@@ -232,8 +311,10 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make clock-check` | insertion delay, skew and the slew at every clock tree pin, each corner and mode |
 | `make equivalence-final` | proves the final netlist equal to the RTL from reset at every output and memory pin; `equivalence-final-fault` must find a broken copy different |
 | `make operand-trace` | a bench run on the RTL in four states that names the never-written state the multiplier lanes' operand registers take (`TRACE_TEST=` picks the run) |
-| `make density` | metal density of each layer over the outline, from the final GDS |
-| `make place`, `make groute`, `make cts`, `make final` | layout stages, each saving a database under build/flow |
+| `make density`, `make fill-pictures` | density of each layer over the outline and in every 800 um window, from the filled GDS; pictures of the fill |
+| `make fill-timing` | worst setup and hold at every corner and mode, with and without the fill, on one extraction |
+| `make psd-probe` | pSD space and area beside the decoupling cells, a one-minute probe; the kit's extra rules judge |
+| `make place`, `make groute`, `make cts`, `make final` | layout stages, each saving a database under build/flow; `make final` runs the routed repair, the fill and the GDS |
 | `make vectors`, `make schedule` | regenerate the test vectors and the engine schedule |
 | `make sweep` | the covariance sweep over the register ranges |
 
