@@ -57,9 +57,9 @@ RTL has not changed since its freeze at `b8a7615`.
 
 ## Release 1.1
 
-Release 1.1 makes the macro manufacturable as delivered: it draws its own fill to the kit's
-density rules, counts the fill in its timing and views, and has the kit's density rules judged in
-every whole sign-off. The RTL and the netlist of synthesis are those of release 1.0.
+Release 1.1 sets out to make the macro manufacturable as delivered: it draws its own fill to the
+kit's density rules, counts the fill in its timing and views, and turns the kit's density rules
+on in the sign-off configuration. It is not signed off (below). The RTL and the netlist of synthesis are those of release 1.0.
 
 What changed from 1.0, and what it gained:
 
@@ -91,10 +91,10 @@ What changed from 1.0, and what it gained:
 
 The release run (runs/18_release.rst): commit `04aa88a`, cloned into a fresh folder with an empty
 build/, `make signoff SIGNOFF_CORES=8` without the release bars, since the TopMetal2 row is
-pending. It rebuilt the layout (DEF byte-identical to the working build's) and passed all 19
-groups it finished, timing included, and every own check; then the kernel stopped the sign-off
-command out of memory (45.8 GB) while its decks step held the filled GDS to the database, so the
-run has **no verdict**. Run alone, that step again grew past 46 GB, on a machine of 47 GB. The
+pending. It rebuilt the layout (DEF byte-identical to the working build's), and the sign-off command
+passed all 19 groups it finished, timing included, before the kernel stopped it out of memory
+(45.8 GB) while its decks step held the filled GDS to the database; every own check then passed.
+The run has **no verdict**. Run alone, that step again grew past 46 GB, on a machine of 47 GB. The
 groups the run did not reach passed in an `--only` run on the same layout (power 30.18 mW, drop
 0.043%, routing, gatesim, macros, mutants, rtl, record). DRC and LVS of the filled layout remain
 unjudged. The kit's extra DRC rules, run outside sign-off on that GDS, found 1,992 pSD.b and 5
