@@ -111,8 +111,13 @@ holding the GDS to the database, 12.9 GB after 32, and 46.3 GB after 68,
 when the machine had 0.26 GB left and the run was stopped by hand. On this
 machine the sign-off command cannot hold the filled GDS to the database, so
 its DRC (filler and density rules included) and LVS of the filled layout are
-not judged. The cause inside the step was not found: whether the 375,000
-fill shapes in the top cell or the decoupling cells drive it was not tried.
+not judged. A third run of the same step, with the configuration copied
+to point at the GDS without fill (``build/flow/unfilled.gds``: the same
+database, decoupling cells included), peaked at about 7 GB after 30 minutes
+and fell to 3 GB as the deck began; it was stopped there, before any DRC
+result. So the fill shapes in the top cell, about 375,000, drive the step's
+memory, not the decoupling cells; how the step treats them was not looked
+into.
 No pending row stands for drc or lvs, since no stand-in has been run for
 them; the items are open.
 

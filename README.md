@@ -94,7 +94,8 @@ build/, `make signoff SIGNOFF_CORES=8` without the release bars, since the TopMe
 pending. It rebuilt the layout (DEF byte-identical to the working build's), and the sign-off command
 passed all 19 groups it finished, timing included, before the kernel stopped it out of memory
 (45.8 GB) while its decks step held the filled GDS to the database; every own check then passed.
-The run has **no verdict**. Run alone, that step again grew past 46 GB, on a machine of 47 GB. The
+The run has **no verdict**. Run alone, that step again grew past 46 GB, on a machine of 47 GB; on the same layout without
+the fill it peaked at about 7 GB, so the fill shapes drive it. The
 groups the run did not reach passed in an `--only` run on the same layout (power 30.18 mW, drop
 0.043%, routing, gatesim, macros, mutants, rtl, record). DRC and LVS of the filled layout remain
 unjudged. The kit's extra DRC rules, run outside sign-off on that GDS, found 1,992 pSD.b and 5
@@ -277,8 +278,9 @@ Open and known weaknesses:
   decoupling cells go, and only `make psd-probe`, not the kit's deck, has checked it since;
 - release 1.1 has no sign-off verdict: the sign-off command runs out of the machine's 47 GB while
   it holds the filled GDS to the database, in a whole run and alone, so DRC (filler and density
-  rules included) and LVS of the filled layout are not judged. Which part of the filled GDS drives
-  the memory was not found (runs/18_release.rst);
+  rules included) and LVS of the filled layout are not judged. The same step on the layout without
+  fill peaks at about 7 GB, so the 375,000 fill shapes drive it; how was not found
+  (runs/18_release.rst);
 - the rtl check rests on random simulation for 246 of its 15,959 compare points (multiplier and
   reciprocal products, the detector's errors, the rotator and seven interpolator terms; release
   1.0.1's run; 247 of 15,998 in its recorded repeat). Its whole-run model varies from run to run,
