@@ -112,8 +112,8 @@ when the machine had 0.26 GB left and the run was stopped by hand. On this
 machine the sign-off command cannot hold the filled GDS to the database, so
 its DRC (filler and density rules included) and LVS of the filled layout are
 not judged. A third run of the same step, with the configuration copied
-to point at the GDS without fill (``build/flow/unfilled.gds``: the same
-database, decoupling cells included), peaked at about 7 GB after 30 minutes
+to point at the GDS without fill (``build/flow/unfilled.gds`` of the
+layout of commit ``3d20eca``, its 41,618 decoupling cells included), peaked at about 7 GB after 30 minutes
 and fell to 3 GB as the deck began; it was stopped there, before any DRC
 result. So the fill shapes in the top cell, about 375,000, drive the step's
 memory, not the decoupling cells; how the step treats them was not looked
