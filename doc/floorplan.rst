@@ -328,9 +328,13 @@ piece under 0.25 um2 (pSD.k) on release 1.1's layout, which swapped
 ``sg13g2_fill_4`` too (runs/18_release.rst). GatPoly is above its minimum from the cells
 alone and gets no fill.
 
-Memories. Fill on Metal1 to Metal4 keeps 1.0 um from each memory outline
-and never enters it, since the memories own those layers; the memories
-draw Metal2 at about 41% of their area, above the windows' minimum.
+Memories. Fill on Metal2 to Metal4 keeps 1.0 um from each memory outline,
+and Metal1 fill 4.0 um, and none enters it, since the memories own those
+layers; the memories draw Metal2 at about 41% of their area, above the
+windows' minimum. Metal1 keeps the wider space because no routing Metal1
+lies within 3 um of a memory: with fill there, the sign-off command's DRC
+step takes in the memory's whole Metal1, over a billion shapes, and ran the
+machine out of memory on release 1.1's first run (runs/19_release.rst).
 Metal5 and TopMetal1 fill runs over the memories, keeping the rule's space
 from the Metal5 straps and the routing that crosses them.
 
