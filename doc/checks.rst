@@ -406,6 +406,17 @@ clock-check``) read the fill the same way: the views' extraction adds the
 fill as grounded wiring before it writes the SPEF from which every timing
 model is made, and the clock check reads the filled DEF.
 
+``make fill-power`` measures the power that the fill's capacitance adds, the
+same way: the typical corner in the functional mode, with the activity of
+the sign-off command's workload simulation (its output folder, so it runs
+after ``make signoff``), on one extraction of the DEF without fill and one
+of the filled copy. It fails where a figure or a pin's activity is missing;
+the nets that a memory output drives (536 pins of memory read data) get no
+activity in the timer and are counted apart, their switching left out of
+both figures. ``fill-power-fault`` gives it an activity file that sets
+nothing, and passes only if the measurement then fails. It is a
+measurement with no bar, and not part of ``make signoff``.
+
 Testbench runs and mutants
 --------------------------
 

@@ -94,3 +94,37 @@ fill-timing-fault: $(FLOW_DIR)/filled.odb
 	@if python3 scripts/fill_timing.py $(FILL_TIMING_DIR)/fault slow -- func; then \
 		echo "fill-timing-fault: the tripled capacitance passed"; false; \
 	else echo "fill-timing-fault: the tripled capacitance failed as it must"; fi
+
+# POWER WITH THE FILL
+# The typical corner's power in the functional mode, with the activity of the sign-off command's
+# workload simulation (its folder from make signoff), on one extraction of the DEF without fill and
+# one of the copy that carries the fill as grounded wiring. A measurement, with no bar: it fails
+# where a figure or a pin's activity is missing.
+FILL_POWER_DIR = build/fill_power
+FILL_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
+.PHONY: fill-power fill-power-fault
+fill-power: $(FLOW_DIR)/filled.odb
+	@test -f $(FILL_ACTIVITY) || { echo "fill-power: no activity file $(FILL_ACTIVITY); run make signoff first"; false; }
+	@rm -rf $(FILL_POWER_DIR) && mkdir -p $(FILL_POWER_DIR)
+	@echo "final filled" | tr ' ' '\n' | xargs -P 2 -I{} sh -c 'FILL_DEF=$(FLOW_DIR)/{}.def \
+		FILL_OUT=$(FILL_POWER_DIR)/{}.txt FILL_ACTIVITY=$(FILL_ACTIVITY) \
+		openroad -exit -no_init -threads 4 scripts/fill_power.tcl > $(FILL_POWER_DIR)/{}.log 2>&1 || \
+		{ grep "^FAIL" $(FILL_POWER_DIR)/{}.log || tail -5 $(FILL_POWER_DIR)/{}.log; exit 1; }'
+	@awk '$$1 == "total_mw" { total[FILENAME] = $$2 } $$1 == "switching_mw" { switching[FILENAME] = $$2 } \
+		END { a = "$(FILL_POWER_DIR)/final.txt"; b = "$(FILL_POWER_DIR)/filled.txt"; \
+		if (!(a in total) || !(b in total) || !(a in switching) || !(b in switching)) { print "fill-power: a figure is missing"; exit 1 } \
+		printf "fill-power: typical, func: without fill %.3f mW (switching %.3f), with fill %.3f mW (switching %.3f), +%.3f mW (%.2f%%)\n", \
+			total[a], switching[a], total[b], switching[b], total[b] - total[a], 100 * (total[b] - total[a]) / total[a] }' \
+		$(FILL_POWER_DIR)/final.txt $(FILL_POWER_DIR)/filled.txt
+
+# An activity file that sets nothing must stop the measurement.
+fill-power-fault: $(FLOW_DIR)/filled.odb
+	@rm -rf $(FILL_POWER_DIR)/fault && mkdir -p $(FILL_POWER_DIR)/fault
+	@echo "# no activity" > $(FILL_POWER_DIR)/fault/activity.tcl
+	@if FILL_DEF=$(FLOW_DIR)/filled.def FILL_OUT=$(FILL_POWER_DIR)/fault/filled.txt FILL_ACTIVITY=$(FILL_POWER_DIR)/fault/activity.tcl \
+		openroad -exit -no_init -threads 4 scripts/fill_power.tcl > $(FILL_POWER_DIR)/fault/filled.log 2>&1; then \
+		echo "fill-power-fault: an empty activity file passed"; false; fi
+	@grep "^FAIL fill power: .* pins have no activity" $(FILL_POWER_DIR)/fault/filled.log || \
+		{ echo "fill-power-fault: the run failed, but not on the activity"; false; }
+	@echo "fill-power-fault: an empty activity file failed as it must"
