@@ -417,6 +417,24 @@ both figures. ``fill-power-fault`` gives it an activity file that sets
 nothing, and passes only if the measurement then fails. It is a
 measurement with no bar, and not part of ``make signoff``.
 
+Fill isolation
+--------------
+
+The sign-off command's LVS step cannot hold the filled GDS on this machine
+(signoff/pending, runs/19_release.rst). Two checks stand in for LVS of the
+filled layout. The sign-off command's own LVS judges the same layout without
+fill (the GDS that the fill stage starts from: the same database, cells and
+wiring, decoupling cells included), with a copy of the configuration that
+names that GDS. ``make fill-isolation`` (``scripts/fill_isolation.py``) then
+shows that the fill adds no connection and no device: on the filled GDS, no
+filler shape of Metal1 to Metal5 or TopMetal1 touches a drawn or pin shape of
+its layer, at any level of the layout (the memories' layouts are searched
+where fill comes near them), or a cut of the via layers below and above it,
+and no Activ filler meets drawn Activ, GatPoly or Cont. A layer without fill,
+or without drawing in the top cell, fails it. ``fill-isolation-fault`` lays
+one Metal2 filler shape on a drawn Metal2 wire of a copy, and passes only if
+the check then fails. Both run in ``make signoff``.
+
 Testbench runs and mutants
 --------------------------
 

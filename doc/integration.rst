@@ -302,7 +302,8 @@ TopMetal2 stays empty. The abstract still blocks Metal1 to TopMetal1 over the
 whole outline, so the chip adds no fill inside the macro. ``make density``
 measures the filled GDS, with the memories' layout merged, against the kit's
 density rules (its rule values, windows of 800 um stepped by 400 um, the last
-ending on the outline). On the release 1.1 layout (runs/17_fill.rst):
+ending on the outline). On the release 1.1 layout, commit ``7d12b9c``
+(runs/19_release.rst):
 
 .. list-table::
    :header-rows: 1
@@ -314,19 +315,19 @@ ending on the outline). On the release 1.1 layout (runs/17_fill.rst):
      - windows, min to max
      - kit's window limit
    * - Activ
-     - 37.6%
+     - 37.4%
      - 35 to 55%
-     - 35.7 to 39.0%
+     - 35.6 to 38.7%
      - 25 to 65%
    * - GatPoly
-     - 23.1%
+     - 23.0%
      - at least 15%
-     - 19.7 to 24.0%
+     - 19.7 to 23.9%
      - none
    * - Metal1
-     - 38.6%
+     - 37.9%
      - 35 to 60%
-     - 37.9 to 38.9%
+     - 36.9 to 38.3%
      - 25 to 75%
    * - Metal2
      - 35.9%
@@ -403,10 +404,9 @@ switching power, 9.17 mW, rises by at most that share, about 0.9 mW, and
 the static drop in proportion, to about 0.045%. That is an estimate from the
 extraction, not a power run on the filled parasitics.
 
-Since commit ``3d20eca`` the rows take 41,618 decoupling cells, all
-``sg13g2_decap_8``, instead of release 1.1's 45,019 with ``sg13g2_decap_4``:
-Activ is 37.44% over the outline (windows 35.61 to 38.69%) and Metal1 38.40%
-(37.60 to 38.66%); the other layers are as in the table.
+The rows take 41,618 decoupling cells, all ``sg13g2_decap_8`` (45,019 with
+``sg13g2_decap_4`` on the first filled layout, runs/18_release.rst), and
+Metal1 fill keeps 4.0 um from the memories (doc/floorplan.rst, Fill).
 
 Static IR drop
 ~~~~~~~~~~~~~~

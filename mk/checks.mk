@@ -16,7 +16,8 @@ CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 SCAN_NETLIST ?= build/flow/place.v
 RESET_NETLIST ?= $(SCAN_NETLIST)
 
-.PHONY: scan-check scan-check-fault reset-check reset-check-fault topmetal2-check topmetal2-check-fault own-checks
+.PHONY: scan-check scan-check-fault reset-check reset-check-fault topmetal2-check topmetal2-check-fault fill-isolation \
+	fill-isolation-fault own-checks
 
 # SCAN SHIFT
 # The netlist is copied first, since the layout stages rewrite it in place.
@@ -104,6 +105,22 @@ topmetal2-check-fault:
 			echo "topmetal2-check-fault: $$copy passed"; exit 1; fi; \
 	done
 	@echo "topmetal2-check-fault: both broken copies failed as they must"
+
+# FILL ISOLATION
+# Every filler shape of the filled GDS floats: it touches no drawn shape of its layer and no cut, and
+# no Activ filler meets Activ, GatPoly or Cont. With the sign-off LVS of the layout without fill, it
+# stands in for LVS of the filled layout (doc/checks.rst, Fill isolation).
+FILL_ISOLATION_DIR = $(CHECKS_DIR)/fill_isolation
+fill-isolation: $(FLOW_DIR)/final.gds
+	@$(PYTHON_EXE) scripts/fill_isolation.py $(FLOW_DIR)/final.gds --top suleja_cas
+
+# A copy with one Metal2 filler shape laid on a drawn Metal2 wire.
+fill-isolation-fault: $(FLOW_DIR)/final.gds
+	@rm -rf $(FILL_ISOLATION_DIR) && mkdir -p $(FILL_ISOLATION_DIR)
+	@$(PYTHON_EXE) scripts/fill_isolation.py $(FLOW_DIR)/final.gds --top suleja_cas --fault $(FILL_ISOLATION_DIR)/fault.gds
+	@if $(PYTHON_EXE) scripts/fill_isolation.py $(FILL_ISOLATION_DIR)/fault.gds --top suleja_cas; then \
+		echo "fill-isolation-fault: the broken copy passed"; exit 1; fi
+	@echo "fill-isolation-fault: the broken copy failed as it must"
 
 # ALL OWN CHECKS
 # Every check and its fault run goes ahead; the closing line counts them.

@@ -10,7 +10,7 @@ SIGNOFF_OWN_CHECKS = scan-check:scan_check scan-check-fault:scan_check reset-che
 	check-floorplan:floorplan_check clock-check:clock_skew clock-check-fault:clock_skew views-check:views_check views-check-fault:views_check \
 	lef-check:lef_check lef-check-fault:lef_check netlist-bench:netlist_bench netlist-bench-fault:netlist_bench \
 	equivalence-final:equivalence_final equivalence-final-fault:equivalence_final \
-	fill-timing:fill_timing fill-timing-fault:fill_timing
+	fill-timing:fill_timing fill-timing-fault:fill_timing fill-isolation:fill_isolation fill-isolation-fault:fill_isolation
 
 # The checks are run through a make of their own under another name, so that make -n only prints
 # the recipe and starts no sign-off run.
