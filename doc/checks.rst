@@ -425,7 +425,7 @@ The sign-off command's LVS step cannot hold the filled GDS on this machine
 filled layout. The sign-off command's own LVS judges the same layout without
 fill (the GDS that the fill stage starts from: the same database, cells and
 wiring, decoupling cells included), with a copy of the configuration that
-names that GDS. ``make fill-isolation`` (``scripts/fill_isolation.py``) then
+names that GDS (``make lvs-unfilled``, about 22 minutes and 7 GB). ``make fill-isolation`` (``scripts/fill_isolation.py``) then
 shows that the fill adds no connection and no device: on the filled GDS, no
 filler shape of Metal1 to Metal5 or TopMetal1 touches a drawn or pin shape of
 its layer, at any level of the layout (the memories' layouts are searched
@@ -433,7 +433,7 @@ where fill comes near them), or a cut of the via layers below and above it,
 and no Activ filler meets drawn Activ, GatPoly or Cont. A layer without fill,
 or without drawing in the top cell, fails it. ``fill-isolation-fault`` lays
 one Metal2 filler shape on a drawn Metal2 wire of a copy, and passes only if
-the check then fails. Both run in ``make signoff``.
+the check then fails. All three run in ``make signoff``.
 
 Testbench runs and mutants
 --------------------------

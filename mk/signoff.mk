@@ -10,13 +10,14 @@ SIGNOFF_OWN_CHECKS = scan-check:scan_check scan-check-fault:scan_check reset-che
 	check-floorplan:floorplan_check clock-check:clock_skew clock-check-fault:clock_skew views-check:views_check views-check-fault:views_check \
 	lef-check:lef_check lef-check-fault:lef_check netlist-bench:netlist_bench netlist-bench-fault:netlist_bench \
 	equivalence-final:equivalence_final equivalence-final-fault:equivalence_final \
-	fill-timing:fill_timing fill-timing-fault:fill_timing fill-isolation:fill_isolation fill-isolation-fault:fill_isolation
+	fill-timing:fill_timing fill-timing-fault:fill_timing fill-isolation:fill_isolation fill-isolation-fault:fill_isolation \
+	lvs-unfilled:lvs_unfilled
 
 # The checks are run through a make of their own under another name, so that make -n only prints
 # the recipe and starts no sign-off run.
 OWN_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: signoff signoff-own-checks
+.PHONY: signoff signoff-own-checks lvs-unfilled
 
 # SIGNOFF
 # Every stage is rebuilt as far as its inputs changed, then the sign-off command and the own checks
@@ -46,3 +47,16 @@ signoff-own-checks:
 		fi; \
 	done; \
 	echo "own checks: $$failed failed outside signoff/pending"; [ $$failed -eq 0 ]
+
+# LVS OF THE LAYOUT WITHOUT FILL
+# The sign-off command's LVS cannot hold the filled GDS (signoff/pending). It judges here the GDS
+# that the fill stage starts from, with a copy of the configuration that names it; with make
+# fill-isolation it stands in for LVS of the filled layout (doc/checks.rst, Fill isolation).
+LVS_UNFILLED_CONFIG = build/signoff/lvs_unfilled.toml
+LVS_UNFILLED_OUT = build/signoff/lvs_unfilled
+lvs-unfilled: final
+	@mkdir -p $(dir $(LVS_UNFILLED_CONFIG))
+	@sed 's|^gds = "build/flow/final.gds"$$|gds = "build/flow/unfilled.gds"|' $(SIGNOFF_CONFIG) > $(LVS_UNFILLED_CONFIG)
+	@grep -q '^gds = "build/flow/unfilled.gds"$$' $(LVS_UNFILLED_CONFIG) || { echo "lvs-unfilled: no gds line to point at the layout without fill"; false; }
+	@signoff run $(LVS_UNFILLED_CONFIG) --only lvs -j 2 --out $(LVS_UNFILLED_OUT) 2>&1 | tee $(LVS_UNFILLED_OUT).txt
+	@grep -q "^PASS  lvs " $(LVS_UNFILLED_OUT).txt || { echo "lvs-unfilled: FAIL"; false; }
