@@ -362,7 +362,11 @@ ending on the outline). On the release 1.1 layout, commit ``7d12b9c``
 
 Every layer that the macro draws is within the kit's limits over the
 outline and in every window, and the kit's density rules run in every whole
-sign-off on the filled GDS. The thinnest margin is Metal2, 0.9 points over
+sign-off on the filled GDS. There they pass on every layer but TopMetal2
+and Metal1's maximum: run in deep mode, the kit's density deck adds up
+shapes that overlap between cells and reads Metal1 at 89.97% (GatPoly at
+125%), where the merged layout holds 37.86% (runs/19_release.rst;
+signoff/pending). The table is ``make density``'s, on the merged layout. The thinnest margin is Metal2, 0.9 points over
 its minimum of 35%: its fill is limited by the pin access and short jogs of
 the routing in the logic column, and the windows that take in the memory
 column are the highest on Metal2 to Metal4, since the memories draw those
@@ -394,15 +398,17 @@ round the changed wires (``scripts/fill.py``); no fill from the earlier
 layout is kept. The chip's own fill round the macro is not touched.
 
 Power and IR drop of the filled layout. Sign-off extracts the routed
-database, which holds the decoupling cells but not the fill. On the release
-1.1 layout it measures 30.18 mW at the typical corner (release 1.0: 30.15),
-of which leakage 0.044 mW with the decoupling cells, and a static drop of
-0.043% (0.511 mV), the same as release 1.0's (runs/18_release.rst). With the
-fill counted as grounded wiring, the total net capacitance of the typical
-extraction rises from 398.0 to 436.0 pF (9.5%), the clock nets included; the
-switching power, 9.17 mW, rises by at most that share, about 0.9 mW, and
-the static drop in proportion, to about 0.045%. That is an estimate from the
-extraction, not a power run on the filled parasitics.
+database, which holds the decoupling cells but not the fill. On release 1.1
+(runs/19_release.rst) it measures 30.18 mW at the typical corner (release
+1.0: 30.15), of which leakage 0.043 mW with the decoupling cells, and a
+static drop of 0.042% on VDD (0.503 mV) and 0.032% on VSS (0.388 mV). ``make fill-power`` measures what the fill adds, with
+the sign-off workload's activity, on one extraction of the layout without
+fill and one that counts the fill as grounded wiring: 30.142 mW without
+and 30.413 mW with the fill (+0.270 mW, +0.90%), all of it switching
+power; the 536 pins of memory read data get no activity there and are left
+out of both. The filled macro therefore takes about 30.45 mW. The static
+drop follows the current, so with the fill it is about 0.042% (0.51 mV) on VDD: scaled
+from the power, not run.
 
 The rows take 41,618 decoupling cells, all ``sg13g2_decap_8`` (45,019 with
 ``sg13g2_decap_4`` on the first filled layout, runs/18_release.rst), and

@@ -147,3 +147,7 @@ What this run does not show: DRC with the fill drawn (its filler rules
 included), LVS with the fill floating, and the kit's density rules as
 sign-off runs them; they are open, and so is the verdict of release 1.1. ``make density`` measures every density
 rule on a layer the macro draws within the kit's limits (runs/17_fill.rst).
+
+What drove the memory was found in the next run (runs/19_release.rst): with Metal1
+fill within 3 um of a memory, the DRC step takes in that memory's whole Metal1, and the LVS step
+takes in every drawn shape of each filled layer over the whole layout, the memories' included.

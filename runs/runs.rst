@@ -203,6 +203,15 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0 after detailed route
      - not judged by sign-off; extra rules 1,997 (pSD)
      - 1,203,263
+   * - 19_release (1.1, commit 7d12b9c, clean checkout)
+     - 37,581
+     - whole sign-off without the release bars: every group it finished passed and every own check, then its LVS step ran out of memory (and of 80 GB of swap on a second try), no verdict; every other check by --only on the same build; LVS on signoff/pending (tool:), stand-ins pass
+     - +0.657 (+0.626 with fill)
+     - 0
+     - +0.078 (+0.084 with fill)
+     - 0 after detailed route
+     - 0 markers (main deck, filler rules); density: M1.k misread (tool), TM2.c (chip); extra rules 0
+     - 1,203,263
 
 The pictures of the current run are ``fill.png`` and ``fill_zoom.png`` (the
 filled layout of run 17, made by ``make fill-pictures``), ``route.png`` (the

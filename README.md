@@ -15,20 +15,21 @@ to the east and in bands along the north and south edges, and the TopMetal1 stra
 of release 1.1 on every layer (runs/17_fill.rst), thinnest where the south band's logic is
 densest. The signed-off release is still 1.0.1: commit `11f0696`, SIGNOFF PASS with
 the release bars of `signoff 1.6d` (runs/16_release.rst), without fill. Release 1.1 (commit
-`04aa88a`) adds the fill and passes every own check from a clean checkout, but its whole sign-off
-run ended without a verdict: the kernel stopped the sign-off command out of memory in its decks
-step (runs/18_release.rst), so DRC and LVS of the filled layout are open and 1.1 is **not signed
-off**.
+`7d12b9c`) adds the fill. From a clean checkout every check of the sign-off command but LVS passed
+on it, and every own check, but no whole sign-off run reaches a verdict: the sign-off command's
+LVS step runs out of the machine's memory on the filled layout (runs/19_release.rst). LVS stands
+open on signoff/pending with a `tool:` reason, two checks stand in for it and pass, and 1.1 is
+**not signed off**.
 
 ## Targets and results
 
-The figures come from the release run of 1.1 at commit `04aa88a` with `signoff 1.6d`
-(runs/18_release.rst) and from run 17 on the same layout (runs/17_fill.rst), with the sign-off
-command's own extraction, unless the row says otherwise. Where the 1.1 run reported nothing, the
-row names the run that gave its figure. Sign-off extracts the routed database, which holds no fill; the
-rows marked "with fill" come from an extraction that counts the fill as grounded wiring (`make
-fill-timing`, `make clock-check`, `make views-check`; doc/checks.rst, Timing with the fill). The
-RTL has not changed since its freeze at `b8a7615`.
+The figures come from the release run of 1.1 at commit `7d12b9c` with `signoff 1.6d`
+(runs/19_release.rst): the whole run up to its LVS step, its own checks, and the `--only` run of
+every other check on the same clean build, with the sign-off command's own extraction, unless the
+row says otherwise. Sign-off extracts the routed database, which holds no fill; the rows marked
+"with fill" come from an extraction that counts the fill as grounded wiring (`make fill-timing`,
+`make clock-check`, `make views-check`, `make fill-power`; doc/checks.rst, Timing with the fill).
+The RTL has not changed since its freeze at `b8a7615`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,7 +37,7 @@ RTL has not changed since its freeze at `b8a7615`.
 | bit-exact to the model | every symbol | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs on both netlists, 12 of 12 on the final netlist with the kit's models | `signoff` bench, gatesim; `make netlist-bench` |
 | coverage | 90% lines and branches | 97.3% lines, 92.3% branches | `signoff` coverage |
 | mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; 3 survivors that no port can show | `signoff` mutants, doc/checks.rst |
-| equivalence, crossings, structure | clean | pass: equiv, crossings, structure (1.1 run); final netlist proved equal to the RTL at every output and memory pin from reset (1.1 run); rtl: 4,660 of 4,906 registers and 81 of 81 outputs proved, 246 of 15,959 points on 64 random runs with 0 differences (`--only` run on the same layout, runs/18_release.rst) | `signoff` equiv, rtl, crossings, structure; `make equivalence-final` |
+| equivalence, crossings, structure | clean | pass: equiv, crossings, structure; final netlist proved equal to the RTL at every output and memory pin from reset; rtl: 4,660 of 4,906 registers and 81 of 81 outputs proved, the rest on 64 random runs of 20,000 cycles with 0 differences (246 of 15,959 points, in the run alone; 247 of 15,998 in the `--only` run beside the DRC step) | `signoff` equiv, rtl, crossings, structure; `make equivalence-final` |
 | cells | about 32,000 (64,000 planned in the limits) | 37,576 synthesized (36,520 without buffers and ties), 43,204 placed | `signoff` size, placement |
 | outline | height 1.3 x width, 56% start, at most 2,119,300 um2 | 1,276.8 x 1,659.84 um (2,119,284 um2), 56.0% at floorplan, 59% routed | `signoff` goals, doc/floorplan.rst |
 | setup, every mode and corner | 0 ns slack | +0.657 ns (func, slow), TNS 0; with fill +0.626 ns | `signoff` slack; `make fill-timing` |
@@ -44,12 +45,12 @@ RTL has not changed since its freeze at `b8a7615`.
 | clock insertion delay, with fill | 2.7 ns | 1.753 ns (slow), 1.113 (typical), 0.762 (fast) | `make clock-check` |
 | clock skew, flops and memory clock pins, with fill | 0.6 ns | 0.266 ns (slow), 0.168 (typical), 0.124 (fast) | `make clock-check` |
 | clock-path transition, every tree pin, with fill | 0.15 ns (constraints) | 0.145 ns (slow), 0.111 (typical), 0.089 (fast) | `make clock-check`, `signoff` electrical |
-| density, every layer the macro draws | the kit's density rules | every rule met: Activ 37.6%, Metal1 38.6, Metal2 35.9, Metal3 37.0, Metal4 41.3, Metal5 48.5, TopMetal1 34.2% over the outline, every 800 um window at 27.8% or more; TopMetal2 0%, left to the chip (signoff/pending) | `make density`, doc/integration.rst; `signoff` drc (density) did not get to run, runs/18_release.rst |
-| static IR drop | 3% per rail | 0.043% (0.511 mV) at 30.18 mW, without the fill's capacitance (`--only` run on the same layout) | `signoff` ir, power |
-| router violations, antennas | none | 0, pass (antenna in the 1.1 run, routing in the `--only` run) | `signoff` routing, antenna |
-| DRC | no marker | **not judged on the filled layout**: the sign-off command ran out of memory holding the filled GDS to the database; 0 markers on the unfilled 1.0.1 layout; the kit's extra rules found 1,997 pSD markers beside decoupling cells, mended since in `3d20eca` (probe only) | `signoff` drc, runs/18_release.rst |
-| LVS | clean | **not judged on the filled layout**, for the same reason; clean on the unfilled 1.0.1 layout | `signoff` lvs, runs/16_release.rst |
-| Liberty arcs against own STA, with fill | within 3% | 0.119% worst (fast), 706 arcs a model in func and 711 in shift, three corners each | `make views-check`, doc/integration.rst |
+| density, every layer the macro draws | the kit's density rules | the sign-off command's density rules: every item passes but Metal1's global maximum (M1.k), which its deck reads at 89.97% by adding up shapes that overlap in the cells and memories (GatPoly reads 125%), pending with a `tool:` reason, and TopMetal2's minimum, left to the chip (pending); by `make density`: Activ 37.4%, Metal1 37.9, Metal2 35.9, Metal3 37.0, Metal4 41.3, Metal5 48.5, TopMetal1 34.2% over the outline, every 800 um window at 27.8% or more; TopMetal2 0%, left to the chip (signoff/pending) | `signoff` drc (density), `make density`, doc/integration.rst |
+| static IR drop | 3% per rail | 0.042% on VDD (0.503 mV), 0.032% on VSS, at 30.18 mW without the fill; with the fill 30.45 mW (+0.270 mW) and about 0.042%, scaled from the power | `signoff` ir, power; `make fill-power` |
+| router violations, antennas | none | 0, pass | `signoff` routing, antenna |
+| DRC | no marker | 0 markers of the kit's main deck (590 rules) with the fill drawn, filler rules included; density as in the row above; the kit's extra rules outside sign-off: 292 rule checks, 0 markers | `signoff` drc; runs/19_release.rst |
+| LVS | clean | **not judged on the filled layout**: the sign-off command's LVS step runs out of memory on it (signoff/pending, `tool:`). Stand-ins pass: the sign-off LVS of the same layout without fill, 12 of 12 items (116,788 instances, 43,571 nets, 184 ports), and every filler shape floats | `signoff` lvs on the layout without fill; `make fill-isolation` |
+| Liberty arcs against own STA, with fill | within 3% | 0.118% worst (fast), 706 arcs a model in func and 711 in shift, three corners each | `make views-check`, doc/integration.rst |
 | east feed pins mirror the west | exact | pass, on the layout and in the LEF | `make check-floorplan`, `make lef-check` |
 | scan shift through every chain | pass | pass, chains of 688 (6), 687 and 75 flops, final netlist | `make scan-check`, doc/checks.rst |
 | no control output unknown after reset | none | pass, RTL and final netlist | `make reset-check` |
@@ -59,53 +60,65 @@ RTL has not changed since its freeze at `b8a7615`.
 
 Release 1.1 sets out to make the macro manufacturable as delivered: it draws its own fill to the
 kit's density rules, counts the fill in its timing and views, and turns the kit's density rules
-on in the sign-off configuration. It is not signed off (below). The RTL and the netlist of synthesis are those of release 1.0.
+on in the sign-off configuration. It is commit `7d12b9c`, and it is not signed off (below). The
+RTL and the netlist of synthesis are those of release 1.0.
 
 What changed from 1.0, and what it gained:
 
 - **Fill stage in `make final`** (doc/floorplan.rst, Fill; runs/17_fill.rst). After the routed
-  repair, fillers become decoupling cells of the same width where no wire stops it (45,019), which
-  lifts Activ, since Activ fill may not lie over a cell; Activ fill goes where no cell stands;
-  metal fill is drawn on Metal1 to Metal5 and round the TopMetal1 straps, to the kit's filler
-  rules, cited with their values. TopMetal2 stays empty. `make density` measures every density
-  rule on a layer the macro draws as met, over the outline and in every 800 um window (Metal2 is
-  the thinnest, 35.9% against 35%); sign-off's own density rules did not get to run (below).
+  repair, fillers become decoupling cells of the same width where no wire stops it (41,618
+  `sg13g2_decap_8`), which lifts Activ, since Activ fill may not lie over a cell; Activ fill goes
+  where no cell stands; metal fill is drawn on Metal1 to Metal5 and round the TopMetal1 straps, to
+  the kit's filler rules, cited with their values. TopMetal2 stays empty. Every density rule on a
+  layer the macro draws is met over the outline and in every 800 um window (Metal2 is the
+  thinnest, 35.9% against 35%), by the sign-off command's density rules and by `make density`.
 - **Fill kept off the critical wiring.** Fill keeps 1.5 um from clock nets and from the nets of
   every setup path under 1.0 ns, and 1.0 um from their wiring on the layers above and below. On
   the worst path this took the fill's cost from 0.29 ns to 0.03 ns, and at the slowest tree pin
-  from 19 ps to 2 ps.
+  from 19 ps to 2 ps. Metal1 fill keeps 4.0 um from the memories, so that the sign-off DRC step
+  does not take in a memory's whole Metal1 (runs/19_release.rst).
 - **Routed repair on sign-off parasitics.** A stage before the fill reads the routed design's
   parasitics from an extraction that agrees with sign-off's, where the router's own read the
   worst path about a nanosecond better, and repairs setup to a 0.45 ns margin. It sized three
   drivers up on release 1.0's worst path (`u_engine.u_runner` `g_register[18]` to
   `u_interpolator.input_window`): sign-off setup went from +0.265 to +0.657 ns, +0.626 with the
   fill counted. Uncertainty, derates and constraints are unchanged.
-- **Timing, clock check and views count the fill.** The fill is drawn into the GDS alone, and
-  sign-off's extraction reads the routed database, so it does not see the fill. A copy of the
-  database carries the fill as grounded wiring; `make fill-timing` times every corner and mode
-  with and without it, and the clock check and the views' SPEF and Liberty read it. All three run
-  in `make signoff`.
+- **Timing, clock check, views and power count the fill.** The fill is drawn into the GDS alone,
+  and sign-off's extraction reads the routed database, so it does not see the fill. A copy of
+  the database carries the fill as grounded wiring; `make fill-timing` times every corner and
+  mode with and without it, the clock check and the views' SPEF and Liberty read it, and `make
+  fill-power` measures what it adds to the power (0.270 mW, 0.9%).
 - **The kit's density rules in sign-off** (`density = true`). TopMetal2's global minimum is a
-  rule of the chip, which the deck judges over the block alone; it is the one row of
-  signoff/pending, with a reason starting `tool:`, and `make topmetal2-check` stands in.
+  rule of the chip, which the deck judges over the block alone; it stands on signoff/pending with
+  a reason starting `tool:`, and `make topmetal2-check` stands in.
+- **The kit's extra DRC rules** on release 1.1's GDS, outside sign-off: 292 rule checks, no marker
+  (runs/19_release.rst). The first filled layout had 1,997 pSD markers beside decoupling cells;
+  the decoupling cells now go only where the rules allow.
 
-The release run (runs/18_release.rst): commit `04aa88a`, cloned into a fresh folder with an empty
+The release run (runs/19_release.rst): commit `7d12b9c`, cloned into a fresh folder with an empty
 build/, `make signoff SIGNOFF_CORES=8` without the release bars, since the TopMetal2 row is
-pending. It rebuilt the layout (DEF byte-identical to the working build's), and the sign-off command
-passed all 19 groups it finished, timing included, before the kernel stopped it out of memory
-(45.8 GB) while its decks step held the filled GDS to the database; every own check then passed.
-The run has **no verdict**. Run alone, that step again grew past 46 GB, on a machine of 47 GB; on the same layout without
-the fill it peaked at about 7 GB, so the fill shapes drive it. The
-groups the run did not reach passed in an `--only` run on the same layout (power 30.18 mW, drop
-0.043%, routing, gatesim, macros, mutants, rtl, record). DRC and LVS of the filled layout remain
-unjudged. The kit's extra DRC rules, run outside sign-off on that GDS, found 1,992 pSD.b and 5
-pSD.k markers, all beside decoupling cells; commit `3d20eca` mends their placement (`make
-psd-probe` then counts 0 and 0; the extra rules were not run again).
+pending. It rebuilt the layout (DEF and filled GDS byte-identical to the working build's). The
+sign-off command passed all 19 groups it finished, timing included, and every own check passed;
+then its LVS step took the memories' 1.4 billion Metal1 shapes in whole and the kernel stopped it
+out of memory, so the run has **no verdict**. With 80 GB of swap added, the same step held 47 GB
+and 56 GB of swap and was still growing when it was stopped. LVS is therefore on signoff/pending
+(`tool:`), with two checks standing in, both passing: the sign-off command's LVS of the same layout
+without fill (12 of 12 items, 116,788 instances, 43,571 nets, 184 ports), and `make fill-isolation`
+(no filler shape touches drawing or a cut). Every other check of the sign-off command then ran on
+the filled layout from the same clean build, by `--only` with an output folder of its own:
+27 groups passed, DRC among them (the main deck finds no marker with the fill drawn, filler
+rules included; of the density rules only TopMetal2's minimum and Metal1's maximum fail, the
+second because the deck adds up overlapping shapes and reads Metal1 at 89.97% against 37.86% on
+the merged layout, now pending with a `tool:` reason); gatesim failed on a time-out while the DRC
+step held the command, on a bench run that had finished in 5 s, and passed 24 of 24 when run
+alone; power 30.18 mW, static drop 0.042%.
 
-Open in release 1.1, each with its reason in the list below: the verdict itself, with DRC and LVS
-of the filled layout; TopMetal2's chip-wide minimum (pending, `tool:`); the extra DRC rules on the
-mended layout; the fill's effect on power and IR drop, estimated from the extraction, not run;
-the rest as in release 1.0.1.
+Open in release 1.1, each with its reason in the list below: a whole-run verdict, which the
+sign-off command's LVS step prevents on this machine; LVS of the filled layout by the sign-off
+command (pending, `tool:`; stand-ins pass); Metal1's density maximum, which the kit's deck misreads
+at 89.97% by adding up overlapping shapes (pending, `tool:`; `make density` stands in, 37.86%);
+TopMetal2's chip-wide minimum (pending, `tool:`); the
+IR drop with the fill, scaled from the power, not run; the rest as in release 1.0.1.
 
 ## Release 1.0.1
 
@@ -235,10 +248,11 @@ Closed:
 - every bench run on the final netlist with the kit's cell models (`make netlist-bench`);
 - the kit's extra DRC rules on the release 1.0 GDS, 292 rules with no marker, beside the main
   deck's 590 in sign-off (runs/13_extra_drc.rst);
-- fill to the kit's density rules on every layer the macro draws, as `make density` measures it,
-  with the timing, the clock check and the views counting the fill, and the kit's density rules
-  turned on in the sign-off configuration (release 1.1, runs/17_fill.rst); the whole run that was
-  to judge them did not get that far (runs/18_release.rst).
+- fill to the kit's density rules on every layer the macro draws, with the timing, the clock
+  check, the views and the power counting the fill, and the kit's density rules turned on in the
+  sign-off configuration (release 1.1, runs/17_fill.rst, runs/19_release.rst);
+- the kit's extra DRC rules on release 1.1's filled GDS, 292 rule checks with no marker
+  (runs/19_release.rst).
 
 Open and known weaknesses:
 - `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (DR-13), and the design at 3 has 37,576
@@ -260,27 +274,29 @@ Open and known weaknesses:
   extraction's capacitance by 1.12 and 0.88, since the PDK has no reference extraction rules per
   corner;
 - releases 1.0 and 1.0.1 draw no fill and were below the kit's minimum density on most layers;
-  1.1 draws it, and `make density` finds every layer it draws within the kit's limits, but
-  sign-off has not judged it yet (below);
+  1.1 draws it (every layer it draws is within the kit's limits as `make density` measures the merged layout; the sign-off command's density deck passes them all but Metal1's maximum, which it misreads at 89.97% (pending, `tool:`), and TopMetal2);
 - TopMetal2 stays empty for the chip, so the kit's deck fails the block on TopMetal2's global
   minimum (TM2.c), a rule of the whole chip: the one row of signoff/pending (`tool:`), with `make
   topmetal2-check` standing in;
 - the fill is drawn into the GDS alone; sign-off's timing, power and IR drop extract the routed
   database without it. `make fill-timing` shows the timing with the fill (grounded, so on the
-  safe side); the power and drop with the fill are estimated from the 9.5% rise of net
-  capacitance, about 0.9 mW at most, not run (doc/integration.rst);
+  safe side) and `make fill-power` the power it adds, 0.270 mW (0.9%), with the sign-off
+  workload's activity; the nets that the memories drive get no activity there, and the IR drop
+  with the fill is scaled from the power, not run (doc/integration.rst);
 - Metal2 density is 35.9% over the outline, 0.9 points over the kit's minimum and under the
   design target of 38%: the routing's pin access and jogs in the logic column leave gaps too
-  narrow for the 1.0 um least filler width;
+  narrow for the 1.0 um least filler width. Metal1 is 37.9%, under its 38% target since its fill
+  keeps 4.0 um from the memories (runs/19_release.rst);
 - the kit's extra DRC rules run outside sign-off; sign-off's release bars leave them out above
-  10,000 cells, so a later layout is checked by them only if that run is repeated. On release
-  1.1's GDS they found 1,997 pSD markers beside decoupling cells; commit `3d20eca` changes where
-  decoupling cells go, and only `make psd-probe`, not the kit's deck, has checked it since;
-- release 1.1 has no sign-off verdict: the sign-off command runs out of the machine's 47 GB while
-  it holds the filled GDS to the database, in a whole run and alone, so DRC (filler and density
-  rules included) and LVS of the filled layout are not judged. The same step on the layout without
-  fill peaks at about 7 GB, so the 375,000 fill shapes drive it; how was not found
-  (runs/18_release.rst);
+  10,000 cells, so a later layout is checked by them only if that run is repeated (about 95
+  minutes). On release 1.1's GDS they find no marker; on the first filled layout they found
+  1,997 pSD markers beside decoupling cells, which `make psd-probe` counts in a minute;
+- release 1.1 has no whole-run verdict: the sign-off command's LVS step takes every drawn shape of
+  each filled layer over the whole layout, the memories' 1.4 billion Metal1 shapes included, and
+  runs out of the machine's 47 GB (and of 80 GB of added swap). LVS of the filled layout is on
+  signoff/pending (`tool:`); the sign-off LVS of the same layout without fill and `make
+  fill-isolation` stand in, so a short through fill that the stand-ins miss, such as one inside a
+  memory's own layout, is not excluded by the sign-off command (runs/19_release.rst);
 - the rtl check rests on random simulation for 246 of its 15,959 compare points (multiplier and
   reciprocal products, the detector's errors, the rotator and seven interpolator terms; release
   1.0.1's run; 247 of 15,998 in its recorded repeat). Its whole-run model varies from run to run,
@@ -294,7 +310,11 @@ Open and known weaknesses:
   simulator never releases the kit's flops from reset (tools/README.rst); `make netlist-bench`
   runs the same bench on the netlist with the team's simulator and passes; no timing simulation
   with delays from the layout is delivered;
-- a whole sign-off run takes about two hours and up to 31 GB, most of it in the power group.
+- a whole sign-off run of the layout without fill took about two hours and up to 31 GB, most of it
+  in the power group. With the fill, the DRC step's preparation takes about 90 minutes and up to
+  28 GB, and while it runs the command's other groups stall: in the `--only` run beside it, gatesim
+  timed out on a bench run that had finished in 5 s, and passed when run alone
+  (runs/19_release.rst).
 
 ## Using the repository
 
@@ -307,7 +327,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make test` | the landing checks (CI runs this): model sweep, vectors and schedule up to date, unit tests, bench with coverage and mutants, the flow through placement, equivalence, early sign-off |
 | `make bench` | the top-level testbench on the RTL, every run |
 | `make netlist-bench` | every bench run on the final netlist with the kit's cell models, about 30 s; the sign-off's own gate-level simulation (gatesim) builds its cells from Liberty instead |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars. On the filled layout the sign-off command's LVS step runs out of memory on a 47 GB machine, so the run ends without a verdict (runs/19_release.rst) |
 | `make views`, `make views-check` | the hand-off views under build/views, and their port arcs against the layout's own timing |
 | `make lef-check`, `make scan-description` | the delivered LEF's antenna figures and mirrored feed pins; the scan chain description |
 | `make clock-check` | insertion delay, skew and the slew at every clock tree pin, each corner and mode |
@@ -315,6 +335,8 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make operand-trace` | a bench run on the RTL in four states that names the never-written state the multiplier lanes' operand registers take (`TRACE_TEST=` picks the run) |
 | `make density`, `make fill-pictures` | density of each layer over the outline and in every 800 um window, from the filled GDS; pictures of the fill |
 | `make fill-timing` | worst setup and hold at every corner and mode, with and without the fill, on one extraction |
+| `make fill-power` | the typical power with and without the fill, with the activity of a sign-off run's workload (after `make signoff`, or `FILL_ACTIVITY=` its activity file) |
+| `make fill-isolation`, `make lvs-unfilled` | every filler shape of the filled GDS floats: no contact with drawing or cuts; the sign-off command's LVS of the layout without fill. Together they stand in for LVS of the filled layout |
 | `make psd-probe` | pSD space and area beside the decoupling cells, a one-minute probe; the kit's extra rules judge |
 | `make place`, `make groute`, `make cts`, `make final` | layout stages, each saving a database under build/flow; `make final` runs the routed repair, the fill and the GDS |
 | `make vectors`, `make schedule` | regenerate the test vectors and the engine schedule |
