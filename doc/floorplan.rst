@@ -308,7 +308,8 @@ densest fill pattern, 3.8 um squares 0.45 um apart, would cover 80% of a
 layer that is empty over a whole window, above the window maximum of 75%;
 no window of this layout is empty on any layer, and the highest measured is
 58.2% (Metal5, over the memories), so the maxima are not reached. On the release 1.1 layout every
-layer meets its target over the outline but Metal2, at 35.9%, and every
+layer meets its target over the outline but Metal2, at 35.9%, and Metal1,
+at 37.9% since its fill keeps 4.0 um from the memories (below), and every
 window is at 30% or more but the lowest on Metal2 (27.8%) and Metal3
 (29.1%), all above the kit's 25%. Metal2's fill is limited by the pin access and short jogs of the routing in the logic column,
 which leave gaps narrower than the least filler width of 1.0 um and its
