@@ -188,7 +188,21 @@ $(FLOW_DIR)/decap_sites.txt: $(FLOW_DIR)/eco.odb scripts/decap_sites.py
 $(eval $(call layout_stage,fill,fill,$(FLOW_DIR)/eco.odb $(FLOW_DIR)/decap_sites.txt))
 
 # GDS
-$(eval $(call layout_stage,final,final,$(FLOW_DIR)/fill.odb))
+# The memories' layouts go into the stream each with cell names of its own: read into one layout as
+# the kit ships them, the cells that they name alike are added to, and each memory's array then
+# holds every shape hundreds of times over (scripts/memory_gds.py, runs/20_lvs_memory.rst).
+MEMORY_KIT_GDS = $(foreach cell,$(MACRO_CELLS),$(call view,gds/$(cell).gds,sg13g2_sram/gds/$(cell).gds))
+MEMORY_STREAM = $(foreach cell,$(MACRO_CELLS),$(FLOW_DIR)/memories/$(cell).gds)
+
+$(FLOW_DIR)/stamps/memories.hash: FORCE
+	@$(call stamp,$@,scripts/memory_gds.py $(PLATFORM)/gds/sg13g2_stdcell.gds $(MEMORY_KIT_GDS))
+
+$(MEMORY_STREAM) &: $(FLOW_DIR)/stamps/memories.hash
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(PYTHON_EXE) scripts/memory_gds.py --out $(FLOW_DIR)/memories --taken $(PLATFORM)/gds/sg13g2_stdcell.gds \
+		$(MEMORY_KIT_GDS) > $(FLOW_DIR)/logs/memories.log 2>&1 || { cat $(FLOW_DIR)/logs/memories.log; false; }
+
+$(eval $(call layout_stage,final,final,$(FLOW_DIR)/fill.odb $(MEMORY_STREAM)))
 
 # FILL, SHAPES
 # The nets of the setup paths under FILL_CRITICAL_SLACK at the slow corner in each mode are listed

@@ -17,7 +17,7 @@ SCAN_NETLIST ?= build/flow/place.v
 RESET_NETLIST ?= $(SCAN_NETLIST)
 
 .PHONY: scan-check scan-check-fault reset-check reset-check-fault topmetal2-check topmetal2-check-fault fill-isolation \
-	fill-isolation-fault own-checks
+	fill-isolation-fault memory-shapes memory-gds-check memory-gds-check-fault own-checks
 
 # SCAN SHIFT
 # The netlist is copied first, since the layout stages rewrite it in place.
@@ -121,6 +121,31 @@ fill-isolation-fault: $(FLOW_DIR)/final.gds
 	@if $(PYTHON_EXE) scripts/fill_isolation.py $(FILL_ISOLATION_DIR)/fault.gds --top suleja_cas; then \
 		echo "fill-isolation-fault: the broken copy passed"; exit 1; fi
 	@echo "fill-isolation-fault: the broken copy failed as it must"
+
+# MEMORY SHAPES
+# The shapes of each memory's layout, layer by layer, counted over every placement of every cell by
+# the recursive shape iterator and again on a flattened copy, which must agree; the totals count the
+# macro's two 256x64, two 512x64 and one 512x16 memories (runs/20_lvs_memory.rst).
+memory-shapes:
+	@$(PYTHON_EXE) scripts/memory_shapes.py $(MEMORY_GDS) --count RM_IHPSG13_1P_256x64_c2_bm_bist=2 \
+		--count RM_IHPSG13_1P_512x64_c2_bm_bist=2 --count RM_IHPSG13_1P_512x16_c2_bm_bist=1
+
+# Each memory's cell in the macro's GDS holds, layer by layer, the shapes of the memory's own GDS:
+# the stream held them hundreds of times over until release 1.1 (runs/20_lvs_memory.rst). The fault
+# reads the memories into one layout as that stream did, and must fail.
+MEMORY_GDS_DIR = $(CHECKS_DIR)/memory_gds
+memory-gds-check: $(FLOW_DIR)/final.gds
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/memory_shapes.py $(MEMORY_GDS) --layout $(FLOW_DIR)/final.gds > $(CHECKS_DIR)/memory_gds.log 2>&1; \
+		status=$$?; grep -v "^PASS" $(CHECKS_DIR)/memory_gds.log; exit $$status
+
+memory-gds-check-fault:
+	@rm -rf $(MEMORY_GDS_DIR) && mkdir -p $(MEMORY_GDS_DIR)
+	@$(PYTHON_EXE) scripts/memory_shapes.py $(MEMORY_GDS) --fault $(MEMORY_GDS_DIR)/fault.gds
+	@if $(PYTHON_EXE) scripts/memory_shapes.py $(MEMORY_GDS) --layout $(MEMORY_GDS_DIR)/fault.gds > $(MEMORY_GDS_DIR)/fault.log 2>&1; then \
+		echo "memory-gds-check-fault: the added-to memories passed"; exit 1; fi
+	@grep -q "^FAIL memory shapes:" $(MEMORY_GDS_DIR)/fault.log || { echo "memory-gds-check-fault: no verdict"; exit 1; }
+	@echo "memory-gds-check-fault: the added-to memories failed as they must"
 
 # ALL OWN CHECKS
 # Every check and its fault run goes ahead; the closing line counts them.

@@ -11,7 +11,7 @@ SIGNOFF_OWN_CHECKS = scan-check:scan_check scan-check-fault:scan_check reset-che
 	lef-check:lef_check lef-check-fault:lef_check netlist-bench:netlist_bench netlist-bench-fault:netlist_bench \
 	equivalence-final:equivalence_final equivalence-final-fault:equivalence_final \
 	fill-timing:fill_timing fill-timing-fault:fill_timing fill-isolation:fill_isolation fill-isolation-fault:fill_isolation \
-	lvs-unfilled:lvs_unfilled
+	memory-gds-check:memory_gds memory-gds-check-fault:memory_gds lvs-unfilled:lvs_unfilled
 
 # The checks are run through a make of their own under another name, so that make -n only prints
 # the recipe and starts no sign-off run.

@@ -34,11 +34,12 @@ DRAWING, PIN, FILLER = 0, 2, 22
 # Per layer: space to drawn shapes, space to the wiring of clock and critical nets, space to the
 # memories' outlines (None where fill may enter them, keeping the space to their shapes), space to
 # the outline, and the passes as (width, height), largest first. Derived in doc/floorplan.rst (Fill).
-# Metal1 keeps 4.0 um from the memories: no routing Metal1 lies within 3 um of their outlines, and
-# Metal1 drawn there makes the sign-off command's DRC step flatten a memory's whole Metal1 (over a
-# billion shapes), which ran the machine out of memory (runs/19_release.rst).
+# Metal1 kept 4.0 um from the memories in release 1.1 (runs/19_release.rst), to keep the sign-off
+# command's DRC step from taking in a memory's whole Metal1. That Metal1 was so large only because
+# the GDS stream held each memory's array hundreds of times over (runs/20_lvs_memory.rst); with the
+# memories streamed as the kit draws them, Metal1 keeps 1.0 um like the other layers.
 PATTERNS = {
-    "Metal1": dict(space=0.60, clock=2.0, memory=4.0, edge=1.0,
+    "Metal1": dict(space=0.60, clock=2.0, memory=1.0, edge=1.0,
                    passes=[(4.0, 1.6), (1.6, 1.6), (1.0, 1.0)]),
     "Metal2": dict(space=0.45, clock=1.5, memory=1.0, edge=1.0,
                    passes=[(3.8, 3.8), (1.6, 1.6), (1.0, 4.8), (1.0, 2.0), (1.0, 1.0)]),
