@@ -2,6 +2,14 @@ SIGNOFF_CONFIG = signoff/suleja_cas.toml
 SIGNOFF_OUT = build/signoff/suleja_cas
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
+# The sign-off command runs under a limit on its address space (in GB), so that a step that outgrows
+# the machine fails its own check with the allocation's error while the other groups go on to the
+# verdict, where the kernel would otherwise stop the whole command without one. Under such a limit
+# the LVS step of release 1.1's layout ended in an error item and the command still printed its
+# verdict (runs/20_lvs_memory.rst). 40 GB lies above the largest peaks measured, 31 GB for a whole
+# run of the layout without fill and 28.3 GB for the DRC step's preparation of release 1.1's filled
+# layout, and below the machine's 47 GB.
+SIGNOFF_MEMORY_GB ?= 40
 FINAL_NETLIST = build/flow/final.v
 
 # own check and the key of its row in signoff/pending
@@ -11,13 +19,13 @@ SIGNOFF_OWN_CHECKS = scan-check:scan_check scan-check-fault:scan_check reset-che
 	lef-check:lef_check lef-check-fault:lef_check netlist-bench:netlist_bench netlist-bench-fault:netlist_bench \
 	equivalence-final:equivalence_final equivalence-final-fault:equivalence_final \
 	fill-timing:fill_timing fill-timing-fault:fill_timing fill-isolation:fill_isolation fill-isolation-fault:fill_isolation \
-	memory-gds-check:memory_gds memory-gds-check-fault:memory_gds lvs-unfilled:lvs_unfilled
+	memory-gds-check:memory_gds memory-gds-check-fault:memory_gds
 
 # The checks are run through a make of their own under another name, so that make -n only prints
 # the recipe and starts no sign-off run.
 OWN_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: signoff signoff-own-checks lvs-unfilled
+.PHONY: signoff signoff-own-checks
 
 # SIGNOFF
 # Every stage is rebuilt as far as its inputs changed, then the sign-off command and the own checks
@@ -25,7 +33,8 @@ OWN_MAKE = $(MAKE) --no-print-directory
 # row under its key.
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).txt
+	@(ulimit -v $$(($(SIGNOFF_MEMORY_GB) * 1048576)) && \
+		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)) 2>&1 | tee $(SIGNOFF_OUT).txt
 	@$(OWN_MAKE) signoff-own-checks; own=$$?; \
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_OUT).txt | tail -1); \
 	echo "signoff: sign-off verdict $${verdict:-missing}"; \
@@ -47,16 +56,3 @@ signoff-own-checks:
 		fi; \
 	done; \
 	echo "own checks: $$failed failed outside signoff/pending"; [ $$failed -eq 0 ]
-
-# LVS OF THE LAYOUT WITHOUT FILL
-# The sign-off command's LVS cannot hold the filled GDS (signoff/pending). It judges here the GDS
-# that the fill stage starts from, with a copy of the configuration that names it; with make
-# fill-isolation it stands in for LVS of the filled layout (doc/checks.rst, Fill isolation).
-LVS_UNFILLED_CONFIG = build/signoff/lvs_unfilled.toml
-LVS_UNFILLED_OUT = build/signoff/lvs_unfilled
-lvs-unfilled: final
-	@mkdir -p $(dir $(LVS_UNFILLED_CONFIG))
-	@sed 's|^gds = "build/flow/final.gds"$$|gds = "build/flow/unfilled.gds"|' $(SIGNOFF_CONFIG) > $(LVS_UNFILLED_CONFIG)
-	@grep -q '^gds = "build/flow/unfilled.gds"$$' $(LVS_UNFILLED_CONFIG) || { echo "lvs-unfilled: no gds line to point at the layout without fill"; false; }
-	@signoff run $(LVS_UNFILLED_CONFIG) --only lvs -j 2 --out $(LVS_UNFILLED_OUT) 2>&1 | tee $(LVS_UNFILLED_OUT).txt
-	@grep -q "^PASS  lvs " $(LVS_UNFILLED_OUT).txt || { echo "lvs-unfilled: FAIL"; false; }

@@ -1,6 +1,7 @@
 include = "signoff/suleja_cas.limits.toml"
 design = "design.json"
-# The decks run over an hour on this die; every tool time-out is doubled.
+# Every tool time-out is doubled: the groups of a whole run share the machine's cores, and the
+# whole run took about two hours on this die (runs/16_release.rst).
 patience = 2
 
 [files]
