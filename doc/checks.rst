@@ -420,20 +420,35 @@ measurement with no bar, and not part of ``make signoff``.
 Fill isolation
 --------------
 
-The sign-off command's LVS step cannot hold the filled GDS on this machine
-(signoff/pending, runs/19_release.rst). Two checks stand in for LVS of the
-filled layout. The sign-off command's own LVS judges the same layout without
-fill (the GDS that the fill stage starts from: the same database, cells and
-wiring, decoupling cells included), with a copy of the configuration that
-names that GDS (``make lvs-unfilled``, about 22 minutes and 7 GB). ``make fill-isolation`` (``scripts/fill_isolation.py``) then
-shows that the fill adds no connection and no device: on the filled GDS, no
+The sign-off command's LVS judges the filled GDS (runs/20_lvs_memory.rst).
+``make fill-isolation`` (``scripts/fill_isolation.py``) adds a direct check
+that the fill adds no connection and no device: on the filled GDS, no
 filler shape of Metal1 to Metal5 or TopMetal1 touches a drawn or pin shape of
 its layer, at any level of the layout (the memories' layouts are searched
 where fill comes near them), or a cut of the via layers below and above it,
 and no Activ filler meets drawn Activ, GatPoly or Cont. A layer without fill,
 or without drawing in the top cell, fails it. ``fill-isolation-fault`` lays
 one Metal2 filler shape on a drawn Metal2 wire of a copy, and passes only if
-the check then fails. All three run in ``make signoff``.
+the check then fails. Both run in ``make signoff``. In release 1.1 they
+stood in, with the sign-off LVS of the layout without fill, for the LVS of
+the filled layout, which the sign-off command could not then hold.
+
+Memories in the GDS
+-------------------
+
+``make memory-gds-check`` (``scripts/memory_shapes.py --layout``) holds each
+memory's cell in the macro's GDS to the memory's own GDS from the kit: on
+every layer the memory draws, the shapes that the recursive shape iterator
+visits from the memory's cell, every placement counted, must equal the
+count in the memory's own file, and a count stops as soon as it runs past.
+It guards the GDS stream, which until release 1.1 added each memory's
+inner cells to those of the same name from the other memories and so
+placed the arrays 97 to 200 times over (runs/20_lvs_memory.rst).
+``memory-gds-check-fault`` reads the three memories into one layout as
+that stream did and passes only if the check then fails (30 layer counts
+differ). Both run in ``make signoff``. ``make memory-shapes`` prints the
+memories' own counts, layer by layer, by the same method, checked against a
+flattened copy.
 
 Testbench runs and mutants
 --------------------------

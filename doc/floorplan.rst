@@ -307,10 +307,10 @@ chip's own windows, which straddle the macro's edges, above 25%. The
 densest fill pattern, 3.8 um squares 0.45 um apart, would cover 80% of a
 layer that is empty over a whole window, above the window maximum of 75%;
 no window of this layout is empty on any layer, and the highest measured is
-58.2% (Metal5, over the memories), so the maxima are not reached. On the release 1.1 layout every
-layer meets its target over the outline but Metal2, at 35.9%, and Metal1,
-at 37.9% since its fill keeps 4.0 um from the memories (below), and every
-window is at 30% or more but the lowest on Metal2 (27.8%) and Metal3
+58.2% (Metal5, over the memories), so the maxima are not reached. On the release 1.1.1 layout every
+layer meets its target over the outline but Metal2, at 35.9% (Metal1 is at
+38.4%; release 1.1 had 37.9%, its fill keeping 4.0 um from the memories),
+and every window is at 30% or more but the lowest on Metal2 (27.8%) and Metal3
 (29.1%), all above the kit's 25%. Metal2's fill is limited by the pin access and short jogs of the routing in the logic column,
 which leave gaps narrower than the least filler width of 1.0 um and its
 spaces (doc/integration.rst, Fill and density).
@@ -329,13 +329,15 @@ piece under 0.25 um2 (pSD.k) on release 1.1's layout, which swapped
 ``sg13g2_fill_4`` too (runs/18_release.rst). GatPoly is above its minimum from the cells
 alone and gets no fill.
 
-Memories. Fill on Metal2 to Metal4 keeps 1.0 um from each memory outline,
-and Metal1 fill 4.0 um, and none enters it, since the memories own those
-layers; the memories draw Metal2 at about 41% of their area, above the
-windows' minimum. Metal1 keeps the wider space because no routing Metal1
-lies within 3 um of a memory: with fill there, the sign-off command's DRC
-step takes in the memory's whole Metal1, over a billion shapes, and ran the
-machine out of memory on release 1.1's first run (runs/19_release.rst).
+Memories. Fill on Metal1 to Metal4 keeps 1.0 um from each memory outline,
+and none enters it, since the memories own those layers; the memories draw
+Metal2 at about 41% of their area, above the windows' minimum. Release 1.1
+kept Metal1 fill 4.0 um away, since the sign-off command's DRC step takes a
+memory's whole layer where other drawing lies within 3 um, and that layer
+was then hundreds of times the memory's own: the GDS stream had placed each
+memory's array 97 to 200 times over. The memories now go into the stream as
+the kit draws them (about 0.22 to 0.85 million Metal1 shapes each), and
+``make memory-gds-check`` holds them there (runs/20_lvs_memory.rst).
 Metal5 and TopMetal1 fill runs over the memories, keeping the rule's space
 from the Metal5 straps and the routing that crosses them.
 

@@ -302,8 +302,8 @@ TopMetal2 stays empty. The abstract still blocks Metal1 to TopMetal1 over the
 whole outline, so the chip adds no fill inside the macro. ``make density``
 measures the filled GDS, with the memories' layout merged, against the kit's
 density rules (its rule values, windows of 800 um stepped by 400 um, the last
-ending on the outline). On the release 1.1 layout, commit ``7d12b9c``
-(runs/19_release.rst):
+ending on the outline). On the release 1.1.1 layout, commit ``e01f8da``
+(runs/20_lvs_memory.rst), which differs from release 1.1 only in Metal1:
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +325,9 @@ ending on the outline). On the release 1.1 layout, commit ``7d12b9c``
      - 19.7 to 23.9%
      - none
    * - Metal1
-     - 37.9%
+     - 38.4%
      - 35 to 60%
-     - 36.9 to 38.3%
+     - 37.6 to 38.7%
      - 25 to 75%
    * - Metal2
      - 35.9%
@@ -362,11 +362,12 @@ ending on the outline). On the release 1.1 layout, commit ``7d12b9c``
 
 Every layer that the macro draws is within the kit's limits over the
 outline and in every window, and the kit's density rules run in every whole
-sign-off on the filled GDS. There they pass on every layer but TopMetal2
-and Metal1's maximum: run in deep mode, the kit's density deck adds up
-shapes that overlap between cells and reads Metal1 at 89.97% (GatPoly at
-125%), where the merged layout holds 37.86% (runs/19_release.rst;
-signoff/pending). The table is ``make density``'s, on the merged layout. The thinnest margin is Metal2, 0.9 points over
+sign-off on the filled GDS. There they pass on every layer but TopMetal2,
+and the deck's figures over the outline equal the table's to the hundredth.
+(On release 1.1 the deck read Metal1 at 89.97% and GatPoly at 125%: the GDS
+stream had placed each memory's array 97 to 200 times over, and the deck
+added up the copies; runs/20_lvs_memory.rst.) The table is ``make
+density``'s, on the merged layout. The thinnest margin is Metal2, 0.9 points over
 its minimum of 35%: its fill is limited by the pin access and short jogs of
 the routing in the logic column, and the windows that take in the memory
 column are the highest on Metal2 to Metal4, since the memories draw those
@@ -412,7 +413,8 @@ from the power, not run.
 
 The rows take 41,618 decoupling cells, all ``sg13g2_decap_8`` (45,019 with
 ``sg13g2_decap_4`` on the first filled layout, runs/18_release.rst), and
-Metal1 fill keeps 4.0 um from the memories (doc/floorplan.rst, Fill).
+Metal1 fill keeps 1.0 um from the memories, as the other layers do (4.0 um
+in release 1.1; doc/floorplan.rst, Fill).
 
 Static IR drop
 ~~~~~~~~~~~~~~

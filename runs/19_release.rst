@@ -3,6 +3,21 @@ Release 1.1 run, second try
 
 Sign-off command: ``signoff 1.6d``.
 
+.. note::
+
+   Correction, from runs/20_lvs_memory.rst. The memories' own layouts hold
+   about 2.8 million Metal1 and 1.26 million Metal2 shapes in the five, not
+   1.4 billion and 0.44 billion as given below. What the DRC and LVS steps
+   took in was release 1.1's GDS, in which the project's GDS stream had
+   placed each memory's array 97 to 200 times over (471 million Metal1
+   shapes in a flat read of the macro). Those copies, not the memories'
+   own layouts nor the density deck's deep mode, drove the memory of both
+   steps (the fill only set off the reads) and the deck's readings of 89.97% (Metal1), 125%
+   (GatPoly) and 49.85% (Activ). With the stream mended, LVS of the filled
+   layout passes and the deck reads every layer as ``make density`` does;
+   both ``tool:`` rows named below were removed. The text below is left as
+   it was written.
+
 The first release run of 1.1 (runs/18_release.rst) ended without a verdict:
 the sign-off command ran out of the machine's memory in its decks step. This
 run finds what drove the memory, mends what the layout can mend, and runs
