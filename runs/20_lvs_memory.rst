@@ -5,7 +5,7 @@ Sign-off command: ``signoff 1.6d``.
 
 Release 1.1 (runs/19_release.rst) reached no whole-run verdict: the sign-off
 command's LVS step outgrew the machine on the filled layout. That record put
-it down to the memories' shapes, "about 1.4 billion" on Metal1. This run
+it down to the number of the memories' own shapes. This run
 counts the memories' shapes by a stated method, traces the LVS step's memory
 with probes on copies of release 1.1's filled GDS, finds the cause in the
 project's GDS stream, mends it, and runs the LVS and DRC checks on the mended
@@ -32,9 +32,9 @@ five in the macro            1,658,708 1,334,586   2,812,653  1,256,970  483,306
 
 Metal4 holds 43,547 in the five, and no memory draws Metal5 or above. The
 five memories hold about 2.8 million Metal1 and 1.26 million Metal2 shapes.
-The figures of 1.4 billion Metal1 and 0.44 billion Metal2 shapes given in
-release 1.1's records were wrong for the memories' own layouts by a factor
-of about 500; the method that gave them is not on record. They come nearer
+The Metal1 and Metal2 counts given in release 1.1's records were wrong for
+the memories' own layouts by a factor of about 500; the method that gave
+them is not on record. They come nearer
 to what release 1.1's GDS held, below.
 
 Probes of the LVS step

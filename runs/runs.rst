@@ -210,7 +210,25 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0
      - +0.078 (+0.084 with fill)
      - 0 after detailed route
-     - 0 markers (main deck, filler rules); density: M1.k misread (tool), TM2.c (chip); extra rules 0
+     - 0 markers (main deck, filler rules); density: M1.k read 89.97% (the stream's memory copies, run 20), TM2.c (chip); extra rules 0
+     - 1,203,263
+   * - 20_lvs_memory (the LVS step's memory; commits 7c6cd5f, e01f8da)
+     - 37,581
+     - probes of --only lvs on release 1.1's GDS under a 20 GB limit; the memories streamed as drawn; --only lvs and drc on the mended layout
+     - +0.657 (not rerun here)
+     - 0
+     - +0.078 (not rerun here)
+     - 0 after detailed route
+     - 0 markers; density: TM2.c (chip) only; LVS 12 of 12
+     - 1,203,263
+   * - 21_release (1.1.1, commit e01f8da, two clean checkouts)
+     - 37,581
+     - whole sign-off twice without the release bars: SIGNOFF OPEN, TM2.c (tool:) the only open item; every own check passes
+     - +0.657 (+0.626 with fill)
+     - 0
+     - +0.078 (+0.084 with fill)
+     - 0 after detailed route
+     - 0 markers (main deck, filler rules); density: TM2.c (chip); extra rules not finished at the time of the record
      - 1,203,263
 
 The pictures of the current run are ``fill.png`` and ``fill_zoom.png`` (the

@@ -13,20 +13,24 @@ register port at 50 MHz, and the block holds five SRAMs.
 The pictures show the routed layout (runs/11_clock_tree.rst): the memory column on the west, logic
 to the east and in bands along the north and south edges, and the TopMetal1 straps; and the fill
 of release 1.1 on every layer (runs/17_fill.rst), thinnest where the south band's logic is
-densest. The signed-off release is still 1.0.1: commit `11f0696`, SIGNOFF PASS with
-the release bars of `signoff 1.6d` (runs/16_release.rst), without fill. Release 1.1 (commit
-`7d12b9c`) adds the fill. From a clean checkout every check of the sign-off command but LVS passed
-on it, and every own check, but no whole sign-off run reaches a verdict: the sign-off command's
-LVS step runs out of the machine's memory on the filled layout (runs/19_release.rst). LVS stands
-open on signoff/pending with a `tool:` reason, two checks stand in for it and pass, and 1.1 is
-**not signed off**.
+densest.
+
+**Release 1.1.1** (commit `e01f8da`) is the filled macro the chip team takes. Two whole runs of
+`make signoff` with `signoff 1.6d`, each from a fresh clone with an empty build/, ended in
+**SIGNOFF OPEN** with one open item, TopMetal2's chip-wide minimum density, a `tool:` row of
+signoff/pending; every other check of the sign-off command passed, LVS and DRC of the filled layout
+among them, and every own check passed (runs/21_release.rst). Since only SIGNOFF PASS is signed
+off, 1.1.1 is not signed off in that sense; the last SIGNOFF PASS, with the release bars, is release
+1.0.1 (commit `11f0696`, runs/16_release.rst), which draws no fill and is below the kit's density
+minimum on most layers. Release 1.1 (`7d12b9c`) reached no whole-run verdict: its GDS held each
+memory's array 97 to 200 times over, which the sign-off command's LVS step could not hold
+(runs/20_lvs_memory.rst).
 
 ## Targets and results
 
-The figures come from the release run of 1.1 at commit `7d12b9c` with `signoff 1.6d`
-(runs/19_release.rst): the whole run up to its LVS step, its own checks, and the `--only` run of
-every other check on the same clean build, with the sign-off command's own extraction, unless the
-row says otherwise. Sign-off extracts the routed database, which holds no fill; the rows marked
+The figures come from the first release run of 1.1.1 at commit `e01f8da` with `signoff 1.6d`
+(runs/21_release.rst): the whole sign-off run and its own checks, from a clean clone, with the
+sign-off command's own extraction, unless the row says otherwise. Sign-off extracts the routed database, which holds no fill; the rows marked
 "with fill" come from an extraction that counts the fill as grounded wiring (`make fill-timing`,
 `make clock-check`, `make views-check`, `make fill-power`; doc/checks.rst, Timing with the fill).
 The RTL has not changed since its freeze at `b8a7615`.
@@ -45,22 +49,67 @@ The RTL has not changed since its freeze at `b8a7615`.
 | clock insertion delay, with fill | 2.7 ns | 1.753 ns (slow), 1.113 (typical), 0.762 (fast) | `make clock-check` |
 | clock skew, flops and memory clock pins, with fill | 0.6 ns | 0.266 ns (slow), 0.168 (typical), 0.124 (fast) | `make clock-check` |
 | clock-path transition, every tree pin, with fill | 0.15 ns (constraints) | 0.145 ns (slow), 0.111 (typical), 0.089 (fast) | `make clock-check`, `signoff` electrical |
-| density, every layer the macro draws | the kit's density rules | the sign-off command's density rules: every item passes but Metal1's global maximum (M1.k), which its deck reads at 89.97% by adding up shapes that overlap in the cells and memories (GatPoly reads 125%), pending with a `tool:` reason, and TopMetal2's minimum, left to the chip (pending); by `make density`: Activ 37.4%, Metal1 37.9, Metal2 35.9, Metal3 37.0, Metal4 41.3, Metal5 48.5, TopMetal1 34.2% over the outline, every 800 um window at 27.8% or more; TopMetal2 0%, left to the chip (signoff/pending) | `signoff` drc (density), `make density`, doc/integration.rst |
-| static IR drop | 3% per rail | 0.042% on VDD (0.503 mV), 0.032% on VSS, at 30.18 mW without the fill; with the fill 30.45 mW (+0.270 mW) and about 0.042%, scaled from the power | `signoff` ir, power; `make fill-power` |
+| density, every layer the macro draws | the kit's density rules | every rule of the sign-off command's density deck passes but TopMetal2's minimum, left to the chip (signoff/pending, `tool:`); the deck and `make density` agree to the hundredth: Activ 37.44%, GatPoly 23.02, Metal1 38.40, Metal2 35.94, Metal3 37.02, Metal4 41.25, Metal5 48.47, TopMetal1 34.19% over the outline, every 800 um window at 27.8% or more (`make density`, on the working build of the same layout) | `signoff` drc (density), `make density`, doc/integration.rst |
+| static IR drop | 3% per rail | 0.042% on VDD (0.503 mV), at 30.18 mW without the fill; with the fill 30.45 mW (+0.270 mW) and about 0.042%, scaled from the power | `signoff` ir, power; `make fill-power` |
 | router violations, antennas | none | 0, pass | `signoff` routing, antenna |
-| DRC | no marker | 0 markers of the kit's main deck (590 rules) with the fill drawn, filler rules included; density as in the row above; the kit's extra rules outside sign-off: 292 rule checks, 0 markers | `signoff` drc; runs/19_release.rst |
-| LVS | clean | **not judged on the filled layout**: the sign-off command's LVS step runs out of memory on it (signoff/pending, `tool:`). Stand-ins pass: the sign-off LVS of the same layout without fill, 12 of 12 items (116,788 instances, 43,571 nets, 184 ports), and every filler shape floats | `signoff` lvs on the layout without fill; `make fill-isolation` |
+| DRC | no marker | 0 markers of the kit's main deck with the fill drawn, filler rules included; density as in the row above; the kit's extra rules outside sign-off: 292 rule checks, 0 markers on release 1.1's GDS; on 1.1.1's, not finished when this was written (runs/21_release.rst) | `signoff` drc; runs/21_release.rst |
+| LVS | clean | pass on the filled layout, 12 of 12 items; every filler shape floats; each memory in the GDS holds the shapes of its own layout | `signoff` lvs; `make fill-isolation`, `make memory-gds-check` |
 | Liberty arcs against own STA, with fill | within 3% | 0.118% worst (fast), 706 arcs a model in func and 711 in shift, three corners each | `make views-check`, doc/integration.rst |
 | east feed pins mirror the west | exact | pass, on the layout and in the LEF | `make check-floorplan`, `make lef-check` |
 | scan shift through every chain | pass | pass, chains of 688 (6), 687 and 75 flops, final netlist | `make scan-check`, doc/checks.rst |
 | no control output unknown after reset | none | pass, RTL and final netlist | `make reset-check` |
 | TopMetal2 empty | empty | pass, DEF, GDS, memories and LEF | `make topmetal2-check`, `make lef-check` |
 
+## Release 1.1.1
+
+Release 1.1.1 is commit `e01f8da`. It is release 1.1's layout (same RTL, netlist and final DEF)
+with its GDS mended, and it is the release the chip team takes.
+
+What changed from 1.1, and what it gained (runs/20_lvs_memory.rst):
+
+- **The memories go into the GDS as the kit draws them.** The GDS stream read the three memories'
+  GDS files into one layout, and added each cell that an earlier file had named to that file's
+  cell; the memories share 85 inner cell names, so each memory's array was placed 97 to 200 times
+  over on the same spots (471 million Metal1 shapes in a flat read of the macro, against 3.46
+  million now; the five memories draw 2.81 million themselves). The geometry was the kit's, so the
+  decks found no marker, but every flat read of a memory layer was hundreds of times too large.
+  `scripts/memory_gds.py` now gives each memory's inner cells names of their own before the
+  stream, and `make memory-gds-check`, one of the own checks of `make signoff`, holds each
+  memory's cell in the GDS to its own file, layer by layer, with a fault copy that fails it.
+- **LVS of the filled layout passes** in the sign-off command (12 of 12 items), in minutes and at
+  about 2 GB, where release 1.1's ran out of memory; the earlier stand-in, the sign-off LVS of the
+  layout without fill, leaves `make signoff`. `make fill-isolation` stays.
+- **The density deck reads the layout right.** Its readings of 89.97% on Metal1 and 125% on
+  GatPoly came from the stacked memory copies, not from the deck; it now agrees with `make
+  density` to the hundredth, and its Metal1 row left signoff/pending.
+- **Metal1 fill keeps 1.0 um from the memories** again, as the other layers do: 38.40% over the
+  outline (37.86% in 1.1), above its 38% target. Every other density figure and window is 1.1's.
+- **A whole run always ends in a verdict.** `make signoff` runs the sign-off command under a 40 GB
+  address-space limit (`SIGNOFF_MEMORY_GB`): a step that outgrows it fails its own check with the
+  allocation's error and the others go on to the verdict, as probes under a 20 GB limit showed.
+  No step came near it: the machine peaked at 12.9 GB in the first release run.
+- **A whole run takes half an hour from a clean clone** (32 and 34 minutes), the sign-off
+  command about 11 minutes of it: release 1.1's DRC step spent about 90 minutes, and release
+  1.0.1's whole run about two hours, on the memory copies.
+
+The release runs (runs/21_release.rst): main was cloned twice into a fresh folder with an empty
+build/, at `e01f8da`, and `make signoff SIGNOFF_CORES=8` ran in each, without the release bars
+since one row is pending. Each rebuilt the netlist, layout and GDS byte for byte alike (DEF
+`05b0d7b9...`, GDS `a11916d4...`), and each ended in **SIGNOFF OPEN**: 29 groups passed, `drc`
+open on TopMetal2's global minimum alone (`tool:`), every own check passed. The record check
+found all 17 main figures equal to runs/signoff.csv.
+
+What the open row means for the chip team: TopMetal2 is empty in the macro by the hand-off sheet,
+so the kit's global TopMetal2 minimum of 25% is the chip's to meet, by filling TopMetal2 over and
+round the row of copies (doc/integration.rst, Fill and density). Nothing else is open in the
+sign-off command's verdict; the open list below gives the weaknesses that stand outside it.
+
 ## Release 1.1
 
 Release 1.1 sets out to make the macro manufacturable as delivered: it draws its own fill to the
 kit's density rules, counts the fill in its timing and views, and turns the kit's density rules
-on in the sign-off configuration. It is commit `7d12b9c`, and it is not signed off (below). The
+on in the sign-off configuration. It is commit `7d12b9c`, and it is not signed off (below); release
+1.1.1 replaces it. The
 RTL and the netlist of synthesis are those of release 1.0.
 
 What changed from 1.0, and what it gained:
@@ -75,8 +124,8 @@ What changed from 1.0, and what it gained:
 - **Fill kept off the critical wiring.** Fill keeps 1.5 um from clock nets and from the nets of
   every setup path under 1.0 ns, and 1.0 um from their wiring on the layers above and below. On
   the worst path this took the fill's cost from 0.29 ns to 0.03 ns, and at the slowest tree pin
-  from 19 ps to 2 ps. Metal1 fill keeps 4.0 um from the memories, so that the sign-off DRC step
-  does not take in a memory's whole Metal1 (runs/19_release.rst).
+  from 19 ps to 2 ps. Metal1 fill kept 4.0 um from the memories in 1.1, to keep the sign-off DRC
+  step off the memories' Metal1 (1.0 um again in 1.1.1).
 - **Routed repair on sign-off parasitics.** A stage before the fill reads the routed design's
   parasitics from an extraction that agrees with sign-off's, where the router's own read the
   worst path about a nanosecond better, and repairs setup to a 0.45 ns margin. It sized three
@@ -96,29 +145,15 @@ What changed from 1.0, and what it gained:
   the decoupling cells now go only where the rules allow.
 
 The release run (runs/19_release.rst): commit `7d12b9c`, cloned into a fresh folder with an empty
-build/, `make signoff SIGNOFF_CORES=8` without the release bars, since the TopMetal2 row is
-pending. It rebuilt the layout (DEF and filled GDS byte-identical to the working build's). The
-sign-off command passed all 19 groups it finished, timing included, and every own check passed;
-then its LVS step took the memories' 1.4 billion Metal1 shapes in whole and the kernel stopped it
-out of memory, so the run has **no verdict**. With 80 GB of swap added, the same step held 47 GB
-and 56 GB of swap and was still growing when it was stopped. LVS is therefore on signoff/pending
-(`tool:`), with two checks standing in, both passing: the sign-off command's LVS of the same layout
-without fill (12 of 12 items, 116,788 instances, 43,571 nets, 184 ports), and `make fill-isolation`
-(no filler shape touches drawing or a cut). Every other check of the sign-off command then ran on
-the filled layout from the same clean build, by `--only` with an output folder of its own:
-27 groups passed, DRC among them (the main deck finds no marker with the fill drawn, filler
-rules included; of the density rules only TopMetal2's minimum and Metal1's maximum fail, the
-second because the deck adds up overlapping shapes and reads Metal1 at 89.97% against 37.86% on
-the merged layout, now pending with a `tool:` reason); gatesim failed on a time-out while the DRC
-step held the command, on a bench run that had finished in 5 s, and passed 24 of 24 when run
-alone; power 30.18 mW, static drop 0.042%.
-
-Open in release 1.1, each with its reason in the list below: a whole-run verdict, which the
-sign-off command's LVS step prevents on this machine; LVS of the filled layout by the sign-off
-command (pending, `tool:`; stand-ins pass); Metal1's density maximum, which the kit's deck misreads
-at 89.97% by adding up overlapping shapes (pending, `tool:`; `make density` stands in, 37.86%);
-TopMetal2's chip-wide minimum (pending, `tool:`); the
-IR drop with the fill, scaled from the power, not run; the rest as in release 1.0.1.
+build/, `make signoff SIGNOFF_CORES=8` without the release bars. The sign-off command passed all
+19 groups it finished and every own check passed; then its LVS step outgrew the machine's 47 GB
+(and 80 GB of added swap on a second try), so the run has **no verdict**. That record put the
+growth down to the memories' own shapes, with a shape count that was wrong, and Metal1's density
+reading of 89.97% to the deck's deep mode, which was wrong too (runs/20_lvs_memory.rst). The memories
+draw 2.81 million Metal1 shapes, and the growth, like the deck's readings, came from the GDS
+stream's copies of the memories' arrays, which 1.1.1 removes. Every other check of the sign-off
+command ran on 1.1's filled layout by `--only` and passed but TopMetal2's and Metal1's density
+rows; gatesim timed out beside the DRC step's 90-minute preparation and passed alone.
 
 ## Release 1.0.1
 
@@ -252,7 +287,11 @@ Closed:
   check, the views and the power counting the fill, and the kit's density rules turned on in the
   sign-off configuration (release 1.1, runs/17_fill.rst, runs/19_release.rst);
 - the kit's extra DRC rules on release 1.1's filled GDS, 292 rule checks with no marker
-  (runs/19_release.rst).
+  (runs/19_release.rst);
+- LVS and DRC of the filled layout in the sign-off command, and whole release runs that end in a
+  verdict: release 1.1.1, SIGNOFF OPEN twice from clean clones with only TopMetal2's chip-wide
+  minimum open (runs/20_lvs_memory.rst, runs/21_release.rst);
+- the memories in the GDS, held to the kit's own layouts by `make memory-gds-check`.
 
 Open and known weaknesses:
 - `MUL_COUNT` 2 cannot meet its 13,000-cycle allowance (DR-13), and the design at 3 has 37,576
@@ -274,10 +313,11 @@ Open and known weaknesses:
   extraction's capacitance by 1.12 and 0.88, since the PDK has no reference extraction rules per
   corner;
 - releases 1.0 and 1.0.1 draw no fill and were below the kit's minimum density on most layers;
-  1.1 draws it (every layer it draws is within the kit's limits as `make density` measures the merged layout; the sign-off command's density deck passes them all but Metal1's maximum, which it misreads at 89.97% (pending, `tool:`), and TopMetal2);
+  1.1 and 1.1.1 draw it (in 1.1.1 every layer the macro draws is within the kit's limits, by the
+  sign-off command's density deck and by `make density` alike; TopMetal2 is the chip's);
 - TopMetal2 stays empty for the chip, so the kit's deck fails the block on TopMetal2's global
   minimum (TM2.c), a rule of the whole chip: the one row of signoff/pending (`tool:`), with `make
-  topmetal2-check` standing in;
+  topmetal2-check` standing in, and the reason release 1.1.1's runs end in SIGNOFF OPEN, not PASS;
 - the fill is drawn into the GDS alone; sign-off's timing, power and IR drop extract the routed
   database without it. `make fill-timing` shows the timing with the fill (grounded, so on the
   safe side) and `make fill-power` the power it adds, 0.270 mW (0.9%), with the sign-off
@@ -285,18 +325,18 @@ Open and known weaknesses:
   with the fill is scaled from the power, not run (doc/integration.rst);
 - Metal2 density is 35.9% over the outline, 0.9 points over the kit's minimum and under the
   design target of 38%: the routing's pin access and jogs in the logic column leave gaps too
-  narrow for the 1.0 um least filler width. Metal1 is 37.9%, under its 38% target since its fill
-  keeps 4.0 um from the memories (runs/19_release.rst);
+  narrow for the 1.0 um least filler width. Metal1 meets its target at 38.4% in 1.1.1 (37.9% in
+  1.1, when its fill kept 4.0 um from the memories);
 - the kit's extra DRC rules run outside sign-off; sign-off's release bars leave them out above
-  10,000 cells, so a later layout is checked by them only if that run is repeated (about 95
-  minutes). On release 1.1's GDS they find no marker; on the first filled layout they found
+  10,000 cells, so a later layout is checked by them only if that run is repeated (about 95 minutes on release 1.1's GDS).
+  On release 1.1's GDS they find no marker, and on 1.1.1's they had not finished when this was written; on the first filled layout they found
   1,997 pSD markers beside decoupling cells, which `make psd-probe` counts in a minute;
-- release 1.1 has no whole-run verdict: the sign-off command's LVS step takes every drawn shape of
-  each filled layer over the whole layout, the memories' 1.4 billion Metal1 shapes included, and
-  runs out of the machine's 47 GB (and of 80 GB of added swap). LVS of the filled layout is on
-  signoff/pending (`tool:`); the sign-off LVS of the same layout without fill and `make
-  fill-isolation` stand in, so a short through fill that the stand-ins miss, such as one inside a
-  memory's own layout, is not excluded by the sign-off command (runs/19_release.rst);
+- release 1.1 has no whole-run verdict: its GDS held the memories' arrays many times over, and the
+  sign-off command's LVS step outgrew the machine on it (runs/19_release.rst, corrected by
+  runs/20_lvs_memory.rst); release 1.1.1 replaces it;
+- the sign-off command runs under a 40 GB address-space limit in `make signoff`; a step that needs
+  more fails its check as an error instead of stopping the run. That was seen on probes under
+  20 GB, not on a whole run, and no step of the 1.1.1 runs came near it;
 - the rtl check rests on random simulation for 246 of its 15,959 compare points (multiplier and
   reciprocal products, the detector's errors, the rotator and seven interpolator terms; release
   1.0.1's run; 247 of 15,998 in its recorded repeat). Its whole-run model varies from run to run,
@@ -310,11 +350,11 @@ Open and known weaknesses:
   simulator never releases the kit's flops from reset (tools/README.rst); `make netlist-bench`
   runs the same bench on the netlist with the team's simulator and passes; no timing simulation
   with delays from the layout is delivered;
-- a whole sign-off run of the layout without fill took about two hours and up to 31 GB, most of it
-  in the power group. With the fill, the DRC step's preparation takes about 90 minutes and up to
-  28 GB, and while it runs the command's other groups stall: in the `--only` run beside it, gatesim
-  timed out on a bench run that had finished in 5 s, and passed when run alone
-  (runs/19_release.rst).
+- a whole sign-off run of 1.0.1's layout took about two hours and up to 31 GB, and 1.1's DRC step
+  prepared the layout for about 90 minutes, stalling the other groups (gatesim timed out beside it
+  once); the memory copies in those GDS files account for the DRC and LVS steps' part of that,
+  and a 1.1.1 run takes about 11 minutes of sign-off. Which part of 1.0.1's two hours they caused
+  was not measured.
 
 ## Using the repository
 
@@ -327,7 +367,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make test` | the landing checks (CI runs this): model sweep, vectors and schedule up to date, unit tests, bench with coverage and mutants, the flow through placement, equivalence, early sign-off |
 | `make bench` | the top-level testbench on the RTL, every run |
 | `make netlist-bench` | every bench run on the final netlist with the kit's cell models, about 30 s; the sign-off's own gate-level simulation (gatesim) builds its cells from Liberty instead |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars. On the filled layout the sign-off command's LVS step runs out of memory on a 47 GB machine, so the run ends without a verdict (runs/19_release.rst) |
+| `make signoff` | every stage to GDS, the whole sign-off run (under a 40 GB address-space limit, `SIGNOFF_MEMORY_GB`) and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars. About half an hour from a clean clone on eight cores (runs/21_release.rst) |
 | `make views`, `make views-check` | the hand-off views under build/views, and their port arcs against the layout's own timing |
 | `make lef-check`, `make scan-description` | the delivered LEF's antenna figures and mirrored feed pins; the scan chain description |
 | `make clock-check` | insertion delay, skew and the slew at every clock tree pin, each corner and mode |
@@ -336,7 +376,8 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make density`, `make fill-pictures` | density of each layer over the outline and in every 800 um window, from the filled GDS; pictures of the fill |
 | `make fill-timing` | worst setup and hold at every corner and mode, with and without the fill, on one extraction |
 | `make fill-power` | the typical power with and without the fill, with the activity of a sign-off run's workload (after `make signoff`, or `FILL_ACTIVITY=` its activity file) |
-| `make fill-isolation`, `make lvs-unfilled` | every filler shape of the filled GDS floats: no contact with drawing or cuts; the sign-off command's LVS of the layout without fill. Together they stand in for LVS of the filled layout |
+| `make fill-isolation` | every filler shape of the filled GDS floats: no contact with drawing or cuts |
+| `make memory-gds-check`, `make memory-shapes` | each memory's cell in the macro's GDS holds the shapes of the kit's own layout, layer by layer; the memories' shape counts |
 | `make psd-probe` | pSD space and area beside the decoupling cells, a one-minute probe; the kit's extra rules judge |
 | `make place`, `make groute`, `make cts`, `make final` | layout stages, each saving a database under build/flow; `make final` runs the routed repair, the fill and the GDS |
 | `make vectors`, `make schedule` | regenerate the test vectors and the engine schedule |
