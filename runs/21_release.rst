@@ -162,6 +162,13 @@ Beside the runs
 ---------------
 
 The kit's extra rules (``sg13g2_maximal``, deep mode, two threads), which
-the sign-off configuration leaves out above 10,000 cells, started at 14:28
-on the working build's copy of the same GDS (``a11916d4...``); they had not
-finished when this record was written.
+the sign-off configuration leaves out above 10,000 cells, ran as their own
+KLayout session on the working build's copy of the same GDS
+(``a11916d4...``), beside the second run, from 14:28 to 15:26, at 2.4 GB at
+most: 292 rule checks (272 rules), no marker::
+
+    Rule LBE.f: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 3511.05 seconds
+
+On release 1.1's GDS the same deck took 5,589 s (runs/19_release.rst).

@@ -228,7 +228,7 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0
      - +0.078 (+0.084 with fill)
      - 0 after detailed route
-     - 0 markers (main deck, filler rules); density: TM2.c (chip); extra rules not finished at the time of the record
+     - 0 markers (main deck, filler rules); density: TM2.c (chip); extra rules 0
      - 1,203,263
 
 The pictures of the current run are ``fill.png`` and ``fill_zoom.png`` (the

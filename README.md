@@ -52,7 +52,7 @@ The RTL has not changed since its freeze at `b8a7615`.
 | density, every layer the macro draws | the kit's density rules | every rule of the sign-off command's density deck passes but TopMetal2's minimum, left to the chip (signoff/pending, `tool:`); the deck and `make density` agree to the hundredth: Activ 37.44%, GatPoly 23.02, Metal1 38.40, Metal2 35.94, Metal3 37.02, Metal4 41.25, Metal5 48.47, TopMetal1 34.19% over the outline, every 800 um window at 27.8% or more (`make density`, on the working build of the same layout) | `signoff` drc (density), `make density`, doc/integration.rst |
 | static IR drop | 3% per rail | 0.042% on VDD (0.503 mV), at 30.18 mW without the fill; with the fill 30.45 mW (+0.270 mW) and about 0.042%, scaled from the power | `signoff` ir, power; `make fill-power` |
 | router violations, antennas | none | 0, pass | `signoff` routing, antenna |
-| DRC | no marker | 0 markers of the kit's main deck with the fill drawn, filler rules included; density as in the row above; the kit's extra rules outside sign-off: 292 rule checks, 0 markers on release 1.1's GDS; on 1.1.1's, not finished when this was written (runs/21_release.rst) | `signoff` drc; runs/21_release.rst |
+| DRC | no marker | 0 markers of the kit's main deck with the fill drawn, filler rules included; density as in the row above; the kit's extra rules outside sign-off, on the same GDS: 292 rule checks, 0 markers | `signoff` drc; runs/21_release.rst |
 | LVS | clean | pass on the filled layout, 12 of 12 items; every filler shape floats; each memory in the GDS holds the shapes of its own layout | `signoff` lvs; `make fill-isolation`, `make memory-gds-check` |
 | Liberty arcs against own STA, with fill | within 3% | 0.118% worst (fast), 706 arcs a model in func and 711 in shift, three corners each | `make views-check`, doc/integration.rst |
 | east feed pins mirror the west | exact | pass, on the layout and in the LEF | `make check-floorplan`, `make lef-check` |
@@ -287,7 +287,7 @@ Closed:
   check, the views and the power counting the fill, and the kit's density rules turned on in the
   sign-off configuration (release 1.1, runs/17_fill.rst, runs/19_release.rst);
 - the kit's extra DRC rules on release 1.1's filled GDS, 292 rule checks with no marker
-  (runs/19_release.rst);
+  (runs/19_release.rst), and on release 1.1.1's, 292 rule checks with no marker (runs/21_release.rst);
 - LVS and DRC of the filled layout in the sign-off command, and whole release runs that end in a
   verdict: release 1.1.1, SIGNOFF OPEN twice from clean clones with only TopMetal2's chip-wide
   minimum open (runs/20_lvs_memory.rst, runs/21_release.rst);
@@ -328,8 +328,8 @@ Open and known weaknesses:
   narrow for the 1.0 um least filler width. Metal1 meets its target at 38.4% in 1.1.1 (37.9% in
   1.1, when its fill kept 4.0 um from the memories);
 - the kit's extra DRC rules run outside sign-off; sign-off's release bars leave them out above
-  10,000 cells, so a later layout is checked by them only if that run is repeated (about 95 minutes on release 1.1's GDS).
-  On release 1.1's GDS they find no marker, and on 1.1.1's they had not finished when this was written; on the first filled layout they found
+  10,000 cells, so a later layout is checked by them only if that run is repeated (about an hour on two threads).
+  On release 1.1's and 1.1.1's GDS they find no marker; on the first filled layout they found
   1,997 pSD markers beside decoupling cells, which `make psd-probe` counts in a minute;
 - release 1.1 has no whole-run verdict: its GDS held the memories' arrays many times over, and the
   sign-off command's LVS step outgrew the machine on it (runs/19_release.rst, corrected by
