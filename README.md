@@ -89,8 +89,9 @@ What changed from 1.1, and what it gained (runs/20_lvs_memory.rst):
   allocation's error and the others go on to the verdict, as probes under a 20 GB limit showed.
   No step came near it: the machine peaked at 12.9 GB in the first release run.
 - **A whole run takes half an hour from a clean clone** (32 and 34 minutes), the sign-off
-  command about 11 minutes of it: release 1.1's DRC step spent about 90 minutes, and release
-  1.0.1's whole run about two hours, on the memory copies.
+  command about 11 minutes of it: release 1.1's DRC step spent about 90 minutes on the memory
+  copies, and release 1.0.1's whole run took about two hours (how much of that the copies cost
+  was not measured).
 
 The release runs (runs/21_release.rst): main was cloned twice into a fresh folder with an empty
 build/, at `e01f8da`, and `make signoff SIGNOFF_CORES=8` ran in each, without the release bars
