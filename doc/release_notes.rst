@@ -1,0 +1,423 @@
+Release notes
+=============
+
+Suleja-CAS has four releases, each a commit of main that was cloned into a
+fresh folder with an empty build/ and taken through ``make signoff``. The
+chip team takes release 1.1.1. Only a SIGNOFF PASS of the sign-off command
+is signed off, and the last one, with the release bars, is release 1.0.1's.
+The closed and open items of all four releases are listed at the end.
+
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit ``e01f8da``. It is release 1.1's layout (the same
+RTL, netlist and final DEF) with its GDS mended, and it is the filled macro
+that the chip team takes. Two whole runs of ``make signoff`` with
+``signoff 1.6d``, each from a fresh clone with an empty build/, ended in
+**SIGNOFF OPEN** with one open item, TopMetal2's chip-wide minimum density,
+a ``tool:`` row of signoff/pending. Every other check of the sign-off
+command passed, LVS and DRC of the filled layout among them, and every own
+check passed (runs/21_release.rst). Since only SIGNOFF PASS is signed off,
+release 1.1.1 is not signed off in that sense.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes and what they gained are recorded in runs/20_lvs_memory.rst.
+
+- **Each memory goes into the GDS under cell names of its own.** The GDS
+  stream read the three memories' GDS files into one layout, and added each
+  cell that an earlier file had named to that file's cell. The memories
+  share 85 inner cell names, so each memory's array was placed 97 to 200
+  times over on the same spots (471 million Metal1 shapes in a flat read of
+  the macro, against 3.46 million now, and the five memories draw 2.81
+  million themselves). The decks found no marker on those copies. Whether
+  the copies drew exactly the kit's geometry was not shown, because only
+  shape counts were compared, and in 23 of the shared cells the cells
+  placed inside bore other names from one file to the next. Every flat read
+  of a memory layer was hundreds of times too large. ``scripts/memory_gds.py``
+  now gives each memory's inner cells names of their own before the stream,
+  and ``make memory-gds-check``, one of the own checks of ``make signoff``,
+  compares the shape count of each memory's cell in the GDS with its own
+  file, layer by layer, with a fault copy that fails it.
+- **LVS of the filled layout passes** in the sign-off command (12 of 12
+  items), in minutes and at about 2 GB, where release 1.1's ran out of
+  memory. The earlier stand-in, the sign-off LVS of the layout without
+  fill, leaves ``make signoff``. ``make fill-isolation`` stays.
+- **The density deck reads the layout right.** Its readings of 89.97% on
+  Metal1 and 125% on GatPoly came from the stacked memory copies, not from
+  the deck. It now agrees with ``make density`` to the hundredth, and its
+  Metal1 row left signoff/pending.
+- **Metal1 fill keeps 1.0 um from the memories** again, as the other layers
+  do. Metal1 is at 38.40% over the outline (37.86% in 1.1), above its 38%
+  target. Every other density figure and window is 1.1's.
+- **A whole run always ends in a verdict.** ``make signoff`` runs the
+  sign-off command under a 40 GB address-space limit
+  (``SIGNOFF_MEMORY_GB``). A step that outgrows it fails its own check with
+  the allocation's error and the others go on to the verdict, as probes
+  under a 20 GB limit showed. No step came near it, and the machine peaked
+  at 12.9 GB in the first release run.
+- **A whole run takes half an hour from a clean clone** (32 and 34
+  minutes), of which the sign-off command takes about 11 minutes. Release
+  1.1's DRC step spent about 90 minutes on the memory copies, and release
+  1.0.1's whole run took about two hours. How much of that the copies cost
+  was not measured.
+
+Release runs
+~~~~~~~~~~~~
+
+Main was cloned twice into a fresh folder with an empty build/, at
+``e01f8da``, and ``make signoff SIGNOFF_CORES=8`` ran in each, without the
+release bars since one row is pending (runs/21_release.rst). Each run
+rebuilt the netlist, layout and GDS byte for byte alike (DEF
+``05b0d7b9...``, GDS ``a11916d4...``), and each ended in **SIGNOFF OPEN**.
+29 groups passed, ``drc`` was open on TopMetal2's global minimum alone
+(``tool:``), and every own check passed. The record check found all 17 main
+figures equal to runs/signoff.csv.
+
+The kit's extra DRC rules ran outside sign-off on the same GDS and found no
+marker in 292 rule checks, in 3,511 s on two threads, against 5,589 s on
+release 1.1's GDS (runs/21_release.rst).
+
+The open row
+~~~~~~~~~~~~
+
+TopMetal2 is empty in the macro by the hand-off sheet, so the kit's global
+TopMetal2 minimum of 25% is the chip's to meet, by filling TopMetal2 over
+and round the row of copies (doc/integration.rst, Fill and density).
+Nothing else is open in the sign-off command's verdict. The open list at
+the end gives the weaknesses that stand outside it.
+
+
+Release 1.1
+-----------
+
+Release 1.1 set out to make the macro manufacturable as delivered. It draws
+its own fill to the kit's density rules, counts the fill in its timing and
+views, and turns the kit's density rules on in the sign-off configuration.
+It is commit ``7d12b9c``. It is not signed off, since it reached no
+whole-run verdict (below), and release 1.1.1 replaces it. The RTL and the
+netlist of synthesis are those of release 1.0.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Fill stage in make final** (doc/floorplan.rst, Fill, and
+  runs/17_fill.rst). After the routed repair, fillers become decoupling
+  cells of the same width where no wire stops it (41,618
+  ``sg13g2_decap_8``). This lifts Activ, since Activ fill may not lie over a
+  cell. Activ fill goes where no cell stands, and metal fill is drawn on
+  Metal1 to Metal5 and round the TopMetal1 straps, to the kit's filler
+  rules, cited with their values. TopMetal2 stays empty. Every density rule
+  on a layer the macro draws is met over the outline and in every 800 um
+  window (Metal2 is the thinnest, 35.9% against 35%), by the sign-off
+  command's density rules and by ``make density``.
+- **Fill kept off the critical wiring.** Fill keeps 1.5 um from clock nets
+  and from the nets of every setup path under 1.0 ns, and 1.0 um from their
+  wiring on the layers above and below. On the worst path this took the
+  fill's cost from 0.29 ns to 0.03 ns, and at the slowest tree pin from
+  19 ps to 2 ps. Metal1 fill kept 4.0 um from the memories in 1.1, to keep
+  the sign-off DRC step off the memories' Metal1 (1.0 um again in 1.1.1).
+- **Routed repair on sign-off parasitics.** A stage before the fill reads
+  the routed design's parasitics from an extraction that agrees with
+  sign-off's, where the router's own read the worst path about a nanosecond
+  better, and repairs setup to a 0.45 ns margin. It sized three drivers up
+  on release 1.0's worst path (``u_engine.u_runner`` ``g_register[18]`` to
+  ``u_interpolator.input_window``). Sign-off setup went from +0.265 to
+  +0.657 ns, and +0.626 ns with the fill counted. Uncertainty, derates and
+  constraints are unchanged.
+- **Timing, clock check, views and power count the fill.** The fill is
+  drawn into the GDS alone, and sign-off's extraction reads the routed
+  database, so it does not see the fill. A copy of the database carries the
+  fill as grounded wiring. ``make fill-timing`` times every corner and mode
+  with and without it, the clock check and the views' SPEF and Liberty read
+  it, and ``make fill-power`` measures what it adds to the power (0.270 mW,
+  0.9%).
+- **The kit's density rules in sign-off** (``density = true``). TopMetal2's
+  global minimum is a rule of the chip, which the deck judges over the
+  block alone. It stands on signoff/pending with a reason starting
+  ``tool:``, and ``make topmetal2-check`` stands in.
+- **The kit's extra DRC rules** on release 1.1's GDS, outside sign-off,
+  found no marker in 292 rule checks (runs/19_release.rst). The first
+  filled layout had 1,997 pSD markers beside decoupling cells, and the
+  decoupling cells now go only where the rules allow.
+
+Release run
+~~~~~~~~~~~
+
+Commit ``7d12b9c`` was cloned into a fresh folder with an empty build/, and
+``make signoff SIGNOFF_CORES=8`` ran without the release bars
+(runs/19_release.rst). The sign-off command passed all 19 groups it
+finished and every own check passed. Its LVS step then outgrew the
+machine's 47 GB (and 80 GB of added swap on a second try), so the run has
+**no verdict**. That record put the growth down to the memories' own
+shapes, with a shape count that was wrong, and Metal1's density reading of
+89.97% to the deck's deep mode, which was wrong too
+(runs/20_lvs_memory.rst). The memories draw 2.81 million Metal1 shapes, and
+the growth, like the deck's readings, came from the GDS stream's copies of
+the memories' arrays, which 1.1.1 removes. Every other check of the
+sign-off command ran on 1.1's filled layout by ``--only`` and passed, except
+TopMetal2's and Metal1's density rows. The gatesim check timed out beside
+the DRC step's 90-minute preparation and passed alone.
+
+
+Release 1.0.1
+-------------
+
+A clean rerun of release 1.0's commit failed the rtl check. A fresh clone
+of ``fd6ab00`` (release 1.0 with documentation changes only), with an empty
+build/ and the sign-off command ``signoff 1.6d``, ran ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``. It rebuilt a netlist and a
+layout byte-identical to release 1.0, passed every other group and every
+own check, and ended::
+
+    FAIL  rtl          6 of 7 items passed, 7923 s
+            fail random: 5 differences from the RTL in 64 random runs of 20000 cycles:
+              u_engine.g_multiplier[0].g_present.u_multiplier.b[13] in cycle 600,
+              u_engine.g_multiplier[0].g_present.u_multiplier.b[14] in cycle 600,
+              u_engine.g_multiplier[0].g_present.u_multiplier.b[15] in cycle 600,
+              u_engine.g_multiplier[2].g_present.u_multiplier.b[15] in cycle 683,
+              u_engine.g_multiplier[0].g_present.u_multiplier.b[12] in cycle 916
+            note: compared only with scan_en = 0, test_mode = 0
+            note: not a full proof: 251 of 15743 compare points rest on 20000 random cycles
+              (u_detector.error_phase[0], u_detector.error_phase[10], u_detector.error_phase[11] and 248 more)
+    SIGNOFF FAIL suleja_cas (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
+
+The cause lies in the check, not in the netlist (runs/15_rtl_check.rst):
+
+- That whole run built a smaller compare model than the check does on the
+  same files. It had 15,743 points with 4,830 registers, against 15,959
+  with 4,906 in every run of the check alone (seven draws, the default and
+  ``--seed`` 2, 3, 4, 5, 7 and 8, each with 0 differences in 64 random
+  runs).
+- The differing registers are operand B registers of the multiplier lanes.
+  In the first kernel pass of every forward pass, operations of no symbol
+  select register-file entries and the phase error register that nothing
+  has written since power-up. These registers therefore hold power-up state
+  for a few cycles, and the runner writes nothing from them (``make
+  operand-trace`` shows it in four states, with every bench run passing). A
+  register left out of the smaller model starts from a value of its own in
+  each design, and then such an operand register differs.
+- A full proof finds the final netlist equal to the RTL at every output and
+  memory pin from reset, with the RTL in any power-up state (``make
+  equivalence-final``, now part of ``make signoff``, with a broken copy
+  that it must and does find different).
+
+No RTL or synthesis change follows. The RTL stays frozen at ``b8a7615``,
+and the layout is release 1.0's.
+
+Release 1.0.1 is commit ``11f0696``, which adds that proof to the own
+checks. Cloned into a fresh folder with an empty build/, ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` with ``signoff 1.6d`` rebuilt
+synthesis, every layout stage and the GDS byte for byte as in release 1.0,
+ran the whole sign-off with the release bars and every own check, and
+ended in SIGNOFF PASS in 2 h 02 min (runs/16_release.rst). The rtl group
+passed with the model of the check run alone: 4,660 of 4,906 registers
+proved, 246 of 15,959 points on random runs, 0 differences. The record
+check found all 17 main figures equal to runs/signoff.csv, so the targets
+table's figures were unchanged. Run again in the same clone with ``--only
+rtl`` and two other draws (``--seed`` 7 and 8), the rtl check passed with
+the same model and no difference. ``make signoff SIGNOFF_FLAGS=--record``
+then repeated the whole sign-off there and gave SIGNOFF PASS with every own
+check, in 1 h 50 min, writing the same 15 figures to runs/signoff.csv.
+Later commits add only the operand trace (``make operand-trace`` and its
+top under tests/xtrace) and documentation, which neither the sign-off nor
+the own checks read.
+
+The verdict of a whole run's rtl check has not been shown to repeat in
+every run. Its compare model varies between whole runs on the same files
+(15,743, 15,959 and 15,998 points in the rerun, the 1.0.1 release run and
+its recorded repeat), and of the five whole runs at this layout (runs 12,
+14, the rerun, 16 and its repeat) the rerun's smaller model failed. Nothing
+in signoff/pending stands for it, since a row under which nothing fails
+must go. The open list below keeps it.
+
+Release 1.0.1 draws no fill and is below the kit's density minimum on most
+layers.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``c1b3b59``. Cloned into a fresh folder with an empty
+build/, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt synthesis, every
+layout stage and the GDS, ran the whole sign-off with the release bars and
+the own checks, and ended in SIGNOFF PASS (runs/14_release.rst). Its 15
+main figures agree with runs/signoff.csv, recorded by the whole run on the
+same layout (runs/12_recorded_signoff.rst).
+
+The hand-off views come from ``make views`` after ``make final``, under
+build/views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - view
+     - files
+   * - layout
+     - ``suleja_cas.gds`` (memories merged), ``suleja_cas.lef`` (abstract
+       with antenna figures)
+   * - netlist
+     - ``suleja_cas.v``, without supplies and filler
+   * - timing
+     - ``suleja_cas_{slow,typ,fast}.lib`` (functional),
+       ``suleja_cas_shift_{slow,typ,fast}.lib`` (scan shift),
+       ``suleja_cas_{slow,typ,fast}.spef``
+   * - constraints
+     - ``suleja_cas_func.sdc``, ``suleja_cas_shift.sdc``
+   * - test
+     - ``suleja_cas_scan.txt``, ``suleja_cas_scan.def`` (the eight scan
+       chains)
+
+``make views-check`` and ``make lef-check`` hold them to the layout. The
+integration notes (doc/integration.rst) tell the chip team how to use them:
+the row and its orientations, clocks, port budgets, antennas, fill and
+density, power, scan test and netlist simulation.
+
+Releases 1.0 and 1.0.1 left these items open, each with its reason in the
+open list below:
+
+- no fill is drawn, and the density rules were not run;
+- the wire corners are scaled from one nominal extraction;
+- three surviving mutants rest on an argument rather than a proof;
+- the rtl check of a whole run did not repeat in one of three runs.
+
+
+Closed items
+------------
+
+- RTL freeze at commit ``b8a7615`` (runs/rtl_freeze.rst).
+- The specification (doc/), the bit-exact reference model (model/), and
+  the test vectors it writes (tests/cases/).
+- The full RTL at ``MUL_COUNT`` 3 (rtl/), unit tests (tests/unit/) and the
+  top-level testbench (tb/), passing every run, with coverage and mutants
+  over their bars.
+- Constraints for the functional and scan-shift modes (constraints/), with
+  a clock-path transition limit of 0.15 ns that every tree pin meets at
+  every corner.
+- The layout flow through placement, scan stitching, clock tree, routing
+  and GDS (flow/), with its floorplan check, and equivalence of the placed
+  netlist with the RTL in CI.
+- Every clock-domain crossing listed with its scheme and reason.
+- The whole sign-off of the run 11 layout, SIGNOFF PASS with an empty
+  signoff/pending, recorded in runs/signoff.csv
+  (runs/12_recorded_signoff.rst), and the release runs of 1.0
+  (runs/14_release.rst) and 1.0.1 (runs/16_release.rst).
+- The rtl check's failure on a clean rerun of release 1.0, traced to the
+  check's compare model and to operand registers that hold power-up state
+  (runs/15_rtl_check.rst), with the final netlist proved equal to the RTL
+  from reset in every ``make signoff`` (``make equivalence-final``).
+- The hand-off views (GDS, LEF with antenna figures, Liberty of both modes
+  at the slow, typical and fast corners, final netlist, SPEF, SDC by mode,
+  scan chain description) from ``make views``, with every port arc within
+  3% of the layout's own timing.
+- Every bench run on the final netlist with the kit's cell models (``make
+  netlist-bench``).
+- The kit's extra DRC rules on the release 1.0 GDS, 292 rules with no
+  marker, beside the main deck's 590 in sign-off (runs/13_extra_drc.rst).
+- Setup slack, closed in 1.1. It was +0.265 ns in 1.0, through small
+  drivers on long wires that the router's own extraction read about a
+  nanosecond better than sign-off. The routed repair on sign-off parasitics
+  takes it to +0.657 ns (+0.626 ns with the fill).
+- Fill to the kit's density rules on every layer the macro draws, with the
+  timing, the clock check, the views and the power counting the fill, and
+  the kit's density rules turned on in the sign-off configuration (release
+  1.1, runs/17_fill.rst, runs/19_release.rst).
+- The kit's extra DRC rules on release 1.1's filled GDS, 292 rule checks
+  with no marker (runs/19_release.rst), and on release 1.1.1's, 292 rule
+  checks with no marker (runs/21_release.rst).
+- LVS and DRC of the filled layout in the sign-off command, and whole
+  release runs that end in a verdict. Release 1.1.1 gave SIGNOFF OPEN twice
+  from clean clones, with only TopMetal2's chip-wide minimum open
+  (runs/20_lvs_memory.rst, runs/21_release.rst).
+- The memories in the GDS, each with the shape count of the kit's own
+  layout on every layer it draws (``make memory-gds-check``).
+
+
+Open items and known weaknesses
+-------------------------------
+
+- ``MUL_COUNT`` 2 cannot meet its 13,000-cycle allowance (DR-13), and the
+  design at 3 has 37,576 cells against the estimate of about 32,000.
+- Three mutants survive within the bars: lost resets of
+  ``u_llr_store.wait_timeout`` and ``u_rotator.rotated_valid``, and the
+  slope term of ``u_interpolator.pair_valid`` stuck at 1. No port sequence
+  that the specification allows tells them from the design, as
+  doc/checks.rst argues and shows in simulation. A bounded proof of the
+  third did not finish, so the argument rests on reasoning and port traces,
+  not on a proof.
+- The tree's sizing rule works on global-route wires. With the fill
+  counted, 5 ps of the 0.15 ns transition limit remain at the slowest pin
+  (7 ps in 1.0), and on placement estimates the same rule missed the limit
+  on a few pins.
+- Global routing ends 1,854 tracks over the adjusted capacity at the
+  channel mouths (188 before the change), all within the free tracks. The
+  detailed route is clean.
+- The wire corners of the sign-off timing, the clock check and the views
+  scale one nominal extraction's capacitance by 1.12 and 0.88, since the
+  PDK has no reference extraction rules per corner.
+- Releases 1.0 and 1.0.1 draw no fill and were below the kit's minimum
+  density on most layers. Releases 1.1 and 1.1.1 draw it. In 1.1.1 every
+  layer the macro draws is within the kit's limits, by the sign-off
+  command's density deck and by ``make density`` alike, and TopMetal2 is
+  the chip's.
+- TopMetal2 stays empty for the chip, so the kit's deck fails the block on
+  TopMetal2's global minimum (TM2.c), a rule of the whole chip. This is the
+  one row of signoff/pending (``tool:``), with ``make topmetal2-check``
+  standing in, and the reason release 1.1.1's runs end in SIGNOFF OPEN, not
+  PASS.
+- The fill is drawn into the GDS alone, and sign-off's timing, power and IR
+  drop extract the routed database without it. ``make fill-timing`` shows
+  the timing with the fill (grounded, so on the safe side) and ``make
+  fill-power`` the power it adds, 0.270 mW (0.9%), with the sign-off
+  workload's activity. The nets that the memories drive get no activity
+  there, and the IR drop with the fill is scaled from the power, not run
+  (doc/integration.rst).
+- Metal2 density is 35.9% over the outline, 0.9 points over the kit's
+  minimum and under the design target of 38%. The routing's pin access and
+  jogs in the logic column leave gaps too narrow for the 1.0 um least
+  filler width. Metal1 meets its target at 38.4% in 1.1.1 (37.9% in 1.1,
+  when its fill kept 4.0 um from the memories).
+- The kit's extra DRC rules run outside sign-off, and sign-off's release
+  bars leave them out above 10,000 cells, so a later layout is checked by
+  them only if that run is repeated (about an hour on two threads). On
+  release 1.1's and 1.1.1's GDS they find no marker. On the first filled
+  layout they found 1,997 pSD markers beside decoupling cells, which ``make
+  psd-probe`` counts in a minute.
+- Release 1.1 has no whole-run verdict. Its GDS held the memories' arrays
+  many times over, and the sign-off command's LVS step outgrew the machine
+  on it (runs/19_release.rst, corrected by runs/20_lvs_memory.rst). Release
+  1.1.1 replaces it.
+- Whether the memory copies in the GDS of releases 1.0 to 1.1 drew exactly
+  the kit's geometry was not shown. Only shape counts were compared, and in
+  23 of the 85 shared cells the cells placed inside bore other names from
+  one file to the next (runs/20_lvs_memory.rst).
+- The sign-off command runs under a 40 GB address-space limit in ``make
+  signoff``, and a step that needs more fails its check as an error instead
+  of stopping the run. That was seen on probes under 20 GB, not on a whole
+  run, and no step of the 1.1.1 runs came near it.
+- The rtl check rests on random simulation for 246 of its 15,959 compare
+  points (multiplier and reciprocal products, the detector's errors, the
+  rotator and seven interpolator terms, in release 1.0.1's run, and 247 of
+  15,998 in its recorded repeat). Its whole-run model varies from run to
+  run, and its verdict did not repeat once. A clean rerun of release 1.0
+  built a model of 15,743 points and found differences in the multiplier
+  lanes' operand registers, which the check alone never did in seven draws,
+  nor the whole run of release 1.0.1 (runs/15_rtl_check.rst). Which
+  registers that model left out was not seen, since that run's folder was
+  not kept. The operand registers take power-up state in the first kernel
+  pass of each forward pass, by design, and ``make equivalence-final``
+  proves every output and memory pin equal to the RTL from reset.
+- The bench script ``tests/run_bench.sh`` with ``DESIGN_FILES`` set to a
+  netlist still fails, since its simulator never releases the kit's flops
+  from reset (tools/README.rst). ``make netlist-bench`` runs the same bench
+  on the netlist with the team's simulator and passes. No timing simulation
+  with delays from the layout is delivered.
+- A whole sign-off run of 1.0.1's layout took about two hours and up to
+  31 GB, and 1.1's DRC step prepared the layout for about 90 minutes,
+  stalling the other groups (gatesim timed out beside it once). The memory
+  copies in those GDS files account for the DRC and LVS steps' part of
+  that, and a 1.1.1 run takes about 11 minutes of sign-off. Which part of
+  1.0.1's two hours they caused was not measured.
