@@ -172,3 +172,27 @@ most: 292 rule checks (272 rules), no marker::
     KLayout DRC run for maximum ruleSet completed in 3511.05 seconds
 
 On release 1.1's GDS the same deck took 5,589 s (runs/19_release.rst).
+
+Tool times against their time-outs
+----------------------------------
+
+The sign-off configuration sets ``patience = 2``, which doubles every
+tool's time-out. Each tool's run time was read from the sign-off output
+folder of both runs, from its command file (written at the start) to the
+last write of its log, and set against the time-out that the sign-off
+command gives that tool at patience 1:
+
+=========================================== ======== ======== ==============
+tool run                                    first    second   time-out
+=========================================== ======== ======== ==============
+rtl, second proof pass (3,000 conflicts)    140 s    155 s    2 min
+mutants, longest bench run                  129 s    275 s    10 min or more
+gatesim, longest run                        278 s    273 s    20 min
+routing, longest tile                       354 s    352 s    30 min
+density deck                                404 s    424 s    180 min
+=========================================== ======== ======== ==============
+
+The rtl check's second proof pass ran past its two-minute time-out in both
+runs, with the groups sharing the eight cores, and at patience 1 it would
+have been cut off at two minutes. ``patience = 2`` therefore stays. Every other tool
+stayed under half of its time-out.

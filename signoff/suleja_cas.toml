@@ -1,7 +1,8 @@
 include = "signoff/suleja_cas.limits.toml"
 design = "design.json"
-# Every tool time-out is doubled: the groups of a whole run share the machine's cores, and the
-# whole run took about two hours on this die (runs/16_release.rst).
+# Every tool time-out is doubled: the groups of a whole run share the machine's cores, and in both
+# release runs of 1.1.1 the rtl check's second proof pass took 140 s and 155 s against its own
+# time-out of two minutes (runs/21_release.rst).
 patience = 2
 
 [files]
