@@ -282,6 +282,268 @@ foreach term [$block getBTerms] {
 }
 report "routing layers" $problems
 
+# SPARE CELLS
+source flow/spare_plan.tcl
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Names, masters and the base mix. Repair may resize a spare flop, so any drive strength of
+# sg13g2_sdfrbpq passes for it.
+set problems {}
+set spares {}
+set clusters {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_c([0-9]{2})_([a-z0-9]+)_[0-9]+$} $name -> cluster kind] || ![dict exists $spare_masters $kind]} {
+        lappend problems "$name names no cluster and kind of the plan"
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set planned [dict get $spare_masters $kind]
+    if {$master ne $planned && !($kind eq "flop" && [string match sg13g2_sdfrbpq_* $master])} {
+        lappend problems "$name is $master, not $planned"
+    }
+    dict set spares $inst [list $cluster $kind]
+    dict lappend clusters $cluster $inst
+}
+if {![dict size $spares]} { lappend problems "no spare cells found" }
+dict for {cluster insts} $clusters {
+    set mix {}
+    foreach inst $insts { dict incr mix [lindex [dict get $spares $inst] 1] }
+    dict for {kind count} $spare_cluster {
+        if {![dict exists $mix $kind] || [dict get $mix $kind] < $count} { lappend problems "cluster $cluster lacks a $kind of the base mix" }
+    }
+}
+puts "CHECK spares: [dict size $spares] cells in [dict size $clusters] clusters"
+report "spare names, masters and base mix" $problems
+
+# SPARES BY REGION
+# Bands above and below the memory column, the east column beyond its east edge and halo, and a
+# channel under each memory west of that edge. The lowest memory is narrower than the others, and
+# the room east of it belongs to the south band.
+set channel_names {u_burst0 burst_channel u_burst1 burst_gap u_means means_channel u_covs covs_channel}
+set problems {}
+set memories [lsort -real -decreasing -index 4 [lmap {key box} $placed { list $key {*}$box }]]
+if {[llength $memories] != 5} { lappend problems "regions need five memories, [llength $memories] are placed" }
+set column_top [tcl::mathfunc::max {*}[lmap memory $memories { lindex $memory 4 }]]
+set column_bottom [tcl::mathfunc::min {*}[lmap memory $memories { lindex $memory 2 }]]
+set column_east [expr {[tcl::mathfunc::max {*}[lmap memory $memories { lindex $memory 3 }]] + $macro_halo}]
+set counts {}
+dict for {inst entry} $spares {
+    lassign [box_um [$inst getBBox]] left bottom right top
+    lassign [centre $inst] x y
+    set region ""
+    foreach memory $memories {
+        lassign $memory key macro_left macro_bottom macro_right macro_top
+        if {$right > $macro_left - $macro_halo + 1e-3 && $left < $macro_right + $macro_halo - 1e-3 &&
+            $top > $macro_bottom - $macro_halo + 1e-3 && $bottom < $macro_top + $macro_halo - 1e-3} {
+            lappend problems "[$inst getName] lies within the keep-out of $key"
+            set region "strip of $key"
+            break
+        }
+    }
+    if {$region eq "" && $y >= $column_top} {
+        set region north_band
+    } elseif {$region eq "" && $y < $column_bottom} {
+        set region south_band
+    } elseif {$region eq "" && $x >= $column_east} {
+        set region east_column
+    } elseif {$region eq ""} {
+        for {set index 0} {$index < [llength $memories]} {incr index} {
+            lassign [lindex $memories $index] key - macro_bottom
+            if {$y >= $macro_bottom} {
+                set region [expr {$index == [llength $memories] - 1 ? "south_band" : "beside $key"}]
+                break
+            }
+            if {$y >= [lindex $memories [expr {$index + 1}] 4]} {
+                set region [expr {[dict exists $channel_names $key] ? [dict get $channel_names $key] : "under $key"}]
+                break
+            }
+        }
+    }
+    dict incr counts [list $region [lindex $entry 1]]
+}
+set planned_counts {}
+dict for {region mix} $spare_regions {
+    dict for {kind count} $mix { dict set planned_counts [list $region $kind] $count }
+}
+if {![dict size $planned_counts]} { lappend problems "the plan holds no spare regions" }
+foreach pair [lsort -unique [concat [dict keys $counts] [dict keys $planned_counts]]] {
+    set found [expr {[dict exists $counts $pair] ? [dict get $counts $pair] : 0}]
+    set wanted [expr {[dict exists $planned_counts $pair] ? [dict get $planned_counts $pair] : 0}]
+    if {$found != $wanted} { lappend problems "[join $pair { }]: $found, planned $wanted" }
+}
+set regions [dict keys $spare_regions]
+foreach pair [dict keys $counts] {
+    if {[lindex $pair 0] ni $regions} { lappend regions [lindex $pair 0] }
+}
+foreach region $regions {
+    set line {}
+    foreach kind [dict keys $spare_masters] {
+        if {[dict exists $counts [list $region $kind]]} { lappend line $kind [dict get $counts [list $region $kind]] }
+    }
+    puts "CHECK spares in $region: $line"
+}
+report "spare cells by region" $problems
+
+# REACH
+# Manhattan distance from each register's centre to the centroid of a cluster's cells.
+set problems {}
+set cluster_centres {}
+dict for {cluster insts} $clusters {
+    set points [lmap inst $insts { centre $inst }]
+    dict set cluster_centres $cluster [list \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+}
+set registers {}
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && ![dict exists $spares $inst]} { lappend registers $inst }
+}
+if {![llength $registers]} { lappend problems "no registers found" }
+if {![dict size $cluster_centres]} { lappend problems "no clusters to reach" }
+set worst -1.0
+set worst_register ""
+set reach_of {}
+foreach inst $registers {
+    lassign [centre $inst] x y
+    set nearest Inf
+    dict for {cluster point} $cluster_centres {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $nearest} { set nearest $distance }
+        if {$distance <= $spare_reach} { dict lappend reach_of $cluster $inst }
+    }
+    if {$nearest > $spare_reach} { lappend problems [format "%s is %.1f um from the nearest cluster" [$inst getName] $nearest] }
+    if {$nearest > $worst} { set worst $nearest; set worst_register [$inst getName] }
+}
+puts [format "CHECK spare reach: %d registers, worst %.1f um (%s), limit %.1f um" [llength $registers] $worst $worst_register $spare_reach]
+report "every register within reach of a spare cluster" $problems
+
+# TIED INPUTS
+# Each input of a gate, and D and RESET_B of a flop, hangs on a tie of its own cluster, RESET_B on
+# a high one. The flop's other inputs only need a net here; the clock, scan enable and chain
+# checks below and above hold where they go.
+set problems {}
+set tie_nets {}
+dict for {inst entry} $spares {
+    lassign $entry cluster kind
+    if {$kind in {tielo tiehi}} {
+        set out [output_iterm $inst]
+        if {$out ne "" && [$out getNet] ne "NULL"} { dict set tie_nets [$out getNet] 1 }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { lappend problems "[$inst getName] $pin floats"; continue }
+        if {$kind eq "flop" && $pin ni {D RESET_B}} continue
+        set drivers [lmap driver [$net getITerms] { if {[$driver isOutputSignal]} { set driver } else continue }]
+        set tie [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : ""}]
+        if {$tie eq "" || [llength [$net getBTerms]] || ![dict exists $spares $tie] ||
+            [lindex [dict get $spares $tie] 0] ne $cluster || [lindex [dict get $spares $tie] 1] ni {tielo tiehi}} {
+            lappend problems "[$inst getName] $pin is on [$net getName], not on a tie of cluster $cluster"
+            continue
+        }
+        dict set tie_nets $net 1
+        if {$pin eq "RESET_B" && [lindex [dict get $spares $tie] 1] ne "tiehi"} { lappend problems "[$inst getName] RESET_B is tied low" }
+    }
+}
+foreach net [dict keys $tie_nets] {
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > $spare_tie_fanout} { lappend problems "[$net getName] has $loads loads, above $spare_tie_fanout" }
+}
+report "spare inputs tied" $problems
+
+# OPEN OUTPUTS
+# A gate's output has no load; a flop's Q feeds only the scan path, its clock comes from a clock
+# port and its scan enable from scan_en, through buffers and clock gates.
+set problems {}
+dict for {inst entry} $spares {
+    lassign $entry cluster kind
+    if {$kind in {tielo tiehi}} continue
+    if {$kind ne "flop"} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+                lappend problems "[$inst getName] [[$iterm getMTerm] getName] drives [$net getName]"
+            }
+        }
+        continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL"} {
+        foreach load [loads_through_buffers $net] {
+            if {[string match *dbBTerm* $load]} {
+                if {![string match scan_out* [$load getName]]} { lappend problems "[$inst getName] Q reaches the port [$load getName]" }
+            } elseif {[[$load getMTerm] getName] ne "SCD" || ![is_scan_flop [$load getInst]]} {
+                lappend problems "[$inst getName] Q reaches [[$load getInst] getName] [[$load getMTerm] getName]"
+            }
+        }
+    }
+    set domain [clock_domain $inst]
+    if {$domain ni {core_clk cfg_clk}} { lappend problems "[$inst getName] CLK is not clocked from core_clk or cfg_clk" }
+    set net [[$inst findITerm SCE] getNet]
+    set source ""
+    while {$net ne "NULL" && $source eq ""} {
+        foreach term [$net getBTerms] { set source [$term getName] }
+        set drivers [lmap driver [$net getITerms] { if {[$driver isOutputSignal]} { set driver } else continue }]
+        if {$source ne "" || [llength $drivers] != 1 || ![is_buffer [[lindex $drivers 0] getInst]]} break
+        set net [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+    }
+    if {$source ne "scan_en"} { lappend problems "[$inst getName] SCE is not on scan_en or its buffers" }
+}
+report "spare outputs open, flops on a clock, scan_en and the chain" $problems
+
+# NEXT CHANGE
+# The clusters within reach of the operand B registers of the multiplier lanes, and of the
+# runners' stage_valid registers, hold twice what the operand select change takes.
+set problems {}
+foreach {group pattern kinds} [list "operand B" $spare_bit_pattern {mux2 or2} "runner stage_valid" $spare_runner_pattern {buf}] {
+    set matched [lmap inst $registers { if {[regexp $pattern [$inst getName]]} { set inst } else continue }]
+    if {![llength $matched]} { lappend problems "no $group registers found"; continue }
+    set near {}
+    dict for {cluster reached} $reach_of {
+        foreach inst $matched {
+            if {$inst in $reached} { dict set near $cluster 1; break }
+        }
+    }
+    set held {}
+    foreach cluster [dict keys $near] {
+        foreach inst [dict get $clusters $cluster] { dict incr held [lindex [dict get $spares $inst] 1] }
+    }
+    set line {}
+    foreach kind $kinds {
+        set have [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
+        set need [expr {2 * [dict get $spare_change $kind]}]
+        if {$have < $need} { lappend problems "clusters near the $group registers hold $have $kind, the change needs $need" }
+        lappend line "$kind $have, at least $need"
+    }
+    puts "CHECK spares near [llength $matched] $group registers, [dict size $near] clusters: [join $line {, }]"
+}
+report "spares sized for the operand select change" $problems
+
+# CELL COUNT
+set logic 0
+set by_kind {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[dict exists $spares $inst]} { dict incr by_kind [lindex [dict get $spares $inst] 1]; continue }
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP_PRE ENDCAP_POST} ||
+        [regexp {^sg13g2_(fill|decap|antenna|tap)} [$master getName]]} continue
+    incr logic
+}
+set line [lmap kind [dict keys $spare_masters] { if {[dict exists $by_kind $kind]} { list $kind [dict get $by_kind $kind] } else continue }]
+puts [format "CHECK cells: %d logic, %d spares (%s), spares %.2f%% of the logic" $logic [dict size $spares] [join $line {, }] \
+    [expr {$logic ? 100.0 * [dict size $spares] / $logic : 0.0}]]
+report "cell count" [expr {$logic ? {} : {"no logic cells found"}}]
+
 if {$failures} {
     puts "CHECK $failures check(s) failed"
     exit 1
