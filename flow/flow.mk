@@ -59,7 +59,8 @@ $(eval $(call layout_stage,pins,pins,$(FLOW_DIR)/macros.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(FLOW_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,pdn,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,global_place,global_place,$(FLOW_DIR)/pdn.odb))
-$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.odb))
+$(eval $(call layout_stage,spares,spares,$(FLOW_DIR)/global_place.odb flow/spare_plan.tcl scripts/spare_places.py))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/spares.odb))
 $(eval $(call layout_stage,place,detail_place,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,groute,groute,$(FLOW_DIR)/place.odb))
 
@@ -82,16 +83,34 @@ checks: $(FLOW_DIR)/place.odb
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	@CHECK_DEF=$(FLOW_DIR)/place.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def \
-		openroad -exit -no_init -threads 8 scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|CHECK)" $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|CHECK|    )" $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
-# A copy of the placed design with a flipped macro and a shifted copy pin must fail the check.
+# Broken copies of the placed design, each of which must fail the check on its own item, beyond
+# what the design itself fails: a flipped macro and a shifted copy pin, one spare cluster removed,
+# and one spare input left floating. A copy is named with the checks that it must fail.
+FLOORPLAN_FAULTS = "floorplan:macros;feed pins" "cluster:spare cells by region" "floating:spare inputs tied"
+
 check-floorplan-fault: $(FLOW_DIR)/place.odb
 	@mkdir -p $(FLOW_DIR)/fault
-	@CHECK_DEF=$(FLOW_DIR)/place.def FAULT_DEF=$(FLOW_DIR)/fault/place.def \
-		openroad -exit -no_init scripts/check_floorplan_fault.tcl > $(FLOW_DIR)/logs/check_floorplan_fault.log 2>&1 || { tail $(FLOW_DIR)/logs/check_floorplan_fault.log; false; }
-	@if CHECK_DEF=$(FLOW_DIR)/fault/place.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def \
-		openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/check.log 2>&1; then echo "check-floorplan-fault: the broken design passed"; false; \
-	else grep -E "^FAIL" $(FLOW_DIR)/fault/check.log; echo "check-floorplan-fault: failed as it must"; fi
+	@CHECK_DEF=$(FLOW_DIR)/place.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/design.log 2>&1; \
+	grep "^FAIL" $(FLOW_DIR)/fault/design.log > $(FLOW_DIR)/fault/design.fail; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+		name=$${fault%%:*}; \
+		FAULT=$$name CHECK_DEF=$(FLOW_DIR)/place.def FAULT_DEF=$(FLOW_DIR)/fault/$$name.def \
+			openroad -exit -no_init scripts/check_floorplan_fault.tcl > $(FLOW_DIR)/logs/check_floorplan_fault_$$name.log 2>&1 || \
+			{ tail $(FLOW_DIR)/logs/check_floorplan_fault_$$name.log; exit 1; }; \
+		if CHECK_DEF=$(FLOW_DIR)/fault/$$name.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def \
+			openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/$$name.log 2>&1; then \
+			echo "check-floorplan-fault: the $$name copy passed"; exit 1; fi; \
+		grep "^FAIL" $(FLOW_DIR)/fault/$$name.log | grep -vxF -f $(FLOW_DIR)/fault/design.fail > $(FLOW_DIR)/fault/$$name.fail; \
+		sed "s/^/$$name copy: /" $(FLOW_DIR)/fault/$$name.fail; \
+		echo "$${fault#*:}" | tr ';' '\n' | while read -r check; do \
+			grep -q "^FAIL $$check" $(FLOW_DIR)/fault/$$name.fail || \
+				{ echo "check-floorplan-fault: the $$name copy does not fail $$check"; exit 1; }; \
+		done || exit 1; \
+	done; \
+	echo "check-floorplan-fault: every copy failed as it must"
 
 ci-flow: checks
 

@@ -1,5 +1,5 @@
 source flow/config.tcl
-read_stage global_place
+read_stage spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]

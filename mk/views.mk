@@ -20,7 +20,7 @@ SHIFT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_LIBRARY_shif
 VIEWS_FILES = $(VIEWS_DIR)/suleja_cas.gds $(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/suleja_cas_$(corner).spef) $(FUNC_LIBS) $(SHIFT_LIBS) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/suleja_cas_$(mode).sdc) \
-	$(VIEWS_DIR)/suleja_cas_scan.txt $(VIEWS_DIR)/suleja_cas_scan.def
+	$(VIEWS_DIR)/suleja_cas_scan.txt $(VIEWS_DIR)/suleja_cas_scan.def $(VIEWS_DIR)/suleja_cas_spares.txt
 VIEWS_PAIRS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	$(mode):$(corner):$(VIEWS_DIR)/$(VIEWS_LIBRARY_$(mode))$(corner).lib:$(VIEWS_WORK)/timer_$(mode)_$(corner).txt))
 VIEWS_FIGURES = $(foreach pair,$(VIEWS_PAIRS),$(lastword $(subst :, ,$(pair))))
@@ -59,6 +59,12 @@ $(VIEWS_DIR)/suleja_cas_%.spef: $(VIEWS_WORK)/nominal.spef
 		/^\*CAP/ { capacitance = 1 } \
 		{ print }' $< > $@
 	@[ -n "$(VIEWS_CAPACITANCE_$*)" ] && grep -q "^\*D_NET" $@ || { echo "views: no parasitics for corner $*"; rm -f $@; false; }
+
+# SPARE MAP
+# Each spare cell's instance name, kind, master, cluster and place, for a metal-only change.
+$(VIEWS_DIR)/suleja_cas_spares.txt: $(VIEWS_WORK)/layout.hash scripts/spare_map.py flow/spare_plan.tcl
+	@python3 scripts/spare_map.py $(FLOW_DIR)/final.def --plan flow/spare_plan.tcl --out $@.part || { rm -f $@.part; false; }
+	@mv $@.part $@
 
 # TIMING MODELS
 # One session writes one model: the mode's constraints, the corner's libraries and parasitics.

@@ -324,7 +324,8 @@ report "spare names, masters and base mix" $problems
 # SPARES BY REGION
 # Bands above and below the memory column, the east column beyond its east edge and halo, and a
 # channel under each memory west of that edge. The lowest memory is narrower than the others, and
-# the room east of it belongs to the south band.
+# the room east of it belongs to the south band. A cluster counts where its centroid lies, since
+# legalization spreads the cells of one at a region's edge across it.
 set channel_names {u_burst0 burst_channel u_burst1 burst_gap u_means means_channel u_covs covs_channel}
 set problems {}
 set memories [lsort -real -decreasing -index 4 [lmap {key box} $placed { list $key {*}$box }]]
@@ -332,10 +333,17 @@ if {[llength $memories] != 5} { lappend problems "regions need five memories, [l
 set column_top [tcl::mathfunc::max {*}[lmap memory $memories { lindex $memory 4 }]]
 set column_bottom [tcl::mathfunc::min {*}[lmap memory $memories { lindex $memory 2 }]]
 set column_east [expr {[tcl::mathfunc::max {*}[lmap memory $memories { lindex $memory 3 }]] + $macro_halo}]
+set cluster_centres {}
+dict for {cluster insts} $clusters {
+    set points [lmap inst $insts { centre $inst }]
+    dict set cluster_centres $cluster [list \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+}
 set counts {}
 dict for {inst entry} $spares {
     lassign [box_um [$inst getBBox]] left bottom right top
-    lassign [centre $inst] x y
+    lassign [dict get $cluster_centres [lindex $entry 0]] x y
     set region ""
     foreach memory $memories {
         lassign $memory key macro_left macro_bottom macro_right macro_top
