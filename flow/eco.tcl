@@ -16,8 +16,11 @@ puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
+# Long nets to the memories in the channels come out near the 300 fF load limit on this
+# extraction, so loads and slews keep 5% of their limits in hand first.
 remove_fillers
 global_route -start_incremental
+repair_design -cap_margin 5 -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt

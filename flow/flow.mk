@@ -258,4 +258,8 @@ $(FLOW_DIR)/filled.odb: $(FLOW_DIR)/stamps/filled.hash
 	@FLOW_BUILD_DIR=$(FLOW_DIR) $(LAYOUT) flow/fill_net.tcl > $(FLOW_DIR)/logs/filled.log 2>&1 || \
 		{ tail -20 $(FLOW_DIR)/logs/filled.log; false; }
 
-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/filled.odb $(FLOW_DIR)/final.png
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_SPARES=1 PICTURE_WIDTH=700 PICTURE_PNG=$@ \
+		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/spares_picture.log 2>&1
+
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/filled.odb $(FLOW_DIR)/final.png $(FLOW_DIR)/spares.png

@@ -32,6 +32,20 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
     gui::set_display_controls "Layers/TopMetal2" visible true
 }
 
+# Spare cells: each is drawn as a box 4 um larger all round on TopMetal2, in this session only.
+if {[info exists ::env(PICTURE_SPARES)]} {
+    set layer [[$block getTech] findLayer TopMetal2]
+    set grow [expr {round(4 * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![string match spare_c* [$inst getName]]} continue
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+    }
+    gui::set_display_controls "Layers/TopMetal1" visible false
+    gui::set_display_controls "Layers/TopMetal2" visible true
+}
+
 set die [$block getDieArea]
 set width 900
 if {[info exists ::env(PICTURE_WIDTH)]} {

@@ -26,12 +26,12 @@ set spare_tie_fanout 8                 ;# the kit's fanout limit
 # Cells of each kind by region, as the spares stage of release 1.2 placed them (Floorplan, Spare
 # cells). A cluster counts in the region of its centroid.
 set spare_regions {
-    north_band    {nand2 4 nor2 4 inv 4 aoi21 4 oai21 4 mux2 4 xor2 4 buf 4 flop 6 tielo 8 tiehi 4}
-    burst_channel {nand2 6 nor2 6 inv 6 aoi21 6 oai21 6 mux2 6 xor2 6 buf 6 flop 7 tielo 12 tiehi 6}
+    north_band    {nand2 3 nor2 3 inv 3 aoi21 3 oai21 3 mux2 3 xor2 3 buf 3 flop 5 tielo 6 tiehi 3}
+    burst_channel {nand2 5 nor2 5 inv 5 aoi21 5 oai21 5 mux2 5 xor2 5 buf 5 flop 6 tielo 10 tiehi 5}
     means_channel {nand2 4 nor2 4 inv 4 aoi21 4 oai21 4 mux2 4 xor2 4 buf 4 flop 4 tielo 8 tiehi 4}
     covs_channel  {nand2 2 nor2 2 inv 2 aoi21 2 oai21 2 mux2 2 xor2 2 buf 2 flop 2 tielo 4 tiehi 2}
-    east_column   {nand2 21 nor2 21 inv 21 aoi21 21 oai21 21 or2 18 mux2 85 xor2 21 buf 21 flop 22 tielo 71 tiehi 21}
-    south_band    {nand2 25 nor2 25 inv 25 aoi21 25 oai21 25 or2 36 mux2 123 xor2 25 buf 31 flop 25 tielo 95 tiehi 25}
+    east_column   {nand2 19 nor2 19 inv 19 aoi21 19 oai21 19 or2 18 mux2 85 xor2 19 buf 19 flop 20 tielo 67 tiehi 19}
+    south_band    {nand2 21 nor2 21 inv 21 aoi21 21 oai21 21 or2 36 mux2 117 xor2 21 buf 27 flop 21 tielo 86 tiehi 21}
 }
 
 # OPERAND SELECT CHANGE

@@ -128,11 +128,54 @@ def main():
             heapq.heappush(heap, (-fresh, index))
             continue
         x, y, near = candidates[index]
-        places.append((x, y, fresh))
+        places.append((x, y, near))
         uncovered -= near
 
-    for x, y, fresh in places:
-        print(f"{x:.2f} {y:.2f} {fresh}")
+    # A place whose registers all lie within reach of others goes again, fewest first.
+    counts = [0] * len(registers)
+    for _, _, near in places:
+        for index in near:
+            counts[index] += 1
+    kept = []
+    for x, y, near in sorted(places, key=lambda place: len(place[2])):
+        if all(counts[index] > 1 for index in near):
+            for index in near:
+                counts[index] -= 1
+        else:
+            kept.append((x, y, near))
+    places = kept
+
+    # Two places whose own registers one free point reaches give way to it, until no pair does.
+    covering = [[] for _ in registers]
+    for index, (_, _, near) in enumerate(candidates):
+        for register in near:
+            covering[register].append(index)
+    merged = True
+    while merged:
+        merged = False
+        counts = [0] * len(registers)
+        for _, _, near in places:
+            for index in near:
+                counts[index] += 1
+        for first in range(len(places)):
+            for second in range(first + 1, len(places)):
+                (x1, y1, near1), (x2, y2, near2) = places[first], places[second]
+                if abs(x1 - x2) + abs(y1 - y2) > 4 * args.reach:
+                    continue
+                own = {index for index in near1 | near2 if counts[index] - (index in near1) - (index in near2) < 1}
+                if not own:
+                    continue
+                found = next((candidates[index] for index in covering[next(iter(own))] if own <= candidates[index][2]), None)
+                if found:
+                    places = [place for index, place in enumerate(places) if index not in (first, second)]
+                    places.append(found)
+                    merged = True
+                    break
+            if merged:
+                break
+
+    for x, y, near in places:
+        print(f"{x:.2f} {y:.2f} {len(near)}")
     print(f"spare_places: {len(places)} places for {len(registers)} registers within {args.reach} um",
           file=sys.stderr)
 
