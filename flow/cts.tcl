@@ -179,8 +179,10 @@ puts "first buffers moved beside their clock gates: $moved"
 
 # TREE SLEW
 # Tree nets are sized on global-route parasitics, which see the detours round the memories. Every
-# tree buffer whose loads see over 0.12 ns there is raised a size, against the clock-path limit of
-# 0.15 ns after routing; most are the first buffers behind clock gates.
+# tree buffer whose loads see over 0.11 ns there is raised a size, against the clock-path limit of
+# 0.15 ns after routing and fill; most are the first buffers behind clock gates. At 0.12 ns a
+# second-level buffer came out at 0.154 ns with the spares in.
+set tree_slew 0.11
 proc worst_load_slew {inst} {
     set worst 0
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
@@ -205,7 +207,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set master [[$inst getMaster] getName]
         set size [lsearch $sizes $master]
         if {![string match clkbuf_* [$inst getName]] || $size < 0 || $size == 3} continue
-        if {[worst_load_slew $inst] > 0.12} {
+        if {[worst_load_slew $inst] > $tree_slew} {
             $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
             incr raised
         }
@@ -215,7 +217,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # A gate's edge at the input of the largest buffer comes near the limit after routing, so the first
-# buffer behind a gate is lowered a size wherever its own loads still see 0.12 ns or less.
+# buffer behind a gate is lowered a size wherever its own loads still see tree_slew or less.
 set lowered 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -223,7 +225,7 @@ foreach inst [$block getInsts] {
         set load [$iterm getInst]
         if {![$iterm isInputSignal] || [[$load getMaster] getName] ne "sg13g2_buf_16"} continue
         $load swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-        if {[worst_load_slew $load] > 0.12} {
+        if {[worst_load_slew $load] > $tree_slew} {
             $load swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
         } else {
             incr lowered

@@ -7,9 +7,11 @@ unset_case_analysis [get_ports scan_en]
 # The router's own extraction reads the worst setup path about a nanosecond better than sign-off's,
 # and the fill drawn after this stage costs that path about 0.3 ns more (make fill-timing). The
 # paths are therefore repaired here on the extraction that agrees with sign-off's, read per corner
-# from SPEF, to a setup margin that covers the fill: drivers are sized up, or wires buffered, where
-# a small driver sees a long wire. No constraint, derate or uncertainty changes.
-set setup_margin 0.45
+# from SPEF: drivers are sized up, or wires buffered, where a small driver sees a long wire. The
+# margin is the fill's own threshold for critical nets, which keep a wider space from fill, so
+# that few nets need it; with the spares in, 1,724 nets were under it at a margin of 0.45 ns and
+# Metal2 fell to 35.2%. No constraint, derate or uncertainty changes.
+set setup_margin 1.0
 read_spef -corner slow $build_dir/eco_slow.spef
 read_spef -corner fast $build_dir/eco_fast.spef
 puts "eco: before repair"

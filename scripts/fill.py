@@ -37,14 +37,16 @@ DRAWING, PIN, FILLER = 0, 2, 22
 # Metal1 kept 4.0 um from the memories in release 1.1 (runs/19_release.rst), to keep the sign-off
 # command's DRC step from taking in a memory's whole Metal1. That Metal1 was so large only because
 # the GDS stream held each memory's array hundreds of times over (runs/20_lvs_memory.rst); with the
-# memories streamed as the kit draws them, Metal1 keeps 1.0 um like the other layers.
+# memories streamed as the kit draws them, Metal1 keeps 1.0 um like the other layers. Metal2 and
+# Metal3, the layers the routing leaves least room on, keep the rule's 0.42 um from drawing and get
+# a pass across their routing direction as well.
 PATTERNS = {
     "Metal1": dict(space=0.60, clock=2.0, memory=1.0, edge=1.0,
                    passes=[(4.0, 1.6), (1.6, 1.6), (1.0, 1.0)]),
-    "Metal2": dict(space=0.45, clock=1.5, memory=1.0, edge=1.0,
-                   passes=[(3.8, 3.8), (1.6, 1.6), (1.0, 4.8), (1.0, 2.0), (1.0, 1.0)]),
-    "Metal3": dict(space=0.45, clock=1.5, memory=1.0, edge=1.0,
-                   passes=[(3.8, 3.8), (1.6, 1.6), (4.8, 1.0), (2.0, 1.0), (1.0, 1.0)]),
+    "Metal2": dict(space=0.42, clock=1.5, memory=1.0, edge=1.0,
+                   passes=[(3.8, 3.8), (1.6, 1.6), (1.0, 4.8), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]),
+    "Metal3": dict(space=0.42, clock=1.5, memory=1.0, edge=1.0,
+                   passes=[(3.8, 3.8), (1.6, 1.6), (4.8, 1.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)]),
     "Metal4": dict(space=0.45, clock=1.5, memory=1.0, edge=1.0,
                    passes=[(3.8, 3.8), (1.6, 1.6), (1.0, 4.8), (1.0, 2.0), (1.0, 1.0)]),
     "Metal5": dict(space=0.45, clock=1.5, memory=None, edge=1.0,
