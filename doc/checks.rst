@@ -114,7 +114,10 @@ Results
 
 We ran ``own-checks`` at commit addf03b on the database then in
 ``build/flow`` (placed netlist, and the final DEF, GDS and netlist of the GDS
-stage). The final netlist gave the same results as the placed one.
+stage). The final netlist gave the same results as the placed one. On the
+release 1.2 layout the chains hold 4,948 flops, the 58 spare flops among
+them (696 on each of chains 0 to 5, 693 on chain 6 and 79 on chain 7), and
+the shift passes on every chain (runs/23_spares.rst).
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +237,10 @@ Results
 ~~~~~~~
 
 The figures below are from ``make clock-check`` on the layout of run 11
-(runs/11_clock_tree.rst). Func and shift gave the same figures at every
+(runs/11_clock_tree.rst). The release 1.2 layout, with 54 more core_clk and
+4 more cfg_clk sinks for the spare flops, gives 1.666 ns of insertion,
+0.257 ns of skew and 0.146 ns at the slowest tree pin at the slow corner
+with fill (runs/23_spares.rst). Func and shift gave the same figures at every
 corner, since their case analysis changes no clock path. Arrivals are in ns
 (earliest, latest and mean), slews in ps.
 

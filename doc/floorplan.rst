@@ -272,16 +272,18 @@ the larger one is used.
    * - M1.j, M1.k, Mn.j, Mn.k
      - Metal1 to Metal5 density over the layout (5.16, 5.17)
      - 35 to 60%
-     - target 38% and more; Metal2 reaches 35.9%
+     - target 38% and more; Metal2 reaches 35.95%
    * - MFil.a1, MFil.a2
      - Metal(n):filler width, least and most (5.18)
      - 1.00, 5.00 um
      - 1.0 to 4.8 um, in passes of 3.8 x 3.8, 1.6 x 1.6, 1.0 x 4.8
-       along the layer's direction, 1.0 x 2.0 and 1.0 x 1.0
+       along the layer's direction, 1.0 x 2.0 and 1.0 x 1.0; on Metal2
+       and Metal3 also 2.0 x 1.0 across it
    * - MFil.b, MFil.c
      - Metal(n):filler space, and space to Metal(n) (5.18)
      - 0.42, 0.42 um
-     - 0.45 um; Metal1 0.6 um
+     - 0.45 um; Metal1 0.6 um; from drawing on Metal2 and Metal3 the
+       rule's 0.42 um
    * - MFil.h, MFil.k
      - Metal(n) with filler in every 800 um window (5.18)
      - 25 to 75%
@@ -307,13 +309,19 @@ chip's own windows, which straddle the macro's edges, above 25%. The
 densest fill pattern, 3.8 um squares 0.45 um apart, would cover 80% of a
 layer that is empty over a whole window, above the window maximum of 75%;
 no window of this layout is empty on any layer, and the highest measured is
-58.2% (Metal5, over the memories), so the maxima are not reached. On the release 1.1.1 layout every
-layer meets its target over the outline but Metal2, at 35.9% (Metal1 is at
-38.4%; release 1.1 had 37.9%, its fill keeping 4.0 um from the memories),
-and every window is at 30% or more but the lowest on Metal2 (27.8%) and Metal3
-(29.1%), all above the kit's 25%. Metal2's fill is limited by the pin access and short jogs of the routing in the logic column,
-which leave gaps narrower than the least filler width of 1.0 um and its
-spaces (doc/integration.rst, Fill and density).
+58.3% (Metal5, over the memories), so the maxima are not reached. On the release 1.2 layout every
+layer meets its target over the outline but Metal2, at 35.95%, and Metal3, at
+37.76% (release 1.1.1 had 35.94% and 37.02%), and every window is at 30% or
+more but the lowest on Metal2 (27.75%, against 27.8%), all above the kit's
+25%. Metal2's fill is limited by the pin access and short jogs of the
+routing in the logic column, which leave gaps narrower than the least filler
+width of 1.0 um and its spaces (doc/integration.rst, Fill and density). With
+the spares in, Metal2 fell to 35.2% at first: the fill had 0.6 points less
+room in the logic (the spare clusters themselves took 0.12 points), and
+1,724 nets of paths under 1.0 ns kept the wider space. Metal2 and Metal3 now
+keep the rule's 0.42 um from drawing rather than 0.45 um and get a pass
+across their routing direction, and the routed repair leaves 272 such nets
+(below).
 
 Activ and GatPoly. Fill may not draw a device layer over a cell, and the
 fillers cover every free site of the rows, so Activ fill goes only into the
@@ -355,11 +363,13 @@ windows' density is measured with those spaces in place.
 Routed repair before fill. The stage before fill (``flow/eco.tcl``) reads
 the routed design's parasitics per corner from an extraction that agrees
 with sign-off's (the router's own reads the worst setup path about a
-nanosecond better) and repairs setup to a margin of 0.45 ns, which covers
-what the fill costs: it sized three drivers up on the worst path, from
-``u_engine.u_runner`` ``g_register[18]`` to ``u_interpolator.input_window``,
-whose small drivers saw 100 to 300 fF of wire. Nothing else moved, and no
-constraint, derate or uncertainty changed.
+nanosecond better) and repairs setup to a margin of 1.0 ns, the fill's own
+threshold for critical nets. That covers what the fill costs, and it keeps
+the nets that need the wider fill space few: on the release 1.2 layout it
+sized 1,204 drivers and added 576 buffers, and 272 nets on 10 paths stay
+under 1.0 ns, against 1,724 nets on 253 paths with the earlier margin of
+0.45 ns. Sign-off's setup slack was +0.54 ns with that margin and is
++0.97 ns with this one. No constraint, derate or uncertainty changed.
 
 Outline. Fill keeps 1.0 um from the outline (TopMetal1 1.5 um), so two
 abutted copies leave at least 2.0 um between their fill, above every
@@ -413,12 +423,275 @@ puts them between the two channel mouths and the south band, where the free
 area is. Their read paths have over 1 ns to spare (runs/3_capture_registers.rst),
 so we have not fenced them opposite the means channel.
 
+Spare cells
+-----------
+
+The eight copies on the chip share one set of base layers, so a late
+functional fix that needs new cells would need new base layers for all of
+them. The macro therefore carries spare cells in clusters through its logic,
+inputs tied and outputs open, so that such a fix costs only metal masks. The
+plan is ``flow/spare_plan.tcl``, and the spares stage (``flow/spares.tcl``)
+builds it after global placement.
+
+Mix
+~~~
+
+Each cluster has the cells below, chosen from the changes that a block like
+this needs late. The gates are of the smallest drive, since a spare drives
+one or two pins a short way; the buffer is of drive 2, since it is the cell
+that carries a long or split ECO net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 58
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - nand2
+     - ``sg13g2_nand2_1``
+     - 1
+     - a gate on an enable or a select, or an AND with the inverter
+   * - nor2
+     - ``sg13g2_nor2_1``
+     - 1
+     - an added condition that blocks, or an OR with the inverter
+   * - inv
+     - ``sg13g2_inv_1``
+     - 1
+     - an inverted condition
+   * - aoi21, oai21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a condition ANDed or ORed into an existing term in one stage
+   * - mux2
+     - ``sg13g2_mux2_1``
+     - 1
+     - a select, a hold with Q fed back, or an AND with one data input tied
+   * - xor2
+     - ``sg13g2_xor2_1``
+     - 1
+     - a bit inverted under a condition, a parity term
+   * - buf
+     - ``sg13g2_buf_2``
+     - 1
+     - a buffered or split net
+   * - flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - an added state bit with its reset, of the kind the design's registers
+       use; a cluster within reach of a cfg_clk register has a second one on
+       cfg_clk
+   * - tielo, tiehi
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 in all
+     - the cluster's own constants, at most eight pins each (the kit's
+       fanout limit)
+
+Distance rule
+~~~~~~~~~~~~~
+
+Every register of the logic lies within 150 um, Manhattan, of the centroid
+of a cluster. A connection through a spare at distance d adds about d of
+wire to the source's net and d to the spare's output. With the weakest
+spare (``sg13g2_nand2_1``), a source of the same drive, a 0.2 ns edge in
+and the platform's 0.173 fF/um of signal wire, one spare level costs at the
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - d (um)
+     - source, added
+     - spare
+     - one level
+     - edge out
+   * - 100
+     - 0.18 ns
+     - 0.32 ns
+     - 0.50 ns
+     - 0.26 ns
+   * - 150
+     - 0.24 ns
+     - 0.42 ns
+     - 0.66 ns
+     - 0.34 ns
+   * - 200
+     - 0.30 ns
+     - 0.52 ns
+     - 0.82 ns
+     - 0.43 ns
+   * - 250
+     - 0.36 ns
+     - 0.61 ns
+     - 0.97 ns
+     - 0.52 ns
+
+We keep 150 um. No endpoint of the release 1.2 layout has less than
+0.82 ns of setup slack at the slow corner, so one spare level fits on every
+path. A fix of an enable or a condition often takes two levels, and two
+levels at 150 um cost about 1.3 ns, which 597 of the 22,332 timed endpoints
+(2.7%) lack; at 200 um the same patch would cost 1.6 ns. The operand B
+registers' data pins, which the next change patches with one level, have
+0.98 to 1.12 ns. Edges stay far under every limit at these lengths.
+
+The stage places clusters to a reach of 140 um and keeps the other 10 um
+for legalization, which moves clusters and registers by a few microns
+each. On the release 1.2 layout the farthest register lies 147.2 um from a
+cluster.
+
+Amount and spread
+~~~~~~~~~~~~~~~~~
+
+The clusters cover the registers by a greedy pick from free points on a
+5 um grid, clear of every memory and its halo by 4 um more. A pick whose
+registers others reach is dropped, and two picks whose own registers a
+single point reaches give way to it. That gives 54 clusters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - region
+     - clusters
+     - note
+   * - north band
+     - 3
+     - register port and sequencer; two have a cfg_clk flop too
+   * - burst channel
+     - 5
+     - one has a cfg_clk flop too
+   * - means channel
+     - 4
+     -
+   * - covariance channel
+     - 2
+     -
+   * - east column
+     - 19
+     - one has a cfg_clk flop too; part of the sizing for the next change
+   * - south band
+     - 21
+     - with most of the sizing for the next change, beside the engine
+
+No spare lies in a memory strip or its halo. The channels need clusters of
+their own, because a register at the west end of a channel is 800 um from
+the east column. There are 947 spare cells, 2.27% of the 41,794 logic cells
+of the placed design (every standard cell but fillers, decoupling cells,
+antenna diodes and spares): 652 cells of the clusters' own mix (1.56%) and
+295 sized for the next change below (0.71%). The aim was 1.5 to 2%; the
+clusters' own mix meets it, and the sizing for the next change comes on
+top. The cell counts that
+are set against the estimate of about 32,000 leave the spares out.
+
+Sized for the next change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next release makes the operand B register ``b`` of each multiplier lane
+load only for an operation of a symbol, so that it never takes
+register-file or error state that nothing has written since power-up
+(doc/checks.rst, Equivalence of the final netlist). ``scripts/operand_change.py``
+works it out from the routed netlist and DEF.
+
+- An operation is of a symbol when its stage is valid in the runner that
+  issues it. The load of lane N is the OR, over the lane's operations that
+  select a B operand in kernel cycle c at stage k, of ``cycle[c] &
+  stage_valid[k]``, of the engine's runner in the forward pass and of the
+  smoother's runner in the backward pass. Every input is a register output.
+- The change touches the 24 flops ``u_engine.g_multiplier[N].g_present.
+  u_multiplier.b[23:0]`` of each lane and their D nets, each of which has
+  the flop as its only load.
+- Holding ``b`` takes a multiplexer on each D net (Q fed back), the load
+  condition of each lane as a few multiplexers and OR gates, three copies
+  of its last gate to keep the 24 selects within the fanout limit, and a
+  buffer on three ``stage_valid`` registers that would pass their fanout
+  limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12
+
+   * - gates
+     - MUX2
+     - OR2
+     - BUF
+     - total
+     - twice
+   * - the change, three lanes
+     - 81
+     - 21
+     - 3
+     - 105
+     - 210
+   * - spares within reach of the operand B registers
+     - 174
+     - 54
+     -
+     -
+     -
+   * - spares within reach of the stage_valid registers
+     -
+     -
+     - 9
+     -
+     -
+
+The stage adds two multiplexers to the cluster nearest each operand B
+register, six multiplexers and 18 OR gates to the cluster nearest each
+lane's centre, and three buffers to the cluster nearest each runner's
+``stage_valid`` registers. A multiplexer with one data input tied low is an
+AND gate, so the same spares also serve a change that zeroes ``b`` instead
+of holding it (72 AND2 gates and the load logic).
+
+Placement, tie-off and the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage legalizes the globally placed logic, covers the registers from
+their legal places, builds the clusters, legalizes again and gives any
+register then more than 145 um from a cluster one of its own. Every input
+goes to a tie cell of the cluster (the flops' resets to a tie-high), and no
+output is connected but a flop's. The spares are then fixed, so that later
+legalizations move only the logic round them. Gates, ties and tie nets are
+marked dont_touch against repair; the flops are not, since a dont_touch
+flop stops the tree builder.
+
+A spare flop must serve a metal-only change without touching the clock
+tree or the scan chains, so each is built on them:
+
+- its clock pin joins the clock port's net before the tree is built, and
+  the tree builder takes it as a sink like any register;
+- its scan enable joins ``scan_en``, and the stitching puts it into the
+  chain of its clock by location, with its scan input from the flop before
+  it and its Q to the next;
+- D is tied low and the reset high. A change reconnects D, the reset (to
+  its domain's reset net) and Q's functional load; the clock and the chain
+  stay as they are.
+
+Their cost is 58 sinks more (core_clk 4,874 from 4,820, cfg_clk 79 from
+75), 0.36 mW of clock power (0.285 mW in the spare flops' clock pins and
+0.07 mW more in the tree, together 1.2% of the block's 30.75 mW at the
+typical corner), and no skew: 0.257 ns at the slow corner against 0.266 ns
+in release 1.1.1 (``make clock-check``, runs/23_spares.rst). Every flop,
+spares included, is on a chain (``make scan-check``).
+
 Checks
 ------
 
 ``make check-floorplan`` holds the placed design to this plan: the outline,
 macro order, orientation and channels, the keep-outs, the utilization, the
 pin edges and layers, the mirror of the feed pins, the chains and their
-domains, and the routing layers. ``make check-floorplan-fault`` breaks a copy
-of the placed design (``u_burst1`` turned to R0 and one copy pin moved by a
-track) and passes only if the check fails on it.
+domains, and the routing layers. For the spares it holds the names and
+masters of each kind and each cluster's mix, the count of each kind in each
+region against the plan's table (a cluster counts in the region of its
+centroid), no spare in a memory's keep-out, the distance rule, every input
+on a tie of its own cluster within the fanout limit, no output used but a
+flop's scan path, each spare flop's clock and scan enable, and the room for
+twice the next change. It prints the cell count with the spares apart.
+
+``make check-floorplan-fault`` writes three broken copies of the placed
+design and passes only if each fails the check on its own item: ``u_burst1``
+turned to R0 and one copy pin moved by a track, one spare cluster removed
+(which fails the regions and the distance rule), and one spare input left
+floating.

@@ -302,8 +302,8 @@ TopMetal2 stays empty. The abstract still blocks Metal1 to TopMetal1 over the
 whole outline, so the chip adds no fill inside the macro. ``make density``
 measures the filled GDS, with the memories' layout merged, against the kit's
 density rules (its rule values, windows of 800 um stepped by 400 um, the last
-ending on the outline). On the release 1.1.1 layout, commit ``e01f8da``
-(runs/20_lvs_memory.rst), which differs from release 1.1 only in Metal1:
+ending on the outline). On the release 1.2 layout, with the spare cells
+(runs/23_spares.rst):
 
 .. list-table::
    :header-rows: 1
@@ -315,14 +315,14 @@ ending on the outline). On the release 1.1.1 layout, commit ``e01f8da``
      - windows, min to max
      - kit's window limit
    * - Activ
-     - 37.4%
+     - 37.5%
      - 35 to 55%
-     - 35.6 to 38.7%
+     - 35.7 to 38.9%
      - 25 to 65%
    * - GatPoly
-     - 23.0%
+     - 22.8%
      - at least 15%
-     - 19.7 to 23.9%
+     - 19.6 to 23.8%
      - none
    * - Metal1
      - 38.4%
@@ -330,29 +330,29 @@ ending on the outline). On the release 1.1.1 layout, commit ``e01f8da``
      - 37.6 to 38.7%
      - 25 to 75%
    * - Metal2
-     - 35.9%
+     - 36.0%
      - 35 to 60%
-     - 27.8 to 37.4%
+     - 27.8 to 37.7%
      - 25 to 75%
    * - Metal3
-     - 37.0%
+     - 37.8%
      - 35 to 60%
-     - 29.1 to 39.3%
+     - 30.1 to 39.4%
      - 25 to 75%
    * - Metal4
      - 41.3%
      - 35 to 60%
-     - 32.5 to 44.4%
+     - 33.1 to 45.0%
      - 25 to 75%
    * - Metal5
-     - 48.5%
+     - 49.0%
      - 35 to 60%
-     - 36.2 to 58.2%
+     - 36.9 to 58.3%
      - 25 to 75%
    * - TopMetal1
-     - 34.2%
+     - 34.8%
      - 25 to 70%
-     - 30.1 to 35.2%
+     - 31.0 to 35.9%
      - none
    * - TopMetal2
      - 0%
@@ -367,7 +367,7 @@ and the deck's figures over the outline equal the table's to the hundredth.
 (On release 1.1 the deck read Metal1 at 89.97% and GatPoly at 125%: the GDS
 stream had placed each memory's array 97 to 200 times over, and the deck
 added up the copies; runs/20_lvs_memory.rst.) The table is ``make
-density``'s, on the merged layout. The thinnest margin is Metal2, 0.9 points over
+density``'s, on the merged layout. The thinnest margin is Metal2, 0.95 points over
 its minimum of 35%: its fill is limited by the pin access and short jogs of
 the routing in the logic column, and the windows that take in the memory
 column are the highest on Metal2 to Metal4, since the memories draw those
@@ -399,19 +399,23 @@ round the changed wires (``scripts/fill.py``); no fill from the earlier
 layout is kept. The chip's own fill round the macro is not touched.
 
 Power and IR drop of the filled layout. Sign-off extracts the routed
-database, which holds the decoupling cells but not the fill. On release 1.1
-(runs/19_release.rst) it measures 30.18 mW at the typical corner (release
-1.0: 30.15), of which leakage 0.043 mW with the decoupling cells, and a
-static drop of 0.042% on VDD (0.503 mV) and 0.032% on VSS (0.388 mV). ``make fill-power`` measures what the fill adds, with
+database, which holds the decoupling cells but not the fill. On release 1.2
+(runs/23_spares.rst) it measures 30.75 mW at the typical corner (release
+1.1.1: 30.18), of which leakage 0.042 mW with the decoupling cells, and a
+static drop of 0.036% on VDD (0.430 mV) and 0.030% on VSS (0.358 mV). The
+0.57 mW over release 1.1.1 is 0.285 mW in the spare flops' clock pins,
+0.07 mW in the clock tree and the rest in the buffers and larger drivers of
+the routed repair. ``make fill-power`` measures what the fill adds, with
 the sign-off workload's activity, on one extraction of the layout without
-fill and one that counts the fill as grounded wiring: 30.142 mW without
-and 30.413 mW with the fill (+0.270 mW, +0.90%), all of it switching
-power; the 536 pins of memory read data get no activity there and are left
-out of both. The filled macro therefore takes about 30.45 mW. The static
-drop follows the current, so with the fill it is about 0.042% (0.51 mV) on VDD: scaled
-from the power, not run.
+fill and one that counts the fill as grounded wiring: on release 1.1.1,
+30.142 mW without and 30.413 mW with the fill (+0.270 mW, +0.90%), all of
+it switching power; the 536 pins of memory read data get no activity there
+and are left out of both. On release 1.2 the same measure gives 30.713 mW
+without and 30.982 mW with the fill (+0.269 mW, 0.88%), so the filled macro
+takes about 31.0 mW. The static drop follows the current, so with the fill
+it is about 0.036% on VDD: scaled from the power, not run.
 
-The rows take 41,618 decoupling cells, all ``sg13g2_decap_8`` (45,019 with
+The rows take 40,814 decoupling cells, all ``sg13g2_decap_8`` (45,019 with
 ``sg13g2_decap_4`` on the first filled layout, runs/18_release.rst), and
 Metal1 fill keeps 1.0 um from the memories, as the other layers do (4.0 um
 in release 1.1; doc/floorplan.rst, Fill).
@@ -430,12 +434,13 @@ nearly all of its allowance outside the macro.
 Power
 ~~~~~
 
-One copy takes 30.15 mW at the typical corner (1.2 V, 25 C) on the bench's
+One copy takes 30.75 mW at the typical corner (1.2 V, 25 C) on the bench's
 workload run, which loads a burst, runs its four iterations and returns its
 LLRs (83,603 core_clk cycles), with core_clk at 115 MHz and cfg_clk at
-50 MHz. The activity comes from that simulation without cell delays, so
-glitch power is not counted; 100% of the 153,984 pins are annotated. Eight
-copies take about 241 mW.
+50 MHz, on the release 1.2 layout without fill (runs/23_spares.rst). The
+activity comes from that simulation without cell delays, so glitch power is
+not counted. Eight copies take about 246 mW, and about 248 mW with the
+fill.
 
 .. list-table::
    :header-rows: 1
@@ -444,17 +449,17 @@ copies take about 241 mW.
    * - part
      - mW
    * - internal
-     - 20.96
+     - 21.32
    * - switching
-     - 9.17
+     - 9.39
    * - leakage
-     - 0.01
+     - 0.04
    * - of which the clock network
-     - 5.19
-   * - of which registers
-     - 12.93
+     - 5.26
+   * - of which registers, spare flops included
+     - 13.19
    * - of which logic
-     - 7.91
+     - 8.18
    * - of which the five memories
      - 4.12
 
@@ -516,7 +521,7 @@ name contains a space.
      - flops that depend on it
    * - ``scan_en``
      - 1
-     - 4,890, every scan enable
+     - 4,948, every scan enable
    * - ``test_mode``
      - 1
      - 909, whose reset it takes straight from the pin
@@ -536,8 +541,9 @@ Each chain row gives the chain number, its ``scan_in`` and ``scan_out`` bits,
 its clock and edge, its length in flops, whether it inverts, and its first
 flop (next to ``scan_in``) and last flop (next to ``scan_out``). A bit driven
 on ``scan_in`` appears on ``scan_out`` after as many rising clock edges as the
-chain has flops. Chains 0 to 6 are on core_clk (688 flops each, 687 on chain
-6), and chain 7 is on cfg_clk (75 flops). The scan shift check shifts the
+chain has flops. Chains 0 to 6 are on core_clk (696 flops each, 693 on chain
+6), and chain 7 is on cfg_clk (79 flops). The 58 spare flops are on the
+chains like every other flop (doc/floorplan.rst, Spare cells). The scan shift check shifts the
 core_clk chains with cfg_clk stopped and then chain 7 with core_clk stopped.
 
 The DEF file contains one ``SCANCHAINS`` section with the full order of every
@@ -545,6 +551,44 @@ chain (``+ ORDERED``, scan input ``SCD``, output ``Q``), from
 ``scan_in[n]`` to ``scan_out[n]``. The chains are grouped by clock in the
 partitions ``core_clk`` and ``cfg_clk``. Instance names follow the DEF of the
 layout, with brackets escaped.
+
+
+Metal-only changes
+------------------
+
+The macro carries spare cells in its base layers (doc/floorplan.rst, Spare
+cells), so that a functional fix found after tape-out changes only metal
+and via masks. Since the eight copies are one macro, a patched macro GDS
+replaces all of them, and its LEF, pins and power grid stay as they are.
+
+``make views`` writes the spare map ``suleja_cas_spares.txt`` from the
+final DEF. Each line gives one spare cell: its instance name in the
+netlist and the DEF, its kind (nand2, nor2, inv, aoi21, oai21, or2, mux2,
+xor2, buf, flop, tielo or tiehi), its master, its cluster number, the lower
+left corner of its outline in um and its orientation. The spares are in the
+delivered netlist ``suleja_cas.v`` under the same names, with every input on
+a tie cell of their cluster and the outputs open, so the chip's netlist and
+timing models count them as they stand. A change is made as follows:
+
+- Synthesize the changed RTL and list the gates the change needs. Take the
+  spares of those kinds from the map, from the clusters nearest the
+  registers concerned; every register lies within 150 um of a cluster.
+- In a copy of the routed database, disconnect each chosen spare's inputs
+  from its tie net, connect them and its output to the functional nets, and
+  leave the unused spares as they are. A spare flop keeps its clock, scan
+  enable and scan input; D, the reset (to its domain's reset net) and the
+  loads of Q are reconnected, so the clock tree and the scan chains do not
+  change.
+- Reroute only the changed nets, with the cells, their places and every
+  base layer held, and redraw the fill of the metal layers round them.
+- Prove the patched netlist equal to the changed RTL, and run sign-off with
+  the base layers frozen against this release.
+
+One spare level, with the weakest spare and its wires, costs up to about
+0.66 ns at the slow corner at the full 150 um, so a patch of one or two
+levels fits on most paths. The next planned change, holding the operand B
+registers of the multiplier lanes, needs 105 gates; the clusters next to
+those registers hold twice that.
 
 
 Netlist simulation
@@ -601,6 +645,9 @@ as it stands (``build/flow/final.*``). It never starts a layout stage, so
        the port budgets tied to a named register clock pin
    * - ``suleja_cas_scan.txt``, ``suleja_cas_scan.def``
      - the eight scan chains and the pin levels of shift (Scan test)
+   * - ``suleja_cas_spares.txt``
+     - the spare map: every spare cell's instance name, kind, master,
+       cluster and place (Metal-only changes)
 
 Corners
 ~~~~~~~
