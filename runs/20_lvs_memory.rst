@@ -3,6 +3,17 @@ Run 20: what the LVS step spent its memory on
 
 Sign-off command: ``signoff 1.6d``.
 
+.. note::
+
+   Correction, from runs/22_memory_xor.rst. The statement below that the
+   copies drew the kit's geometry rested on shape counts alone, which
+   cannot show it. Release 1.1's stream was since run again (its GDS without
+   fill, ``d8737a33...``, as recorded), and a per-layer XOR of each memory's
+   cell in it against the memory's own GDS, both merged, found no difference
+   on any of the 27 layers of any of the three memories, nor in the labels'
+   positions. A flat XOR in tiles agreed on Metal1. So the statement holds,
+   and is now shown. The text below is left as it was written.
+
 Release 1.1 (runs/19_release.rst) reached no whole-run verdict: the sign-off
 command's LVS step outgrew the machine on the filled layout. That record put
 it down to the number of the memories' own shapes. This run

@@ -230,6 +230,15 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0 after detailed route
      - 0 markers (main deck, filler rules); density: TM2.c (chip); extra rules 0
      - 1,203,263
+   * - 22_memory_xor (release 1.1's GDS stream of 7d12b9c, run again)
+     - 37,581
+     - per-layer XOR of each memory's cell in release 1.1's GDS without fill against the kit's layout: no difference on 27 layers of each memory; Metal1 agreed flat in tiles
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 1,203,263
 
 The pictures of the current run are ``fill.png`` and ``fill_zoom.png`` (the
 filled layout of run 17, made by ``make fill-pictures``), ``route.png`` (the
