@@ -17,7 +17,7 @@ SCAN_NETLIST ?= build/flow/place.v
 RESET_NETLIST ?= $(SCAN_NETLIST)
 
 .PHONY: scan-check scan-check-fault reset-check reset-check-fault topmetal2-check topmetal2-check-fault fill-isolation \
-	fill-isolation-fault memory-shapes memory-gds-check memory-gds-check-fault own-checks
+	fill-isolation-fault memory-shapes memory-gds-check memory-gds-check-fault memory-xor memory-xor-fault own-checks
 
 # SCAN SHIFT
 # The netlist is copied first, since the layout stages rewrite it in place.
@@ -146,6 +146,23 @@ memory-gds-check-fault:
 		echo "memory-gds-check-fault: the added-to memories passed"; exit 1; fi
 	@grep -q "^FAIL memory shapes:" $(MEMORY_GDS_DIR)/fault.log || { echo "memory-gds-check-fault: no verdict"; exit 1; }
 	@echo "memory-gds-check-fault: the added-to memories failed as they must"
+
+# Each memory's cell in the GDS against its own layout, layer by layer, by XOR (runs/22_memory_xor.rst).
+# A copy with one Metal2 shape moved must fail it.
+memory-xor: $(FLOW_DIR)/final.gds
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/memory_xor.py $(MEMORY_GDS) --layout $(FLOW_DIR)/final.gds > $(CHECKS_DIR)/memory_xor.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/memory_xor.log; exit $$status
+
+memory-xor-fault: $(FLOW_DIR)/final.gds
+	@rm -rf $(CHECKS_DIR)/memory_xor_fault && mkdir -p $(CHECKS_DIR)/memory_xor_fault
+	@$(PYTHON_EXE) scripts/memory_xor.py $(firstword $(MEMORY_GDS)) --layout $(FLOW_DIR)/final.gds \
+		--fault $(CHECKS_DIR)/memory_xor_fault/fault.gds > $(CHECKS_DIR)/memory_xor_fault/write.log 2>&1 || \
+		{ cat $(CHECKS_DIR)/memory_xor_fault/write.log; exit 1; }
+	@if $(PYTHON_EXE) scripts/memory_xor.py $(MEMORY_GDS) --layout $(CHECKS_DIR)/memory_xor_fault/fault.gds \
+		> $(CHECKS_DIR)/memory_xor_fault/check.log 2>&1; then echo "memory-xor-fault: the moved shape passed"; exit 1; fi
+	@grep "^FAIL" $(CHECKS_DIR)/memory_xor_fault/check.log
+	@echo "memory-xor-fault: the moved shape failed as it must"
 
 # ALL OWN CHECKS
 # Every check and its fault run goes ahead; the closing line counts them.
