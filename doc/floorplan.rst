@@ -485,7 +485,7 @@ that carries a long or split ECO net.
        cfg_clk
    * - tielo, tiehi
      - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 3 in all
+     - 3 in this mix
      - the cluster's own constants, at most eight pins each (the kit's
        fanout limit)
 
@@ -532,7 +532,7 @@ slow corner:
 We keep 150 um. No endpoint of the release 1.2 layout has less than
 0.82 ns of setup slack at the slow corner, so one spare level fits on every
 path. A fix of an enable or a condition often takes two levels, and two
-levels at 150 um cost about 1.3 ns, which 597 of the 22,332 timed endpoints
+levels at 150 um cost about 1.3 ns, which 597 of the 22,448 timed endpoints
 (2.7%) lack; at 200 um the same patch would cost 1.6 ns. The operand B
 registers' data pins, which the next change patches with one level, have
 0.98 to 1.12 ns. Edges stay far under every limit at these lengths.
@@ -583,8 +583,8 @@ of the placed design (every standard cell but fillers, decoupling cells,
 antenna diodes and spares): 652 cells of the clusters' own mix (1.56%) and
 295 sized for the next change below (0.71%). The aim was 1.5 to 2%; the
 clusters' own mix meets it, and the sizing for the next change comes on
-top. The cell counts that
-are set against the estimate of about 32,000 leave the spares out.
+top. The cell counts that are set against the estimate of about 32,000
+leave the spares out.
 
 Sized for the next change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -674,7 +674,11 @@ Their cost is 58 sinks more (core_clk 4,874 from 4,820, cfg_clk 79 from
 0.07 mW more in the tree, together 1.2% of the block's 30.75 mW at the
 typical corner), and no skew: 0.257 ns at the slow corner against 0.266 ns
 in release 1.1.1 (``make clock-check``, runs/23_spares.rst). Every flop,
-spares included, is on a chain (``make scan-check``).
+spares included, is on a chain (``make scan-check``). The final netlist with
+the spares in is proved equal to the RTL (``make equivalence-final``) and
+passes the sign-off command's equivalence, rtl and gate-level checks; the
+spare flops have no partner in the RTL and reach no output or memory pin,
+so the proof leaves them aside.
 
 Checks
 ------
