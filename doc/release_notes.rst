@@ -1,12 +1,73 @@
 Release notes
 =============
 
-Suleja-CAS has four releases, each a commit of main that was cloned into a
+Suleja-CAS has five releases, each a commit of main that was cloned into a
 fresh folder with an empty build/ and taken through ``make signoff``. The
-chip team takes release 1.1.1. Only a SIGNOFF PASS of the sign-off command
+chip team takes release 1.2. Only a SIGNOFF PASS of the sign-off command
 is signed off, and the last one, with the release bars, is release 1.0.1's.
-The closed and open items of all four releases are listed at the end.
+The closed and open items of all releases are listed at the end.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``7f9c341``. It is release 1.1.1 with spare cells in
+its base layers, so that a late functional fix costs only metal masks, and
+the layout closed again round them; the RTL and the netlist of synthesis
+are unchanged. Two whole runs of ``make signoff`` with ``signoff 1.6d``,
+each from a fresh clone with an empty build/, ended in **SIGNOFF OPEN** with
+one open item, TopMetal2's chip-wide minimum density (``tool:``), and built
+the same netlist, DEF and GDS; two more clones repeated it
+(runs/24_release.rst). The kit's extra DRC rules, outside sign-off, found
+no error in 292 rule checks on its GDS. Every other check of
+the sign-off command passed, and every own check passed. Since only SIGNOFF
+PASS is signed off, release 1.2 is not signed off in that sense.
+
+Changes from release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes and what they gained are recorded in runs/23_spares.rst.
+
+- **Spare cells.** A layout stage after global placement builds 54 clusters
+  of 947 cells: each cluster a NAND2, NOR2, inverter, AOI21, OAI21, MUX2,
+  XOR2, buffer, a scan flop with reset and its own tie cells, and the
+  clusters next to the multiplier lanes' operand B registers sized for
+  twice the next planned change (174 MUX2, 54 OR2 and 9 buffers against
+  105 gates). Every register lies within 147.2 um of a cluster, under the
+  rule of 150 um, which the cost of an ECO wire at 115 MHz sets
+  (doc/floorplan.rst, Spare cells). Inputs are tied, outputs open, and the
+  58 spare flops hang on the clock tree and the scan chains, so that a
+  change that uses one touches neither.
+- **Checks.** ``make check-floorplan`` holds the spares to the plan (kinds
+  by region, the distance rule, every input tied, no output connected but a
+  flop's scan path, the sizing) and prints the cell count with the spares
+  apart; ``make check-floorplan-fault`` adds two broken copies, one with a
+  cluster removed and one with a spare input left floating. The scan check
+  passes with the spare flops on the chains, and the final netlist, spares
+  in, is proved equal to the RTL.
+- **Hand-off.** ``make views`` writes the spare map,
+  ``suleja_cas_spares.txt`` (doc/integration.rst, Metal-only changes).
+- **Re-close.** The routed repair first keeps loads and slews 5% inside
+  their limits on the sign-off extraction, and then repairs setup to a
+  margin of 1.0 ns, the fill's threshold for critical nets; tree buffers
+  are raised a size above 0.11 ns; Metal2 and Metal3 fill keep the rule's
+  0.42 um from drawing and get a pass across their routing direction.
+  Setup slack is +0.974 ns (+0.862 ns with the fill) against +0.657 ns,
+  hold +0.073 ns (+0.085 ns) against +0.078 ns, the clock check 1.666 ns
+  of insertion, 0.257 ns of skew and 0.146 ns at the slowest tree pin
+  (slow, with fill), and power 30.75 mW against 30.18 mW. Metal2 is at
+  35.95% and Metal3 at 37.76% over the outline (35.94% and 37.02% in
+  1.1.1), and every other layer at or above its 1.1.1 figure but GatPoly,
+  which the cells alone draw (22.83%, minimum 15%).
+- **The memory copies of releases 1.0 to 1.1.** A per-layer XOR of each
+  memory's cell in release 1.1's GDS against the kit's own layout, merged,
+  found no difference on any layer, so those copies drew exactly the kit's
+  geometry (runs/22_memory_xor.rst). ``make memory-xor`` holds the current
+  GDS to the same test.
+- **Documents and settings.** The README is short, and the release
+  histories are here. The sign-off configuration keeps ``patience = 2``,
+  now for the rtl check's second proof pass, which took 140 s and 155 s in
+  the 1.1.1 runs against a two-minute time-out (runs/21_release.rst).
 
 Release 1.1.1
 -------------
@@ -32,10 +93,11 @@ The changes and what they gained are recorded in runs/20_lvs_memory.rst.
   share 85 inner cell names, so each memory's array was placed 97 to 200
   times over on the same spots (471 million Metal1 shapes in a flat read of
   the macro, against 3.46 million now, and the five memories draw 2.81
-  million themselves). The decks found no marker on those copies. Whether
-  the copies drew exactly the kit's geometry was not shown, because only
-  shape counts were compared, and in 23 of the shared cells the cells
-  placed inside bore other names from one file to the next. Every flat read
+  million themselves). The decks found no marker on those copies. That
+  the copies drew exactly the kit's geometry was not shown in this release,
+  since only shape counts were compared; a per-layer XOR of each memory's
+  cell in release 1.1's GDS against the kit's own layout, merged, later
+  found no difference on any layer (runs/22_memory_xor.rst). Every flat read
   of a memory layer was hundreds of times too large. ``scripts/memory_gds.py``
   now gives each memory's inner cells names of their own before the stream,
   and ``make memory-gds-check``, one of the own checks of ``make signoff``,
@@ -326,14 +388,26 @@ Closed items
   the kit's density rules turned on in the sign-off configuration (release
   1.1, runs/17_fill.rst, runs/19_release.rst).
 - The kit's extra DRC rules on release 1.1's filled GDS, 292 rule checks
-  with no marker (runs/19_release.rst), and on release 1.1.1's, 292 rule
-  checks with no marker (runs/21_release.rst).
+  with no marker (runs/19_release.rst), on release 1.1.1's, 292 rule
+  checks with no marker (runs/21_release.rst), and on release 1.2's, 292
+  rule checks with no error (runs/24_release.rst).
 - LVS and DRC of the filled layout in the sign-off command, and whole
   release runs that end in a verdict. Release 1.1.1 gave SIGNOFF OPEN twice
   from clean clones, with only TopMetal2's chip-wide minimum open
   (runs/20_lvs_memory.rst, runs/21_release.rst).
 - The memories in the GDS, each with the shape count of the kit's own
   layout on every layer it draws (``make memory-gds-check``).
+- The memory copies in the GDS of releases 1.0 to 1.1 drew exactly the
+  kit's geometry: a per-layer XOR of each memory's cell in release 1.1's GDS
+  without fill against the kit's own layout, both merged, found no
+  difference on any of 27 layers of the three memories, and a flat XOR in
+  tiles agreed on Metal1 (runs/22_memory_xor.rst).
+- Spare cells in the base layers for a metal-only change: 54 clusters of
+  947 cells with every register within 150 um of one, sized for twice the
+  operand select change next to the multiplier lanes, held by the
+  floorplan check with two broken copies, on the clock tree and the scan
+  chains, and listed in the spare map of the views (release 1.2,
+  runs/23_spares.rst, runs/24_release.rst).
 
 
 Open items and known weaknesses
@@ -349,9 +423,10 @@ Open items and known weaknesses
   third did not finish, so the argument rests on reasoning and port traces,
   not on a proof.
 - The tree's sizing rule works on global-route wires. With the fill
-  counted, 5 ps of the 0.15 ns transition limit remain at the slowest pin
-  (7 ps in 1.0), and on placement estimates the same rule missed the limit
-  on a few pins.
+  counted, 4 ps of the 0.15 ns transition limit remain at the slowest pin
+  in 1.2 (5 ps in 1.1.1, 7 ps in 1.0). At the 1.1.1 threshold of 0.12 ns
+  one pin of the 1.2 layout reached 0.154 ns, and the threshold is now
+  0.11 ns.
 - Global routing ends 1,854 tracks over the adjusted capacity at the
   channel mouths (188 before the change), all within the free tracks. The
   detailed route is clean.
@@ -375,30 +450,36 @@ Open items and known weaknesses
   workload's activity. The nets that the memories drive get no activity
   there, and the IR drop with the fill is scaled from the power, not run
   (doc/integration.rst).
-- Metal2 density is 35.9% over the outline, 0.9 points over the kit's
-  minimum and under the design target of 38%. The routing's pin access and
-  jogs in the logic column leave gaps too narrow for the 1.0 um least
-  filler width. Metal1 meets its target at 38.4% in 1.1.1 (37.9% in 1.1,
-  when its fill kept 4.0 um from the memories).
+- Metal2 density is 35.95% over the outline in 1.2 (35.94% in 1.1.1),
+  0.95 points over the kit's minimum and under the design target of 38%,
+  and its lowest 800 um window is 27.75% (27.8%). The routing's pin access
+  and jogs in the logic column leave gaps too narrow for the 1.0 um least
+  filler width. With the spares in, Metal2 first fell to 35.2%; the fill's
+  space to drawing on Metal2 and Metal3 is now the rule's 0.42 um, with
+  nothing to spare. Metal1 meets its target at 38.4%.
 - The kit's extra DRC rules run outside sign-off, and sign-off's release
   bars leave them out above 10,000 cells, so a later layout is checked by
   them only if that run is repeated (about an hour on two threads). On
-  release 1.1's and 1.1.1's GDS they find no marker. On the first filled
+  release 1.1's, 1.1.1's and 1.2's GDS they find no marker. On the first filled
   layout they found 1,997 pSD markers beside decoupling cells, which ``make
   psd-probe`` counts in a minute.
 - Release 1.1 has no whole-run verdict. Its GDS held the memories' arrays
   many times over, and the sign-off command's LVS step outgrew the machine
   on it (runs/19_release.rst, corrected by runs/20_lvs_memory.rst). Release
   1.1.1 replaces it.
-- Whether the memory copies in the GDS of releases 1.0 to 1.1 drew exactly
-  the kit's geometry was not shown. Only shape counts were compared, and in
-  23 of the 85 shared cells the cells placed inside bore other names from
-  one file to the next (runs/20_lvs_memory.rst).
+- The spares have not been used in a change. Their sizing for the operand
+  select change rests on a count from the netlist
+  (``scripts/operand_change.py``), and they are 2.27% of the logic's cells
+  against an aim of 1.5 to 2%, the 0.71% sized for that change on top of
+  the clusters' own 1.56%. The floorplan check holds them on the placed
+  design; on the final layout their count and the distance rule were
+  measured by a one-off script (runs/23_spares.rst).
 - The sign-off command runs under a 40 GB address-space limit in ``make
   signoff``, and a step that needs more fails its check as an error instead
   of stopping the run. That was seen on probes under 20 GB, not on a whole
   run, and no step of the 1.1.1 runs came near it.
-- The rtl check rests on random simulation for 246 of its 15,959 compare
+- The rtl check rests on random simulation for 245 of its 15,959 compare
+  points in release 1.2's runs, and for 246
   points (multiplier and reciprocal products, the detector's errors, the
   rotator and seven interpolator terms, in release 1.0.1's run, and 247 of
   15,998 in its recorded repeat). Its whole-run model varies from run to

@@ -239,8 +239,28 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - not routed again
      - not run
      - 1,203,263
+   * - 23_spares (the layout of 3609bcf, working build)
+     - 37,581, and 947 spare cells in layout
+     - spare cells, re-close, whole sign-off with --record: SIGNOFF OPEN, TM2.c (tool:) the only open item; every own check passes
+     - +0.974 (+0.862 with fill)
+     - 0
+     - +0.073 (+0.085 with fill)
+     - 0 after detailed route
+     - 0 markers (main deck, filler rules); density: TM2.c (chip)
+     - 1,222,744
+   * - 24_release (1.2, commit 7f9c341, four clean checkouts)
+     - 37,581, and 947 spare cells in layout
+     - whole sign-off four times without the release bars: SIGNOFF OPEN, TM2.c (tool:) the only open item; every own check passes; netlist, DEF and GDS alike
+     - +0.974 (+0.862 with fill)
+     - 0
+     - +0.073 (+0.085 with fill)
+     - 0 after detailed route
+     - 0 markers (main deck, filler rules); density: TM2.c (chip); extra rules 0
+     - 1,222,744
 
-The pictures of the current run are ``fill.png`` and ``fill_zoom.png`` (the
+The pictures of the current run are ``spares.png`` (the spare cells of the
+release 1.2 layout, each drawn 4 um larger, made by ``make final``),
+``fill.png`` and ``fill_zoom.png`` (the
 filled layout of run 17, made by ``make fill-pictures``), ``route.png`` (the
 routed layout of run 11, Metal1 to Metal5 and TopMetal1), ``place.png`` (legal placement) and
 ``congestion.png`` (every gcell over capacity after global route, drawn in
