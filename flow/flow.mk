@@ -23,7 +23,7 @@ endif
 stamp = mkdir -p $(dir $(1)) && new=$$(cat $(2) | sha256sum | cut -c1-64) && \
 	{ [ -f $(1) ] && [ "$$(cat $(1))" = "$$new" ] || echo $$new > $(1); }
 
-.PHONY: synth floorplan place groute cts route final ci-flow checks equivalence equivalence-final equivalence-final-fault prove-netlist check-floorplan check-floorplan-fault pictures FORCE
+.PHONY: synth floorplan place groute cts route final ci-flow checks equivalence equivalence-final equivalence-final-fault prove-netlist check-floorplan check-floorplan-fault check-floorplan-routed check-floorplan-routed-fault pictures FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -111,6 +111,27 @@ check-floorplan-fault: $(FLOW_DIR)/place.odb
 		done || exit 1; \
 	done; \
 	echo "check-floorplan-fault: every copy failed as it must"
+
+# The same check on the routed layout, where the spares must have come through every repair; the
+# chains and routing layers are left to the placed check and sign-off. A routed copy with one spare
+# input left floating must fail it.
+check-floorplan-routed: $(FLOW_DIR)/final.odb
+	@CHECK_DEF=$(FLOW_DIR)/final.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def CHECK_ROUTED=1 \
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_routed.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|CHECK|SKIP|    )" $(FLOW_DIR)/logs/check_floorplan_routed.log; exit $$status
+
+check-floorplan-routed-fault: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/fault
+	@FAULT=floating CHECK_DEF=$(FLOW_DIR)/final.def FAULT_DEF=$(FLOW_DIR)/fault/routed_floating.def \
+		openroad -exit -no_init scripts/check_floorplan_fault.tcl > $(FLOW_DIR)/logs/check_floorplan_routed_fault.log 2>&1 || \
+		{ tail $(FLOW_DIR)/logs/check_floorplan_routed_fault.log; exit 1; }
+	@if CHECK_DEF=$(FLOW_DIR)/fault/routed_floating.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/pdn.def CHECK_ROUTED=1 \
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/routed_floating.log 2>&1; then \
+		echo "check-floorplan-routed-fault: the routed copy with a floating spare input passed"; exit 1; fi
+	@grep "^FAIL" $(FLOW_DIR)/fault/routed_floating.log
+	@grep -q "^FAIL spare inputs tied" $(FLOW_DIR)/fault/routed_floating.log || \
+		{ echo "check-floorplan-routed-fault: the copy did not fail on the tied inputs"; exit 1; }
+	@echo "check-floorplan-routed-fault: the routed copy failed as it must"
 
 ci-flow: checks
 

@@ -15,7 +15,7 @@ FINAL_NETLIST = build/flow/final.v
 # own check and the key of its row in signoff/pending
 SIGNOFF_OWN_CHECKS = scan-check:scan_check scan-check-fault:scan_check reset-check:reset_check \
 	reset-check-fault:reset_check topmetal2-check:topmetal2_check topmetal2-check-fault:topmetal2_check \
-	check-floorplan:floorplan_check clock-check:clock_skew clock-check-fault:clock_skew views-check:views_check views-check-fault:views_check \
+	check-floorplan:floorplan_check check-floorplan-routed:floorplan_check check-floorplan-routed-fault:floorplan_check clock-check:clock_skew clock-check-fault:clock_skew views-check:views_check views-check-fault:views_check \
 	lef-check:lef_check lef-check-fault:lef_check netlist-bench:netlist_bench netlist-bench-fault:netlist_bench \
 	equivalence-final:equivalence_final equivalence-final-fault:equivalence_final \
 	fill-timing:fill_timing fill-timing-fault:fill_timing fill-isolation:fill_isolation fill-isolation-fault:fill_isolation \
