@@ -699,3 +699,10 @@ design and passes only if each fails the check on its own item: ``u_burst1``
 turned to R0 and one copy pin moved by a track, one spare cluster removed
 (which fails the regions and the distance rule), and one spare input left
 floating.
+
+``make check-floorplan-routed`` runs the same check on the routed layout,
+where the spares must have come through every repair, the clock tree and
+the routed repair. The chains, which hold hold buffers there, and the
+routing layers are left to the placed check and to sign-off.
+``make check-floorplan-routed-fault`` leaves one spare input floating in a
+routed copy, which must fail it.

@@ -472,8 +472,8 @@ Open items and known weaknesses
   (``scripts/operand_change.py``), and they are 2.27% of the logic's cells
   against an aim of 1.5 to 2%, the 0.71% sized for that change on top of
   the clusters' own 1.56%. The floorplan check holds them on the placed
-  design; on the final layout their count and the distance rule were
-  measured by a one-off script (runs/23_spares.rst).
+  design, and ``make check-floorplan-routed``, added after the release
+  commit, on the routed layout (runs/23_spares.rst).
 - The sign-off command runs under a 40 GB address-space limit in ``make
   signoff``, and a step that needs more fails its check as an error instead
   of stopping the run. That was seen on probes under 20 GB, not on a whole

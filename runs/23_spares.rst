@@ -154,6 +154,9 @@ Not checked
 - dont_touch is not written into the DEF, so the floorplan check cannot see
   it; the spare count on the final layout (947, the same as placed) shows
   that no repair removed one.
-- The floorplan check runs on the placed design. The distance rule on the
-  final layout (147.2 um at worst) was measured by a one-off script, not by
-  a committed check.
+- The floorplan check runs on the placed design. On the final layout the
+  spare count and the distance rule were first measured by a one-off
+  script; ``make check-floorplan-routed``, added after the release commit,
+  now holds the routed layout to the whole spare plan and passes on this
+  layout (147.2 um at worst, 947 spares, 2.16% of the 43,828 logic cells
+  of the routed design).

@@ -135,6 +135,10 @@ KLayout session on the working build's copy of the same GDS
 (``63f00f37...``) from 18:08 to 19:04, beside the runs: 292 rule checks, 0
 errors, in 3,310 s at 2.4 GB.
 
+``make check-floorplan-routed``, added after the release commit, passed
+on the working build of the same layout, and its fault run failed the
+routed copy with a floating spare input as it must.
+
 ``make memory-xor`` on the same GDS found each memory's cell equal to the
 kit's own layout on all 27 layers (runs/22_memory_xor.rst, 5 s), and
 ``make fill-power`` in the working build gave 30.713 mW without and

@@ -101,8 +101,7 @@ These stand outside the sign-off command's verdict, except the first, which is i
   for the operand select change rests on a count from the netlist (`scripts/operand_change.py`),
   and they are 2.27% of the logic's cells against an aim of 1.5 to 2%: the clusters' own mix is
   1.56%, and the 0.71% sized for that change comes on top. The floorplan check holds them on the
-  placed design; on the final layout their count and the distance rule were measured by a one-off
-  script (runs/23_spares.rst).
+  placed and, since the release commit, on the routed layout (runs/23_spares.rst).
 - **Netlist simulation.** The bench script on a netlist fails, since its simulator never releases
   the kit's flops from reset (tools/README.rst). `make netlist-bench` passes on the final netlist,
   and no timing simulation with delays from the layout is delivered.
@@ -128,7 +127,7 @@ command is `make test`, which CI runs through .ci/run.
 | `make netlist-bench` | every bench run on the final netlist with the kit's cell models, about 30 s; the sign-off's own gate-level simulation (gatesim) builds its cells from Liberty instead |
 | `make signoff` | every stage to GDS, the whole sign-off run (under a 40 GB address-space limit, `SIGNOFF_MEMORY_GB`) and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars. About half an hour from a clean clone on eight cores (runs/24_release.rst) |
 | `make views`, `make views-check` | the hand-off views under build/views, the spare map among them, and their port arcs against the layout's own timing |
-| `make check-floorplan`, `make check-floorplan-fault` | the placed design against the floorplan, the scan chains and the spare plan (mix, regions, distance rule, ties, open outputs, sizing), with the cell count and the spares apart; three broken copies must fail it |
+| `make check-floorplan`, `make check-floorplan-fault` | the placed design against the floorplan, the scan chains and the spare plan (mix, regions, distance rule, ties, open outputs, sizing), with the cell count and the spares apart; three broken copies must fail it; `make check-floorplan-routed` holds the routed layout to the same plan |
 | `make lef-check`, `make scan-description` | the delivered LEF's antenna figures and mirrored feed pins; the scan chain description |
 | `make clock-check` | insertion delay, skew and the slew at every clock tree pin, each corner and mode |
 | `make equivalence-final` | proves the final netlist equal to the RTL from reset at every output and memory pin; `equivalence-final-fault` must find a broken copy different |
