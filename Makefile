@@ -8,6 +8,7 @@ include mk/clock.mk
 include mk/signoff.mk
 include mk/netsim.mk
 include mk/trace.mk
+include mk/change.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence
