@@ -59,3 +59,92 @@ $(CHANGE_SYNTH_DIR)/suleja_cas.v: $(CHANGE_SYNTH_DIR)/synth.hash
 	@! grep "SDC-002" $(CHANGE_SYNTH_DIR)/synth.log | grep -qv "is not read" || { echo "change synthesis: a constraint failed or matched nothing"; false; }
 
 change-synth: $(CHANGE_SYNTH_DIR)/suleja_cas.v
+
+# LAYOUT
+# The change starts from release 1.2's routed database as make builds it. Spares take the change by
+# their pins alone (scripts/operand_patch.py, flow/change_edit.tcl); a scratch session routes only
+# the nets whose pins changed, on Metal2 to Metal4, round the rest held as they are
+# (flow/change_route.tcl). A round that leaves violations gives up the spares at them
+# (scripts/change_avoid.py) and plans again; the changed nets' wiring then goes into the edited
+# layout (scripts/splice_nets.py).
+CHANGE_FLOW = $(CHANGE_DIR)/flow
+CHANGE_ROUNDS = 6
+change_layout = FLOW_BUILD_DIR=$(CHANGE_FLOW) CHANGE_START=$(FLOW_DIR)/final.odb CHANGE_EDITS=$(CHANGE_FLOW)/edits.txt \
+	CHANGE_MEMORIES=$(FLOW_DIR)/memories $(LAYOUT)
+
+.PHONY: change-layout change-final
+
+$(CHANGE_FLOW)/stamps/route.hash: $(FLOW_DIR)/final.odb FORCE
+	@$(call stamp,$@,flow/change_edit.tcl flow/change_route.tcl flow/config.tcl scripts/operand_patch.py \
+		scripts/operand_change.py scripts/change_avoid.py scripts/splice_nets.py doc/schedule.rst \
+		rtl/cas_schedule_pkg.sv $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v)
+
+$(CHANGE_FLOW)/change_spliced.def: $(CHANGE_FLOW)/stamps/route.hash
+	@mkdir -p $(CHANGE_FLOW)/logs
+	@rm -f $(CHANGE_FLOW)/avoid.txt && touch $(CHANGE_FLOW)/avoid.txt
+	@for round in $$(seq 1 $(CHANGE_ROUNDS)); do \
+		python3 scripts/operand_patch.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def --avoid $(CHANGE_FLOW)/avoid.txt \
+			--out $(CHANGE_FLOW)/edits.txt --report $(CHANGE_FLOW)/spares_used.txt > $(CHANGE_FLOW)/logs/plan.log 2>&1 || \
+			{ cat $(CHANGE_FLOW)/logs/plan.log; exit 1; }; \
+		$(change_layout) flow/change_edit.tcl > $(CHANGE_FLOW)/logs/change_edit.log 2>&1 || \
+			{ tail -20 $(CHANGE_FLOW)/logs/change_edit.log; exit 1; }; \
+		$(change_layout) flow/change_route.tcl > $(CHANGE_FLOW)/logs/change_route.log 2>&1 || \
+			{ tail -20 $(CHANGE_FLOW)/logs/change_route.log; exit 1; }; \
+		violations=$$(grep -c "violation type" $(CHANGE_FLOW)/change_drc.rpt); \
+		antennas=$$(grep -c "^Net" $(CHANGE_FLOW)/change_antenna.rpt); \
+		echo "change route: round $$round, $$(grep -c connect $(CHANGE_FLOW)/edits.txt) pins moved, $$violations violations, $$antennas antenna nets"; \
+		[ "$$violations" -eq 0 ] && [ "$$antennas" -eq 0 ] && break; \
+		[ $$round -eq $(CHANGE_ROUNDS) ] && { echo "change route: not clean after $(CHANGE_ROUNDS) rounds"; exit 1; }; \
+		[ "$$antennas" -eq 0 ] || { echo "change route: antenna violations left after the bridges"; exit 1; }; \
+		python3 scripts/change_avoid.py $(CHANGE_FLOW)/change_drc.rpt $(CHANGE_FLOW)/edits.txt \
+			$(CHANGE_FLOW)/spares_used.txt $(CHANGE_FLOW)/avoid.txt | tail -1 || exit 1; \
+	done
+	@head -6 $(CHANGE_FLOW)/spares_used.txt
+	@python3 scripts/splice_nets.py $(CHANGE_FLOW)/change_edit.def $(CHANGE_FLOW)/change_route.def \
+		$(CHANGE_FLOW)/changed_nets.txt --out $@
+
+$(CHANGE_FLOW)/final.odb $(CHANGE_FLOW)/final.def $(CHANGE_FLOW)/final.v $(CHANGE_FLOW)/unfilled.gds &: \
+		$(CHANGE_FLOW)/change_spliced.def flow/change_final.tcl $(MEMORY_STREAM)
+	@echo "layout: change final"
+	@$(change_layout) flow/change_final.tcl > $(CHANGE_FLOW)/logs/change_final.log 2>&1 || \
+		{ tail -20 $(CHANGE_FLOW)/logs/change_final.log; false; }
+	@grep -q "Number of violations = 0\.$$" $(CHANGE_FLOW)/logs/change_final.log || \
+		{ echo "change final: the router's check found violations"; false; }
+	@grep -q "Found 0 net violations" $(CHANGE_FLOW)/logs/change_final.log || \
+		{ echo "change final: antenna violations"; false; }
+
+# FILL
+# Release 1.2's fill stays, less the Metal1 to Metal4 shapes that the changed wiring needs clear
+# (scripts/fill_patch.py); critical changed nets keep the clock nets' space, as in release 1.2.
+$(CHANGE_FLOW)/final.gds $(CHANGE_FLOW)/fill.gds $(CHANGE_FLOW)/fill_rects.txt &: $(CHANGE_FLOW)/final.odb \
+		$(FLOW_DIR)/fill.gds scripts/fill_patch.py scripts/fill.py scripts/fill_timing.tcl
+	@echo "layout: change fill"
+	@for mode in func shift; do \
+		FILL_DEF=$(CHANGE_FLOW)/final.def FILL_CORNER=slow FILL_MODE=$$mode FILL_CAPACITANCE=1.12 \
+		FILL_OUT=$(CHANGE_FLOW)/fill_critical_$$mode.slack FILL_CRITICAL_OUT=$(CHANGE_FLOW)/fill_critical_$$mode.txt \
+		FILL_CRITICAL_SLACK=$(FILL_CRITICAL_SLACK) openroad -exit -no_init -threads 8 scripts/fill_timing.tcl \
+			> $(CHANGE_FLOW)/logs/fill_critical_$$mode.log 2>&1 || { tail -20 $(CHANGE_FLOW)/logs/fill_critical_$$mode.log; exit 1; }; \
+		grep "^critical:" $(CHANGE_FLOW)/logs/fill_critical_$$mode.log || { echo "change fill: no critical-net count in $$mode mode"; exit 1; }; \
+	done
+	@$(PYTHON_EXE) scripts/fill_patch.py $(CHANGE_FLOW)/unfilled.gds --base-fill $(FLOW_DIR)/fill.gds \
+		--def $(CHANGE_FLOW)/final.def --top suleja_cas --changed $(CHANGE_FLOW)/changed_nets.txt \
+		--critical $(CHANGE_FLOW)/fill_critical_func.txt --critical $(CHANGE_FLOW)/fill_critical_shift.txt \
+		--out $(CHANGE_FLOW)/final.gds --fill $(CHANGE_FLOW)/fill.gds --rects $(CHANGE_FLOW)/fill_rects.txt \
+		--report $(CHANGE_FLOW)/fill_report.txt > $(CHANGE_FLOW)/logs/fill_patch.log 2>&1 || \
+		{ tail -20 $(CHANGE_FLOW)/logs/fill_patch.log; rm -f $(CHANGE_FLOW)/final.gds; false; }
+	@cat $(CHANGE_FLOW)/fill_report.txt
+
+$(CHANGE_FLOW)/filled.odb: $(CHANGE_FLOW)/final.gds flow/fill_net.tcl flow/fill_wiring.tcl
+	@echo "layout: change fill as wiring for the extraction"
+	@FLOW_BUILD_DIR=$(CHANGE_FLOW) $(LAYOUT) flow/fill_net.tcl > $(CHANGE_FLOW)/logs/filled.log 2>&1 || \
+		{ tail -20 $(CHANGE_FLOW)/logs/filled.log; false; }
+
+change-layout: $(CHANGE_FLOW)/final.odb
+change-final: $(CHANGE_FLOW)/final.odb $(CHANGE_FLOW)/final.gds $(CHANGE_FLOW)/filled.odb
+
+# The sign-off command reads the change's database in OpenROAD's own format, written from the DEF.
+$(CHANGE_FLOW)/final_signoff.odb: $(CHANGE_FLOW)/final.def scripts/def_to_odb.tcl
+	@DEF_IN=$(CHANGE_FLOW)/final.def ODB_OUT=$@ openroad -exit -no_init scripts/def_to_odb.tcl \
+		> $(CHANGE_FLOW)/logs/final_signoff.log 2>&1 || { tail $(CHANGE_FLOW)/logs/final_signoff.log; false; }
+
+change-final: $(CHANGE_FLOW)/final_signoff.odb
