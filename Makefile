@@ -9,6 +9,8 @@ include mk/signoff.mk
 include mk/netsim.mk
 include mk/trace.mk
 include mk/change.mk
+include mk/change_proofs.mk
+include mk/masks.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence

@@ -141,6 +141,15 @@ ci-flow: checks
 # in sign-off.
 EQ_ROOT = $(realpath build)/flow
 
+# Release 1.2's sources, hints and thread count unless a caller names others.
+EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_THREADS ?= 8
+
+# The RTL has no scan, so scan_out leaves a netlist's ports and stays an internal net. The release
+# proof treats both of its netlists alike.
+EQ_DROP_SCAN_OUT = sed -e '/^module suleja_cas/,/;/s/ *scan_out,//' -e 's/^ *output \[7:0\] scan_out;/  wire [7:0] scan_out;/'
+
 equivalence: $(FLOW_DIR)/place.odb
 	@$(MAKE) --no-print-directory prove-netlist EQ_NETLIST=$(FLOW_DIR)/place.v EQ_DIR=$(EQ_ROOT)/equivalence
 
@@ -165,12 +174,21 @@ equivalence-final-fault: $(FLOW_DIR)/final.odb
 
 prove-netlist:
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
-	@$(REFERENCE) $(REFERENCE_LIBS) --remove-port scan_out -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) \
+	@$(REFERENCE) $(REFERENCE_LIBS) --remove-port scan_out -o $(EQ_DIR)/inputs/reference.v $(EQ_RTL_FILES) \
 		> $(EQ_DIR)/reference.log 2>&1 || { tail $(EQ_DIR)/reference.log; false; }
-	@sed -e '/^module suleja_cas/,/;/s/ *scan_out,//' -e 's/^ *output \[7:0\] scan_out;/  wire [7:0] scan_out;/' \
-		$(EQ_NETLIST) > $(EQ_DIR)/inputs/layout.v
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/inputs/stages
-	@$(PROVE_JOB) $(EQ_DIR)/job.yaml inputs $(SLOW_LIBS)
+	@$(EQ_DROP_SCAN_OUT) $(EQ_NETLIST) > $(EQ_DIR)/inputs/layout.v
+	@cp -r $(EQ_STAGES) $(EQ_DIR)/inputs/stages
+	@$(PROVE_JOB) --threads $(EQ_THREADS) $(EQ_DIR)/job.yaml inputs $(SLOW_LIBS)
+	@cd $(EQ_DIR) && $(PROVE) job.yaml > prove.log 2>&1; status=$$?; tail -5 prove.log; exit $$status
+
+# A changed netlist against a released one, both with scan and from reset, at every output and
+# memory pin.
+.PHONY: prove-release
+prove-release:
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	@$(EQ_DROP_SCAN_OUT) $(EQ_RELEASE) > $(EQ_DIR)/inputs/release.v
+	@$(EQ_DROP_SCAN_OUT) $(EQ_NETLIST) > $(EQ_DIR)/inputs/layout.v
+	@$(PROVE_JOB) --release --threads $(EQ_THREADS) $(EQ_DIR)/job.yaml inputs $(SLOW_LIBS)
 	@cd $(EQ_DIR) && $(PROVE) job.yaml > prove.log 2>&1; status=$$?; tail -5 prove.log; exit $$status
 
 # PICTURES
