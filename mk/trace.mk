@@ -1,18 +1,53 @@
 # OPERAND TRACE
-# The workload run of the top-level bench on the RTL, in four states from an unknown start, with a
-# top that watches each multiplier lane's operand B register (tests/xtrace/operand_x_tb.sv). It
-# prints the first core cycle in which a lane's operand B is unknown and the register-file entries
-# and error registers that are unknown at that moment: state that no reset or write has set. It is
-# a trace behind doc/checks.rst (The rtl check in whole runs), not a pass or fail check; it fails
-# only when the run itself gives no verdict or no trace.
-TRACE_DIR = build/trace
+# A run of the top-level bench in four states from an unknown start, under a top that checks each
+# multiplier lane's operand B register (tests/xtrace/operand_x_tb.sv). With the core out of
+# reset, b may change only on the load of an operation of a symbol and must take operand B
+# there, no load may bring an unknown bit into b, and no operation of a symbol may read b
+# unknown. The load of an operation of a symbol comes from the schedule notes' stages and the
+# runners' cycle and stage_valid registers, not from the design's own load logic. The run stops
+# in the first core cycle that breaks a rule, and names the sources that the lane selected and
+# the register-file entries and error registers that no reset or write has set. b has no reset,
+# so it holds its power-up content until its first load; each lane's count of those cycles is
+# printed. Release 1.2 (rtl/) fails it in the first kernel pass of the first forward pass; the
+# change (build/change/src) must pass it in every cycle of the run. The bench itself stays
+# black-box, since sign-off runs it on netlists and on a flattened copy of the RTL.
+TRACE_DIR ?= build/trace
 TRACE_TEST ?= workload
+CHANGE_TRACE_DIR ?= build/change/trace
+TRACE_FAULT_DIR ?= build/change/trace_fault
 
-.PHONY: operand-trace
+.PHONY: operand-trace change-operand-trace change-operand-trace-fault
+
+# Arguments: folder, RTL files, bench, trace top. The run's exit status is kept beside its log.
+operand_trace_run = rm -rf $(1) && mkdir -p $(1) && \
+	{ timeout $(CHECK_TIME_LIMIT) $(SIMULATE) operand_x_tb $(CELL_MODELS) $(2) $(3) $(4) \
+		+test=$(TRACE_TEST) +cases=tests/cases > $(1)/sim.log 2>&1; echo $$? > $(1)/status; } && \
+	grep -E "^XTRACE (lane|  selected|PASS|FAIL)|^BENCH (PASS|FAIL)" $(1)/sim.log; true
+
+# A pass needs a clean exit, the bench's own pass, the check's pass and a line for every lane.
+operand_trace_passed = [ "$$(cat $(1)/status)" = 0 ] && grep -q "^BENCH PASS" $(1)/sim.log && \
+	grep -q "^XTRACE PASS" $(1)/sim.log && ! grep -q "^XTRACE FAIL" $(1)/sim.log && \
+	[ "$$(grep -cE '^XTRACE lane [0-2] b held its power-up content' $(1)/sim.log)" = 3 ]
+
 operand-trace:
-	@rm -rf $(TRACE_DIR) && mkdir -p $(TRACE_DIR)
-	@timeout $(CHECK_TIME_LIMIT) $(SIMULATE) operand_x_tb $(CELL_MODELS) $(CHECK_RTL_FILES) tb/suleja_cas_tb.sv \
-		tests/xtrace/operand_x_tb.sv +test=$(TRACE_TEST) +cases=tests/cases > $(TRACE_DIR)/sim.log 2>&1; status=$$?; \
-		grep -E "^XTRACE lane [0-9] (operand|b first)|^XTRACE   selected|^BENCH (PASS|FAIL)" $(TRACE_DIR)/sim.log; \
-		grep -q "^BENCH PASS" $(TRACE_DIR)/sim.log && [ $$status -eq 0 ] && grep -q "^XTRACE lane 0 b " $(TRACE_DIR)/sim.log || \
-		{ echo "operand-trace: the run gave no verdict or no trace (exit $$status, see $(TRACE_DIR)/sim.log)"; false; }
+	@$(call operand_trace_run,$(TRACE_DIR),$(CHECK_RTL_FILES),tb/suleja_cas_tb.sv,tests/xtrace/operand_x_tb.sv)
+	@$(call operand_trace_passed,$(TRACE_DIR)) || \
+		{ echo "operand-trace: FAIL (exit $$(cat $(TRACE_DIR)/status), see $(TRACE_DIR)/sim.log)"; false; }
+	@echo "operand-trace: pass"
+
+change-operand-trace: change-src
+	@$(call operand_trace_run,$(CHANGE_TRACE_DIR),$(CHANGE_RTL_FILES),$(CHANGE_SRC)/tb/suleja_cas_tb.sv,$(CHANGE_SRC)/tests/xtrace/operand_x_tb.sv)
+	@$(call operand_trace_passed,$(CHANGE_TRACE_DIR)) || \
+		{ echo "change-operand-trace: FAIL (exit $$(cat $(CHANGE_TRACE_DIR)/status), see $(CHANGE_TRACE_DIR)/sim.log)"; false; }
+	@echo "change-operand-trace: pass"
+
+# The bad input is release 1.2's RTL with its own bench and trace top. The check must end in its
+# own failure verdict there, not in a crash or a time-out.
+change-operand-trace-fault:
+	@$(call operand_trace_run,$(TRACE_FAULT_DIR),$(CHECK_RTL_FILES),tb/suleja_cas_tb.sv,tests/xtrace/operand_x_tb.sv)
+	@if $(call operand_trace_passed,$(TRACE_FAULT_DIR)); then \
+		echo "change-operand-trace-fault: the check passed release 1.2"; false; fi
+	@grep -qE "^XTRACE FAIL: operand B in core cycle [0-9]+, lanes [01]+: load rule broken, never-written state taken" \
+		$(TRACE_FAULT_DIR)/sim.log || \
+		{ echo "change-operand-trace-fault: the run gave no failure verdict (exit $$(cat $(TRACE_FAULT_DIR)/status))"; false; }
+	@echo "change-operand-trace-fault: release 1.2 failed as it must"
