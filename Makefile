@@ -11,6 +11,7 @@ include mk/trace.mk
 include mk/change.mk
 include mk/change_proofs.mk
 include mk/masks.mk
+include mk/cosim.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence
