@@ -1,5 +1,8 @@
 VIEWS_DIR = build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_FLOW_DIR = $(FLOW_DIR)
+VIEWS_FLOW_TARGET = final
+VIEWS_SPARES_USED =
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift
 VIEWS_THREADS = 4
@@ -25,22 +28,22 @@ VIEWS_PAIRS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	$(mode):$(corner):$(VIEWS_DIR)/$(VIEWS_LIBRARY_$(mode))$(corner).lib:$(VIEWS_WORK)/timer_$(mode)_$(corner).txt))
 VIEWS_FIGURES = $(foreach pair,$(VIEWS_PAIRS),$(lastword $(subst :, ,$(pair))))
 VIEWS_CHECK_FLAGS = $(foreach port,$(VIEWS_UNTIMED),--untimed $(port))
-views_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) FLOW_BUILD_DIR=$(FLOW_DIR)
+views_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) FLOW_BUILD_DIR=$(VIEWS_FLOW_DIR)
 
-.PHONY: views views-check views-check-fault
+.PHONY: views views-check views-check-fault views-set views-set-check views-set-check-fault
 
 # ROUTED LAYOUT
 # The views read the routed files as they stand and never start a layout stage, so make final comes
 # first. The stamp changes only with the contents of those files.
 $(VIEWS_WORK)/layout.hash: FORCE
 	@for file in final.odb final.def final.gds fill_rects.txt; do \
-		[ -f $(FLOW_DIR)/$$file ] || { echo "views: $(FLOW_DIR)/$$file is missing, make final first"; exit 1; }; \
+		[ -f $(VIEWS_FLOW_DIR)/$$file ] || { echo "views: $(VIEWS_FLOW_DIR)/$$file is missing, make $(VIEWS_FLOW_TARGET) first"; exit 1; }; \
 	done
-	@$(call stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/fill_rects.txt)
+	@$(call stamp,$@,$(VIEWS_FLOW_DIR)/final.odb $(VIEWS_FLOW_DIR)/final.def $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_FLOW_DIR)/fill_rects.txt)
 
 # GDS
 $(VIEWS_DIR)/suleja_cas.gds: $(VIEWS_WORK)/layout.hash
-	@cp $(FLOW_DIR)/final.gds $@
+	@cp $(VIEWS_FLOW_DIR)/final.gds $@
 
 # ABSTRACT, NETLIST, EXTRACTION
 $(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v $(VIEWS_WORK)/nominal.spef &: $(VIEWS_WORK)/layout.hash \
@@ -61,9 +64,11 @@ $(VIEWS_DIR)/suleja_cas_%.spef: $(VIEWS_WORK)/nominal.spef
 	@[ -n "$(VIEWS_CAPACITANCE_$*)" ] && grep -q "^\*D_NET" $@ || { echo "views: no parasitics for corner $*"; rm -f $@; false; }
 
 # SPARE MAP
-# Each spare cell's instance name, kind, master, cluster and place, for a metal-only change.
-$(VIEWS_DIR)/suleja_cas_spares.txt: $(VIEWS_WORK)/layout.hash scripts/spare_map.py flow/spare_plan.tcl
-	@python3 scripts/spare_map.py $(FLOW_DIR)/final.def --plan flow/spare_plan.tcl --out $@.part || { rm -f $@.part; false; }
+# Each spare cell's instance name, kind, master, cluster and place, for a metal-only change. After a
+# change, the spares that it used carry their purpose, and its list must agree with the DEF.
+$(VIEWS_DIR)/suleja_cas_spares.txt: $(VIEWS_WORK)/layout.hash scripts/spare_map.py flow/spare_plan.tcl $(VIEWS_SPARES_USED)
+	@python3 scripts/spare_map.py $(VIEWS_FLOW_DIR)/final.def --plan flow/spare_plan.tcl --out $@.part \
+		$(if $(VIEWS_SPARES_USED),--used $(VIEWS_SPARES_USED) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef) || { rm -f $@.part; false; }
 	@mv $@.part $@
 
 # TIMING MODELS
@@ -89,7 +94,7 @@ $(VIEWS_DIR)/suleja_cas_%.sdc: $(VIEWS_DIR)/suleja_cas_slow.spef $(VIEWS_WORK)/l
 	@$(views_session) VIEWS_MODE=$* $(LAYOUT) flow/views_constraints.tcl \
 		> $(VIEWS_WORK)/logs/constraints_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/constraints_$*.log; false; }
 
-views: $(VIEWS_FILES)
+views-set: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$NF, $$5 }'
 
 # CHECK
@@ -98,7 +103,7 @@ views: $(VIEWS_FILES)
 define views_timer
 	@echo "views-check: timing the routed layout, $(1) mode, $* corner"
 	@CHECK_MODE=$(1) CHECK_CORNER=$* CHECK_VIEWS_DIR=$(VIEWS_DIR) CHECK_OUTPUT=$@.part CHECK_THREADS=$(VIEWS_THREADS) \
-		FLOW_BUILD_DIR=$(FLOW_DIR) openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views_sta.tcl \
+		FLOW_BUILD_DIR=$(VIEWS_FLOW_DIR) openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views_sta.tcl \
 		> $(VIEWS_WORK)/logs/timer_$(1)_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/timer_$(1)_$*.log; rm -f $@.part; false; }
 	@! grep -q "^Error" $(VIEWS_WORK)/logs/timer_$(1)_$*.log || \
 		{ grep "^Error" $(VIEWS_WORK)/logs/timer_$(1)_$*.log; rm -f $@.part; false; }
@@ -113,7 +118,7 @@ $(VIEWS_WORK)/timer_shift_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/la
 		flow/config.tcl constraints/suleja_cas_views.sdc $(SHIFT_SDC)
 	$(call views_timer,shift)
 
-views-check: $(VIEWS_FILES) $(VIEWS_FIGURES)
+views-set-check: $(VIEWS_FILES) $(VIEWS_FIGURES)
 	@python3 scripts/check_views.py $(VIEWS_CHECK_FLAGS) $(VIEWS_PAIRS)
 
 # FAULTS
@@ -134,6 +139,37 @@ define views_fault
 	else echo "views-check-fault: the broken $(1) $(2) model failed as it must"; fi
 endef
 
-views-check-fault: $(VIEWS_FILES) $(VIEWS_FIGURES)
+views-set-check-fault: $(VIEWS_FILES) $(VIEWS_FIGURES)
 	$(call views_fault,func,slow,feed_out_valid)
 	$(call views_fault,shift,fast,reg_ack)
+
+# RELEASE 1.3
+# The change's views come from its own routed layout by the same rules, in a second make that names
+# the views folder and the layout folder. FLOW_DIR is not overridden there, because flow/flow.mk would
+# then define its layout stages in the change's folder, where mk/change.mk builds the change's own.
+CHANGE_VIEWS_DIR = $(CHANGE_DIR)/views
+CHANGE_VIEWS_FLAGS = --no-print-directory VIEWS_DIR=$(CHANGE_VIEWS_DIR) VIEWS_FLOW_DIR=$(CHANGE_FLOW) \
+	VIEWS_FLOW_TARGET=change-final VIEWS_SPARES_USED=$(CHANGE_FLOW)/spares_used.txt
+
+.PHONY: change-views change-views-check change-views-check-fault views-compare
+
+change-views:
+	@$(MAKE) $(CHANGE_VIEWS_FLAGS) views-set
+
+change-views-check:
+	@$(MAKE) $(CHANGE_VIEWS_FLAGS) views-set-check
+
+change-views-check-fault:
+	@$(MAKE) $(CHANGE_VIEWS_FLAGS) views-set-check-fault
+
+views: views-set change-views
+
+views-check: views-set-check change-views-check
+
+views-check-fault: views-set-check-fault change-views-check-fault
+
+# The port arcs of each model that the change moved by a picosecond or more, against release 1.2's
+views-compare: views
+	@for library in $(notdir $(FUNC_LIBS) $(SHIFT_LIBS)); do \
+		python3 scripts/compare_views.py $(VIEWS_DIR)/$$library $(CHANGE_VIEWS_DIR)/$$library --threshold 1 || exit 1; \
+	done
