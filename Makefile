@@ -12,6 +12,7 @@ include mk/change.mk
 include mk/change_proofs.mk
 include mk/masks.mk
 include mk/cosim.mk
+include mk/change_checks.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence

@@ -70,13 +70,14 @@ reset-check:
 
 # A copy of the feed port whose feed_out_valid flop has lost its reset must fail.
 RESET_FAULT_DIR = $(CHECKS_DIR)/reset_fault
+RESET_FEED_PORT ?= rtl/cas_feed_port.sv
 reset-check-fault:
 	@rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
-	@sed '/if (!rst_n) begin/,/end else begin/{/feed_out_valid <= 1.b0;/d;}' rtl/cas_feed_port.sv \
+	@sed '/if (!rst_n) begin/,/end else begin/{/feed_out_valid <= 1.b0;/d;}' $(RESET_FEED_PORT) \
 		> $(RESET_FAULT_DIR)/cas_feed_port.sv
-	@[ $$(diff rtl/cas_feed_port.sv $(RESET_FAULT_DIR)/cas_feed_port.sv | grep -c '^<') -eq 1 ] || \
+	@[ $$(diff $(RESET_FEED_PORT) $(RESET_FAULT_DIR)/cas_feed_port.sv | grep -c '^<') -eq 1 ] || \
 		{ echo "reset-check-fault: the reset of feed_out_valid was not found"; false; }
-	@if $(call reset_run,$(RESET_FAULT_DIR)/broken_rtl,$(patsubst rtl/cas_feed_port.sv,$(RESET_FAULT_DIR)/cas_feed_port.sv,$(CHECK_RTL_FILES))); then \
+	@if $(call reset_run,$(RESET_FAULT_DIR)/broken_rtl,$(patsubst $(RESET_FEED_PORT),$(RESET_FAULT_DIR)/cas_feed_port.sv,$(CHECK_RTL_FILES))); then \
 		echo "reset-check-fault: the broken RTL passed"; false; fi
 	@grep -q "RESET FAIL" $(RESET_FAULT_DIR)/broken_rtl/sim.log || { echo "reset-check-fault: the run gave no verdict"; false; }
 	@echo "reset-check-fault: the broken RTL failed as it must"

@@ -1,5 +1,6 @@
 ANTENNA_TABLE = $(VIEWS_WORK)/antenna_pins.txt
 ANTENNA_THREADS = 2
+ANTENNA_FLOW_DIR ?= $(FLOW_DIR)
 LEF_FAULT_DIR = $(VIEWS_DIR)/lef_fault
 LEF_FAULT_ANTENNA_PIN = llr_in_valid
 LEF_FAULT_FEED_PIN = feed_out_data[3]
@@ -12,7 +13,7 @@ LEF_FAULT_FEED_PIN = feed_out_data[3]
 $(ANTENNA_TABLE): $(VIEWS_WORK)/layout.hash flow/antenna_pins.tcl flow/config.tcl
 	@mkdir -p $(VIEWS_WORK)/logs
 	@echo "lef-check: antenna areas of the routed layout"
-	@FLOW_BUILD_DIR=$(FLOW_DIR) VIEWS_THREADS=$(ANTENNA_THREADS) ANTENNA_TABLE=$@.part $(LAYOUT) flow/antenna_pins.tcl \
+	@FLOW_BUILD_DIR=$(ANTENNA_FLOW_DIR) VIEWS_THREADS=$(ANTENNA_THREADS) ANTENNA_TABLE=$@.part $(LAYOUT) flow/antenna_pins.tcl \
 		> $(VIEWS_WORK)/logs/antenna.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/antenna.log; rm -f $@.part; false; }
 	@mv $@.part $@
 

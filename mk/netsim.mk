@@ -1,5 +1,6 @@
 NETSIM_DIR = build/netsim
 NETSIM_NETLIST ?= $(FLOW_DIR)/final.v
+NETSIM_BENCH ?= tb/suleja_cas_tb.sv
 NETSIM_TESTS = workload stalls carriers resets reset_cut registers phase_wrap wide_prior soft_reset decoder capture owed
 NETSIM_TIME_LIMIT = 900
 NETSIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -17,7 +18,7 @@ netsim_runs = mkdir -p $(1) && passed=0; failed=0; \
 	for test in $(3); do \
 		start=$$(date +%s.%N); \
 		timeout $(NETSIM_TIME_LIMIT) $(NETLIST_SIMULATE) $(1)/cache --top suleja_cas_tb $(NETSIM_MODELS) $(2) \
-			tb/suleja_cas_tb.sv +test=$$test +cases=tests/cases > $(1)/run.$$test.log 2>&1; status=$$?; \
+			$(NETSIM_BENCH) +test=$$test +cases=tests/cases > $(1)/run.$$test.log 2>&1; status=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(1)/run.$$test.log | tail -1); \
 		printf "%-12s %7.1f s  %s\n" $$test $$seconds "$${verdict:-no verdict (exit $$status)}"; \

@@ -438,6 +438,53 @@ foreach inst $registers {
 puts [format "CHECK spare reach: %d registers, worst %.1f um (%s), limit %.1f um" [llength $registers] $worst $worst_register $spare_reach]
 report "every register within reach of a spare cluster" $problems
 
+# USED SPARES
+# A metal-only change lists the spares that it takes (scripts/operand_patch.py). Exactly those are
+# held to their new use: every input off the ties and the output driving a load. The checks below
+# then hold every other spare tied and open.
+set used {}
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+    set problems {}
+    set listed -1
+    set stream [open $::env(CHECK_SPARES_USED)]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^spares used: ([0-9]+) } $line -> listed]} continue
+        if {[regexp {^(#|[a-z][a-z ]*: )} $line] || [string trim $line] eq ""} continue
+        if {![regexp {^(spare_\S+) ([a-z0-9]+) [0-9]+ } $line -> name kind]} {
+            lappend problems "unread line in the list: $line"
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $spares $inst]} { lappend problems "$name is listed but is no spare of the layout"; continue }
+        if {[dict exists $used $inst]} { lappend problems "$name is listed twice"; continue }
+        if {[lindex [dict get $spares $inst] 1] ne $kind || $kind in {tielo tiehi flop}} { lappend problems "$name is listed as a $kind"; continue }
+        dict set used $inst 1
+    }
+    close $stream
+    if {$listed != [dict size $used]} { lappend problems "the list counts $listed spares and names [dict size $used]" }
+    dict for {inst -} $used {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} { lappend problems "[$inst getName] $pin floats"; continue }
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [dict exists $spares [$driver getInst]] &&
+                        [lindex [dict get $spares [$driver getInst]] 1] in {tielo tiehi}} {
+                        lappend problems "[$inst getName] $pin is still on the tie [[$driver getInst] getName]"
+                    }
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                    lappend problems "[$inst getName] $pin drives nothing"
+                }
+            }
+        }
+    }
+    puts "CHECK spares used: [dict size $used] of $listed listed in $::env(CHECK_SPARES_USED)"
+    report "used spares off the ties and driving" $problems
+}
+
 # TIED INPUTS
 # Each input of a gate, and D and RESET_B of a flop, hangs on a tie of its own cluster, RESET_B on
 # a high one. The flop's other inputs only need a net here; the clock, scan enable and chain
@@ -446,6 +493,7 @@ set problems {}
 set tie_nets {}
 dict for {inst entry} $spares {
     lassign $entry cluster kind
+    if {[dict exists $used $inst]} continue
     if {$kind in {tielo tiehi}} {
         set out [output_iterm $inst]
         if {$out ne "" && [$out getNet] ne "NULL"} { dict set tie_nets [$out getNet] 1 }
@@ -480,7 +528,7 @@ report "spare inputs tied" $problems
 set problems {}
 dict for {inst entry} $spares {
     lassign $entry cluster kind
-    if {$kind in {tielo tiehi}} continue
+    if {$kind in {tielo tiehi} || [dict exists $used $inst]} continue
     if {$kind ne "flop"} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
