@@ -590,6 +590,16 @@ levels fits on most paths. The next planned change, holding the operand B
 registers of the multiplier lanes, needs 105 gates; the clusters next to
 those registers hold twice that.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 makes the operand B register of each multiplier lane load only
+for an operation of a symbol (doc/plan.rst, Operand B holds between
+operations). The chip team takes release 1.2's base layers with release
+1.3's metal masks. No cell is added, removed, moved or resized, and the
+clock tree, the scan chains, the pins, the LEF's outline and pins and the
+power grid are release 1.2's.
+
 
 Netlist simulation
 ------------------

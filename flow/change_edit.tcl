@@ -11,6 +11,9 @@ proc layout_name {name} { string map {[ \\[ ] \\]} $name }
 
 set edits [open $::env(CHANGE_EDITS) r]
 set changed [dict create]
+set removed_pins [dict create]
+set lost_driver [dict create]
+set added_pins [dict create]
 set created 0
 set moved 0
 while {[gets $edits line] >= 0} {
@@ -37,13 +40,21 @@ while {[gets $edits line] >= 0} {
             $inst setDoNotTouch 0
             if {$old ne "NULL"} {
                 dict set changed [$old getName] 1
+                set box [$iterm getBBox]
+                dict lappend removed_pins [$old getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$iterm isOutputSignal]} { dict set lost_driver [$old getName] 1 }
                 set old_guarded [$old isDoNotTouch]
                 $old setDoNotTouch 0
                 $iterm disconnect
                 $old setDoNotTouch $old_guarded
             }
+            set net_guarded [$net isDoNotTouch]
+            $net setDoNotTouch 0
             $iterm connect $net
+            $net setDoNotTouch $net_guarded
             $inst setDoNotTouch $guarded
+            set box [$iterm getBBox]
+            dict lappend added_pins [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst_name $pin_name]
             dict set changed [$net getName] 1
             incr moved
         }
@@ -54,27 +65,59 @@ close $edits
 puts "change: $created nets created, $moved pins moved"
 
 # OLD WIRING
-# A net whose pins changed is routed again; a tie net left without a load is removed.
-set removed 0
+# A net whose pins changed is routed again, but two kinds keep their wiring, cut back from each pin
+# they lost (scripts/cut_wires.py), and route only the way to their new pins: one whose wiring
+# reaches Metal5, so that the grid's layer stays as it is, and an operand net that lost its driver,
+# so that the operand B flop keeps the way to its pin. A tie net left without a load keeps no
+# wiring.
+proc on_metal5 {wire} {
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            if {[[$via getTopLayer] getName] eq "Metal5"} { return 1 }
+        } elseif {[[$shape getTechLayer] getName] eq "Metal5"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set kept 0
+set loose 0
 set rerouted [open $build_dir/changed_nets.txt w]
+set keeping [open $build_dir/kept_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
     set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set wire [$net getWire]
     set loads 0
     foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    puts $rerouted $name
     if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-        set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
-        foreach inst $drivers { $inst setDoNotTouch 0 }
-        $net setDoNotTouch 0
-        odb::dbNet_destroy $net
-        foreach inst $drivers { $inst setDoNotTouch 1 }
-        incr removed
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr loose
         continue
     }
-    puts $rerouted $name
+    if {$wire ne "NULL" && ([dict exists $lost_driver $name] || [on_metal5 $wire])} {
+        puts $keeping "net $name"
+        foreach box [expr {[dict exists $removed_pins $name] ? [dict get $removed_pins $name] : {}}] { puts $keeping "removed $box" }
+        foreach box [expr {[dict exists $added_pins $name] ? [dict get $added_pins $name] : {}}] { puts $keeping "added $box" }
+        set new_pins [lmap box [expr {[dict exists $added_pins $name] ? [dict get $added_pins $name] : {}}] { lrange $box 4 5 }]
+        foreach iterm [$net getITerms] {
+            if {[list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] in $new_pins} continue
+            set box [$iterm getBBox]
+            puts $keeping "kept [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+        incr kept
+        continue
+    }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 close $rerouted
-puts "change: [expr {[dict size $changed] - $removed}] nets to route, $removed tie nets removed"
+close $keeping
+puts "change: [dict size $changed] nets changed, $kept of them with wiring, $loose tie nets left without a load"
 
 write_db $build_dir/change_edit.odb
 write_def $build_dir/change_edit.def

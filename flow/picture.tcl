@@ -46,6 +46,37 @@ if {[info exists ::env(PICTURE_SPARES)]} {
     gui::set_display_controls "Layers/TopMetal2" visible true
 }
 
+# Metal-only change: the wiring of the changed nets alone, and each spare that the change uses as a
+# box 4 um larger all round on TopMetal2, in this session only.
+if {[info exists ::env(PICTURE_CHANGED_NETS)]} {
+    set changed [dict create]
+    set stream [open $::env(PICTURE_CHANGED_NETS)]
+    while {[gets $stream name] >= 0} { dict set changed $name 1 }
+    close $stream
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set layer [[$block getTech] findLayer TopMetal2]
+    set grow [expr {round(4 * $dbu)}]
+    set stream [open $::env(PICTURE_USED_SPARES)]
+    while {[gets $stream line] >= 0} {
+        set inst [$block findInst [lindex $line 0]]
+        if {[string match spare_c* [lindex $line 0]] && $inst ne "NULL"} {
+            set box [$inst getBBox]
+            odb::dbObstruction_create $block $layer [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+        }
+    }
+    close $stream
+    foreach layer_name {Metal2 Metal3 Metal4 TopMetal2} {
+        gui::set_display_controls "Layers/$layer_name" visible true
+    }
+    gui::set_display_controls "Layers/TopMetal1" visible false
+    gui::set_display_controls "Layers/Metal1" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+}
+
 set die [$block getDieArea]
 set width 900
 if {[info exists ::env(PICTURE_WIDTH)]} {

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-VIOLATION = re.compile(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+VIOLATION = re.compile(r"srcs: (.*)\n\s*bbox = \( ?([-\d.]+), ([-\d.]+) ?\) - \( ?([-\d.]+), ([-\d.]+) ?\) on Layer (\S+)")
 
 
 def fail(message):
@@ -18,7 +18,16 @@ def main():
     parser.add_argument("edits", help="the edit list of the round")
     parser.add_argument("used", help="the spares of the round, with their places")
     parser.add_argument("avoid", help="the list to extend")
+    parser.add_argument("--joins", help="the joins of the round: net, layer, box, kind, point")
+    parser.add_argument("--avoid-joins", help="the list of joins to extend")
+    parser.add_argument("--antenna", help="the antenna report of the round")
     arguments = parser.parse_args()
+    joins = {}
+    if arguments.joins:
+        for line in open(arguments.joins):
+            words = line.split()
+            joins.setdefault(words[0].replace("\\", ""), []).append((int(words[7]), int(words[8])))
+    moved = []
 
     places = {}
     for line in open(arguments.used):
@@ -50,15 +59,53 @@ def main():
         for item in sources.split():
             if item.startswith("inst:") and item[5:] in places:
                 candidates.add(item[5:])
+        # A violation beside a join of a kept net moves the join in the next round.
+        near = [(net, point) for net in nets for point in joins.get(net, [])
+                if abs(point[0] / 1000 - x) + abs(point[1] / 1000 - y) < 2.5]
+        if near:
+            moved += near[:1]
+            avoided |= candidates
+            print(f"join of {near[0][0]} at ({near[0][1][0] / 1000:.2f}, {near[0][1][1] / 1000:.2f}) moved, and "
+                  f"{', '.join(sorted(candidates)) or 'no spare'} left out, for the violation at ({x:.2f}, {y:.2f}) on {layer}")
+            continue
+        # A tie net cut back from the spare inputs it lost: the cluster's used spares nearest the
+        # violation give their inputs back.
+        for net in nets:
+            found_tie = re.match(r"spare_c(\d+)_tie_\d+$", net)
+            if found_tie:
+                candidates |= {name for name in places if name.startswith(f"spare_c{found_tie.group(1)}_")}
+                moved.append((net, (0, 0)))
         if not candidates:
             fail(f"the violation at ({x}, {y}) on {layer} ({sources}) touches no spare of the change")
         nearest = min(candidates, key=lambda name: (abs(places[name][0] - x) + abs(places[name][1] - y), name))
         avoided.add(nearest)
         print(f"{nearest} left out for the violation at ({x:.2f}, {y:.2f}) on {layer}, {sources}")
+    # A kept net that breaks an antenna ratio gathers the new wiring into its gate's island at
+    # the join, so the join moves.
+    if arguments.antenna:
+        net = None
+        for line in open(arguments.antenna):
+            if line.startswith("Net:"):
+                net = line.split()[1].replace("\\", "")
+            elif "VIOLATED" in line and net:
+                if net in joins:
+                    moved += [(net, point) for point in joins[net]]
+                    print(f"joins of {net} moved for an antenna ratio")
+                elif spares_on.get(net):
+                    avoided |= spares_on[net]
+                    print(f"{', '.join(sorted(spares_on[net]))} left out for an antenna ratio of {net}")
+                else:
+                    fail(f"{net} breaks an antenna ratio and has neither a join nor a spare to move")
+                net = None
+    if moved and arguments.avoid_joins:
+        with open(arguments.avoid_joins, "a") as handle:
+            for net, (x, y) in moved:
+                escaped = re.sub(r"([\[\]])", r"\\\1", net)
+                handle.write(f"{escaped} {x} {y}\n")
     with open(arguments.avoid, "a") as handle:
         for name in sorted(avoided):
             handle.write(f"{name}\n")
-    print(f"change_avoid: {len(avoided)} spares left out after {count} violations")
+    print(f"change_avoid: {len(avoided)} spares left out and {len(moved)} joins moved after {count} violations")
 
 
 if __name__ == "__main__":

@@ -10,8 +10,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import operand_change as plan  # noqa: E402
 
-MASTERS = {"mux2": "sg13g2_mux2_1", "or2": "sg13g2_or2_1", "buf": "sg13g2_buf_2"}
-SPARE = re.compile(r"^spare_c(\d+)_(mux2|or2|buf)_(\d+)$")
+MASTERS = {"mux2": "sg13g2_mux2_1", "or2": "sg13g2_or2_1", "buf": "sg13g2_buf_2", "nor2": "sg13g2_nor2_1",
+           "inv": "sg13g2_inv_1"}
+SPARE = re.compile(r"^spare_c(\d+)_(mux2|or2|buf|nor2|inv)_(\d+)$")
 
 
 def fail(message):
@@ -37,9 +38,10 @@ class Spares:
                 self.free[kind][name] = (place[0] / units, place[1] / units, int(found.group(1)))
         self.used = []
 
-    def take(self, kind, x, y, purpose, via=None):
+    def take(self, kind, x, y, purpose, via=None, allow=None):
         # With a second point the spare goes where the path through it is shortest.
-        if not self.free[kind]:
+        free = [name for name in self.free[kind] if allow is None or allow(name)]
+        if not free:
             fail(f"no free {kind} spare is left for {purpose}")
 
         def cost(name):
@@ -48,7 +50,7 @@ class Spares:
             detour = abs(sx - via[0]) + abs(sy - via[1]) if via else 0.0
             return (reach + detour, reach, name)
 
-        name = min(self.free[kind], key=cost)
+        name = min(free, key=cost)
         sx, sy, cluster = self.free[kind].pop(name)
         self.used.append((name, kind, cluster, sx, sy, abs(sx - x) + abs(sy - y), purpose))
         return name
@@ -104,11 +106,11 @@ def main():
         nets.append(name)
         return name
 
-    def gate(kind, x, y, purpose, pins, via=None):
-        name = spares.take(kind, x, y, purpose, via)
+    def gate(kind, x, y, purpose, pins, via=None, allow=None):
+        name = spares.take(kind, x, y, purpose, via, allow)
         for pin, net in pins.items():
             edits.append((name, pin, net))
-            if pin not in ("X",):
+            if pin not in plan.OUTPUT_PINS:
                 added[net] += 1
         return name
 
@@ -118,8 +120,32 @@ def main():
             fail(f"no cell drives {net}")
         return where(driver[0])
 
-    # Each term is built next to the registers it reads, as an OR of the group's cycle bits that
-    # selects the group's stage_valid over the terms before it.
+    # The load is the OR, over the lane's stage groups, of the group's stage_valid AND the OR of its
+    # cycle bits: the same function as the RTL's for every state of the registers, not only for a
+    # one-hot cycle. A multiplexer whose A0 stays tied low is the AND. Where no OR2 is left, a NOR2
+    # and an inverter are the OR.
+    def or_gate(first, second, output, x, y, purpose):
+        if spares.free["or2"]:
+            gate("or2", x, y, purpose, {"A": first, "B": second, "X": output})
+            return
+        inverted = new_net(f"{output}_n")
+        gate("nor2", x, y, purpose, {"A": first, "B": second, "Y": inverted})
+        gate("inv", x, y, purpose, {"A": inverted, "Y": output})
+
+    def or_tree(inputs, prefix, x, y, purpose):
+        level = 0
+        while len(inputs) > 1:
+            merged = []
+            for index in range(0, len(inputs) - 1, 2):
+                output = new_net(f"{prefix}_or{level}_{index // 2}")
+                or_gate(inputs[index], inputs[index + 1], output, x, y, purpose)
+                merged.append(output)
+            if len(inputs) % 2:
+                merged.append(inputs[-1])
+            inputs = merged
+            level += 1
+        return inputs[0]
+
     lane_loads = {}
     for lane in range(count):
         flops = lanes[lane]
@@ -127,22 +153,18 @@ def main():
         lane_x, lane_y = centre(flop_places)
         outputs = []
         for program, runner in plan.RUNNERS.items():
-            groups = terms[(lane, program)]
-            if not groups:
-                continue
-            term = f"{runner}.stage_valid[{groups[0][0]}]"
-            for index, (stage, cycles) in enumerate(groups[1:], start=1):
-                select = f"{runner}.cycle[{cycles[0]}]"
-                for extra, cycle in enumerate(cycles[1:]):
-                    combined = new_net(f"change_lane{lane}_{program}_select{index}_{extra}")
-                    gate("or2", lane_x, lane_y, f"lane {lane} {program} cycles",
-                         {"A": select, "B": f"{runner}.cycle[{cycle}]", "X": combined})
-                    select = combined
-                chosen = new_net(f"change_lane{lane}_{program}_term{index}")
+            for stage, cycles in terms[(lane, program)]:
+                prefix = f"change_lane{lane}_{program}_stage{stage}"
+                select = or_tree([f"{runner}.cycle[{cycle}]" for cycle in cycles], prefix, lane_x, lane_y,
+                                 f"lane {lane} {program} cycles")
+                term = new_net(f"{prefix}_term")
                 gate("mux2", lane_x, lane_y, f"lane {lane} {program} stage",
-                     {"A0": term, "A1": f"{runner}.stage_valid[{stage}]", "S": select, "X": chosen})
-                term = chosen
-            outputs.append(term)
+                     {"A1": f"{runner}.stage_valid[{stage}]", "S": select, "X": term})
+                outputs.append(term)
+        if len(outputs) > 2:
+            half = len(outputs) // 2
+            outputs = [or_tree(outputs[:half], f"change_lane{lane}_first", lane_x, lane_y, f"lane {lane} terms"),
+                       or_tree(outputs[half:], f"change_lane{lane}_second", lane_x, lane_y, f"lane {lane} terms")]
 
         # The load drives 24 selects, so its last gate is repeated once for each eight bits,
         # each copy next to the bits that it serves.
@@ -153,14 +175,16 @@ def main():
             x, y = centre([flop_places[bit] for bit in bits])
             load = new_net(f"change_lane{lane}_load{copy}")
             if len(outputs) == 2:
-                gate("or2", x, y, f"lane {lane} load copy {copy}", {"A": outputs[0], "B": outputs[1], "X": load})
+                or_gate(outputs[0], outputs[1], load, x, y, f"lane {lane} load copy {copy}")
             else:
                 gate("buf", x, y, f"lane {lane} load copy {copy}", {"A": outputs[0], "X": load})
             for bit in bits:
                 lane_loads[(lane, bit)] = load
 
     # HOLD MULTIPLEXERS
-    # Every bit takes the old operand on A1 and its own Q on A0; the flop's D moves to the output.
+    # Every bit takes the old operand on A1 and its own Q on A0. The operand's driver moves to a
+    # net of its own, and the multiplexer drives the old D net, so that the flop keeps its pin's
+    # wiring.
     pairs = []
     for lane in range(count):
         for bit in range(plan.OPERAND_BITS):
@@ -169,11 +193,14 @@ def main():
         flop = lanes[lane][bit]
         master, pins = cells[flop]
         x, y = where(flop)
-        hold = new_net(f"change_lane{lane}_b{bit}_next")
+        driver = drivers.get(pins["D"])
+        if not driver:
+            fail(f"no cell drives the D net of {flop}")
+        operand = new_net(f"change_lane{lane}_b{bit}_operand")
         gate("mux2", x, y, f"lane {lane} b[{bit}] hold",
-             {"A0": pins["Q"], "A1": pins["D"], "S": lane_loads[(lane, bit)], "X": hold},
+             {"A0": pins["Q"], "A1": operand, "S": lane_loads[(lane, bit)], "X": pins["D"]},
              via=source_location(pins["D"]))
-        edits.append((flop, "D", hold))
+        edits.append((driver[0], driver[1], operand))
 
     # SOURCE FANOUT
     # A net that would pass the fanout limit hands its new loads to a buffer next to its driver.
@@ -182,8 +209,6 @@ def main():
         if net in nets:
             continue
         existing = len(loads[net])
-        if net in {pins["D"] for lane in lanes.values() for flop in lane.values() for pins in [cells[flop][1]]}:
-            existing -= 1
         if existing + extra <= plan.MAX_FANOUT:
             continue
         x, y = source_location(net)
@@ -194,10 +219,10 @@ def main():
         edits.append((buffer, "A", net))
         edits.append((buffer, "X", copy))
         buffered[net] = (existing, extra, copy, buffer)
-    new_loads = collections.Counter(net for inst, pin, net in edits if pin != "X")
+    new_loads = collections.Counter(net for inst, pin, net in edits if pin not in plan.OUTPUT_PINS)
     for net, extra in new_loads.items():
         if net not in nets and net not in buffered:
-            existing = len(loads[net]) - (1 if any(cells[f][1]["D"] == net for f in lanes_flops(lanes)) else 0)
+            existing = len(loads[net])
             if existing + extra > plan.MAX_FANOUT:
                 fail(f"{net} would drive {existing + extra} pins")
         elif net in nets and extra > plan.MAX_FANOUT:
