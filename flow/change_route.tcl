@@ -167,9 +167,13 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
     -output_drc $build_dir/change_drc.rpt -droute_time_limit 1200 -verbose 1
 
 # ANTENNAS
-# No diode may be added, and the repair's bridges may bring one in where they find no room, so
-# the antenna ratios are judged on the spliced layout, where a round moves the spares or joins
-# of a net that breaks them.
+# Long new wires are bridged on the layer above; no diode may be added (dont_use above). The
+# ratios are judged again on the spliced layout, where a round moves the spares or joins of a net
+# that still breaks them.
+check_antennas -report_file $build_dir/change_antenna_first.rpt
+repair_antennas sg13g2_antennanp -jumper_only
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
+    -output_drc $build_dir/change_drc.rpt -droute_time_limit 1200 -verbose 1
 check_antennas -report_file $build_dir/change_antenna.rpt
 
 # The held shapes stay behind: DEF cannot write some of them as special wiring, and only the

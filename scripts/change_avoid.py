@@ -64,9 +64,8 @@ def main():
                 if abs(point[0] / 1000 - x) + abs(point[1] / 1000 - y) < 2.5]
         if near:
             moved += near[:1]
-            avoided |= candidates
-            print(f"join of {near[0][0]} at ({near[0][1][0] / 1000:.2f}, {near[0][1][1] / 1000:.2f}) moved, and "
-                  f"{', '.join(sorted(candidates)) or 'no spare'} left out, for the violation at ({x:.2f}, {y:.2f}) on {layer}")
+            print(f"join of {near[0][0]} at ({near[0][1][0] / 1000:.2f}, {near[0][1][1] / 1000:.2f}) moved for the "
+                  f"violation at ({x:.2f}, {y:.2f}) on {layer}")
             continue
         # A tie net cut back from the spare inputs it lost: the cluster's used spares nearest the
         # violation give their inputs back.

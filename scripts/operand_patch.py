@@ -166,18 +166,20 @@ def main():
             outputs = [or_tree(outputs[:half], f"change_lane{lane}_first", lane_x, lane_y, f"lane {lane} terms"),
                        or_tree(outputs[half:], f"change_lane{lane}_second", lane_x, lane_y, f"lane {lane} terms")]
 
-        # The load drives 24 selects, so its last gate is repeated once for each eight bits,
-        # each copy next to the bits that it serves.
+        # The load drives 24 selects over the lane, so it is taken by a buffer for each eight
+        # bits, each next to the bits that it serves.
+        if len(outputs) == 2:
+            total = new_net(f"change_lane{lane}_load")
+            or_gate(outputs[0], outputs[1], total, lane_x, lane_y, f"lane {lane} load")
+        else:
+            total = outputs[0]
         order = sorted(range(plan.OPERAND_BITS), key=lambda bit: (flop_places[bit][0], flop_places[bit][1]))
         copies = math.ceil(plan.OPERAND_BITS / plan.MAX_FANOUT)
         for copy in range(copies):
             bits = order[copy * plan.MAX_FANOUT:(copy + 1) * plan.MAX_FANOUT]
             x, y = centre([flop_places[bit] for bit in bits])
             load = new_net(f"change_lane{lane}_load{copy}")
-            if len(outputs) == 2:
-                or_gate(outputs[0], outputs[1], load, x, y, f"lane {lane} load copy {copy}")
-            else:
-                gate("buf", x, y, f"lane {lane} load copy {copy}", {"A": outputs[0], "X": load})
+            gate("buf", x, y, f"lane {lane} load copy {copy}", {"A": total, "X": load})
             for bit in bits:
                 lane_loads[(lane, bit)] = load
 
