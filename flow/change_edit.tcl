@@ -12,7 +12,6 @@ proc layout_name {name} { string map {[ \\[ ] \\]} $name }
 set edits [open $::env(CHANGE_EDITS) r]
 set changed [dict create]
 set removed_pins [dict create]
-set lost_driver [dict create]
 set added_pins [dict create]
 set created 0
 set moved 0
@@ -42,7 +41,6 @@ while {[gets $edits line] >= 0} {
                 dict set changed [$old getName] 1
                 set box [$iterm getBBox]
                 dict lappend removed_pins [$old getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                if {[$iterm isOutputSignal]} { dict set lost_driver [$old getName] 1 }
                 set old_guarded [$old isDoNotTouch]
                 $old setDoNotTouch 0
                 $iterm disconnect
@@ -65,11 +63,9 @@ close $edits
 puts "change: $created nets created, $moved pins moved"
 
 # OLD WIRING
-# A net whose pins changed is routed again, but two kinds keep their wiring, cut back from each pin
-# they lost (scripts/cut_wires.py), and route only the way to their new pins: one whose wiring
-# reaches Metal5, so that the grid's layer stays as it is, and an operand net that lost its driver,
-# so that the operand B flop keeps the way to its pin. A tie net left without a load keeps no
-# wiring.
+# A net whose pins changed is routed again, but one whose wiring reaches Metal5 keeps it, so that
+# the grid's layer stays as it is: it is cut back from each pin it lost (scripts/cut_wires.py),
+# and only the way to its new pins is routed. A tie net left without a load keeps no wiring.
 proc on_metal5 {wire} {
     set itr [odb::dbWireShapeItr]
     set shape [odb::dbShape]
@@ -100,7 +96,7 @@ foreach name [lsort [dict keys $changed]] {
         incr loose
         continue
     }
-    if {$wire ne "NULL" && ([dict exists $lost_driver $name] || [on_metal5 $wire])} {
+    if {$wire ne "NULL" && [on_metal5 $wire]} {
         puts $keeping "net $name"
         foreach box [expr {[dict exists $removed_pins $name] ? [dict get $removed_pins $name] : {}}] { puts $keeping "removed $box" }
         foreach box [expr {[dict exists $added_pins $name] ? [dict get $added_pins $name] : {}}] { puts $keeping "added $box" }

@@ -184,9 +184,8 @@ def main():
                 lane_loads[(lane, bit)] = load
 
     # HOLD MULTIPLEXERS
-    # Every bit takes the old operand on A1 and its own Q on A0. The operand's driver moves to a
-    # net of its own, and the multiplexer drives the old D net, so that the flop keeps its pin's
-    # wiring.
+    # Every bit takes the old operand on A1 and its own Q on A0, next to its flop, and the flop's
+    # D moves to the multiplexer's output. The operand keeps its wiring up to the flop's side.
     pairs = []
     for lane in range(count):
         for bit in range(plan.OPERAND_BITS):
@@ -195,23 +194,20 @@ def main():
         flop = lanes[lane][bit]
         master, pins = cells[flop]
         x, y = where(flop)
-        driver = drivers.get(pins["D"])
-        if not driver:
-            fail(f"no cell drives the D net of {flop}")
-        operand = new_net(f"change_lane{lane}_b{bit}_operand")
+        hold = new_net(f"change_lane{lane}_b{bit}_next")
         gate("mux2", x, y, f"lane {lane} b[{bit}] hold",
-             {"A0": pins["Q"], "A1": operand, "S": lane_loads[(lane, bit)], "X": pins["D"]},
-             via=source_location(pins["D"]))
-        edits.append((driver[0], driver[1], operand))
+             {"A0": pins["Q"], "A1": pins["D"], "S": lane_loads[(lane, bit)], "X": hold})
+        edits.append((flop, "D", hold))
 
     # SOURCE FANOUT
-    # A net that would pass the fanout limit hands its new loads to a buffer next to its driver.
+    # A register that gains more than one load, or would pass the fanout limit, hands its new
+    # loads to a buffer next to it, so that its own net keeps its load and wiring.
     buffered = {}
     for net, extra in sorted(added.items()):
-        if net in nets:
+        if net in nets or not any(net.startswith(runner + ".") for runner in plan.RUNNERS.values()):
             continue
         existing = len(loads[net])
-        if existing + extra <= plan.MAX_FANOUT:
+        if existing + extra <= plan.MAX_FANOUT and extra < 2:
             continue
         x, y = source_location(net)
         copy = new_net(f"change_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}_copy")
