@@ -68,7 +68,7 @@ change-synth: $(CHANGE_SYNTH_DIR)/suleja_cas.v
 # (scripts/change_avoid.py) and plans again; the changed nets' wiring then goes into the edited
 # layout (scripts/splice_nets.py).
 CHANGE_FLOW = $(CHANGE_DIR)/flow
-CHANGE_ROUNDS = 10
+CHANGE_ROUNDS = 14
 
 # The spares and joins that earlier rounds gave up start the rounds, so that a build from the
 # same inputs routes clean in its first round. make change-avoided writes them from the last

@@ -15,7 +15,8 @@ CUT_LAYERS = {"Metal1", "Metal2", "Metal3"}
 ATTACH_LAYERS = {"Metal2": "vertical", "Metal3": "horizontal", "Metal4": "vertical"}
 JOIN_MARGIN = 800
 JOIN_AVOID = 2000
-GIVE_UP = 2
+GIVE_UP = 4
+METAL4_AFTER = 2
 POINT = re.compile(r"\( ([-\d*]+) ([-\d*]+) \)")
 
 
@@ -310,9 +311,11 @@ def main():
         # A net that only lost pins has nothing to join, so its cut keeps the Metal4 run above the
         # last via onto Metal4 rather than leave that via alone.
         failures = sum(1 for net, _, _ in avoided_joins if net == name)
-        mode = "metal3" if pins["added"] else "via3"
+        # A join below the via onto Metal4 that two rounds could not close moves up to Metal4,
+        # below the via onto Metal5, where the new wiring has a layer more to reach it.
+        mode = ("metal3" if failures < METAL4_AFTER else "metal4") if pins["added"] else "via3"
         if failures >= GIVE_UP:
-            # Kept wiring that two rounds could not join cleanly is given up: the net is routed
+            # Kept wiring that four rounds could not join cleanly is given up: the net is routed
             # again in full, and its wiring on Metal5 goes with it (listed for the frozen check).
             if any(s.layer in ("Metal5", "TopMetal1") or s.kind == "via" and s.name in ("Via4", "TopVia1") for s in statements):
                 released.append(name)
@@ -321,6 +324,11 @@ def main():
             entry = []
             continue
         cut, ends, ends_at_via = prune(statements, pins, name, mode)
+        if mode == "metal4" and len([end for end in ends if end[1] in ends_at_via]) != 1:
+            # A cut up to Metal4 that would leave no via or several without wiring below keeps
+            # to Metal3.
+            mode = "metal3"
+            cut, ends, ends_at_via = prune(statements, pins, name, mode)
         statistics["cut"] += len(cut)
         remaining = [s for i, s in enumerate(statements) if i not in cut]
 

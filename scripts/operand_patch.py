@@ -12,6 +12,11 @@ import operand_change as plan  # noqa: E402
 
 MASTERS = {"mux2": "sg13g2_mux2_1", "or2": "sg13g2_or2_1", "buf": "sg13g2_buf_2", "nor2": "sg13g2_nor2_1",
            "inv": "sg13g2_inv_1"}
+# A spare that serves as a buffer, with the input that takes the signal: a multiplexer with S and
+# A1 tied low passes A0, an OR2 with B tied low passes A.
+BUFFER_INPUT = {"buf": "A", "mux2": "A0", "or2": "A"}
+BUFFER_TIED = {"mux2": ("S", "A1"), "or2": ("B",)}
+BUFFER_PENALTY = 60.0
 SPARE = re.compile(r"^spare_c(\d+)_(mux2|or2|buf|nor2|inv)_(\d+)$")
 
 
@@ -54,6 +59,23 @@ class Spares:
         sx, sy, cluster = self.free[kind].pop(name)
         self.used.append((name, kind, cluster, sx, sy, abs(sx - x) + abs(sy - y), purpose))
         return name
+
+    def take_buffer(self, x, y, purpose, towards, usable):
+        # The cost weighs the register's leg twice against the rest of the way to the loads, and
+        # a gate of drive 1 as if it lay BUFFER_PENALTY um further.
+        best = None
+        for kind in BUFFER_INPUT:
+            for name, (sx, sy, _) in self.free[kind].items():
+                if kind != "buf" and not usable(name, kind):
+                    continue
+                reach = abs(sx - x) + abs(sy - y)
+                cost = 2 * reach + abs(sx - towards[0]) + abs(sy - towards[1]) + (0 if kind == "buf" else BUFFER_PENALTY)
+                if best is None or (cost, name) < best[:2]:
+                    best = (cost, name, kind)
+        if best is None:
+            fail(f"no free buffer is left for {purpose}")
+        kind = best[2]
+        return self.take(kind, x, y, purpose, allow=lambda name: name == best[1]), kind
 
 
 def main():
@@ -113,6 +135,12 @@ def main():
             if pin not in plan.OUTPUT_PINS:
                 added[net] += 1
         return name
+
+    def tied_low(name, kind):
+        pins = cells[name][1]
+        return all(drivers.get(pins.get(pin), ("", ""))[0] in tielo for pin in BUFFER_TIED[kind])
+
+    tielo = {name for name, (master, _) in cells.items() if master == "sg13g2_tielo"}
 
     def source_location(net):
         driver = drivers.get(net)
@@ -211,10 +239,14 @@ def main():
             continue
         x, y = source_location(net)
         copy = new_net(f"change_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}_copy")
-        buffer = spares.take("buf", x, y, f"fanout of {net}")
+        # The register's own output carries its wiring and the way to the buffer, so the buffer is
+        # taken near the register, on the way to the new loads: a buffer, or a multiplexer or OR2
+        # whose other inputs stay tied low, where no buffer lies near.
+        targets = [where(inst) for inst, pin, value in edits if value == net and pin not in plan.OUTPUT_PINS]
+        buffer, kind = spares.take_buffer(x, y, f"fanout of {net}", centre(targets), tied_low)
         edits[:] = [(inst, pin, copy if value == net and inst not in lanes_flops(lanes) else value)
                     for inst, pin, value in edits]
-        edits.append((buffer, "A", net))
+        edits.append((buffer, BUFFER_INPUT[kind], net))
         edits.append((buffer, "X", copy))
         buffered[net] = (existing, extra, copy, buffer)
     new_loads = collections.Counter(net for inst, pin, net in edits if pin not in plan.OUTPUT_PINS)

@@ -91,6 +91,22 @@ def min_area_patch(layer, start, end, statements):
     return [f"NEW {layer} ( {px} {py} ) RECT ( {low} -100 {high} 100 )"]
 
 
+def across_patch(layer, start, end):
+    """A link across the layer's direction, between a via of the new wiring and the join's via,
+    gets a patch over both vias' enclosures (0.105 um along the link, 0.145 um across it), so
+    that no notch is left between the two. A link of 1.2 um or more leaves none."""
+    (x1, y1), (x2, y2) = start, end
+    if abs(x1 - x2) + abs(y1 - y2) >= 2 * MIN_LINK:
+        return []
+    if VERTICAL[layer] and y1 == y2 and x1 != x2:
+        low, high = sorted((x1, x2))
+        return [f"NEW {layer} ( {low} {y1} ) RECT ( -105 -145 {high - low + 105} 145 )"]
+    if not VERTICAL[layer] and x1 == x2 and y1 != y2:
+        low, high = sorted((y1, y2))
+        return [f"NEW {layer} ( {x1} {low} ) RECT ( -145 -105 145 {high - low + 105} )"]
+    return []
+
+
 def join_links(name, wiring, joins):
     """The new wiring, with each join reaching its point on the kept wiring: a segment through that
     point ends there, and a branch that stops short of it gets a segment or two to it, so that the
@@ -137,8 +153,10 @@ def join_links(name, wiring, joins):
         px, py = min(inside, key=lambda p: (abs(p[0] - ax) + abs(p[1] - ay), p))
         if px != ax:
             links.append(f"NEW {layer} ( {px} {py} ) ( {ax} * )")
+            links += across_patch(layer, (px, py), (ax, py))
         if py != ay:
             links.append(f"NEW {layer} ( {ax} {py} ) ( * {ay} )")
+            links += across_patch(layer, (ax, py), (ax, ay))
         links += min_area_patch(layer, (px, py), (ax, ay), statements)
     text = "\n      NEW ".join(statement["text"] for statement in statements)
     return " " + text, links
