@@ -20,7 +20,17 @@ gds = "build/change/flow/final.gds"
 start = "build/flow/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.3 is a metal-only change on release 1.2's base layers; the changed nets route on Metal2 to Metal4"
+# Four nets lose a via onto Metal5 with their release 1.2 wiring, and nothing is added there:
+# - _23678_, _30377_ and _30470_, the next values of lane 1's b[10] and lane 2's b[7] and b[22],
+#   ran on Metal5 from their drivers to the operand B flops, which the change gives to a hold
+#   multiplexer next to each. Their new wiring could not join the kept wiring in the crowded rows
+#   of the flops, below the via onto Metal4 in two routing rounds or below the via onto Metal5 in
+#   two more, so they are routed again in full on Metal2 to Metal4 (build/change/flow/
+#   metal5_released.txt lists them).
+# - spare_c43_tie_14, the tie of three spare multiplexers that the change uses as hold
+#   multiplexers, keeps no load, and its wiring goes.
+except = ["_23678_", "_30377_", "_30470_", "spare_c43_tie_14"]
+reason = "release 1.3 is a metal-only change on release 1.2's base layers; the changed nets route on Metal2 to Metal4, but for three whose joins to their kept wiring could not close and give up their Metal5 wiring, and a spare tie left without a load"
 
 # The change's own targets, not the block's limits.
 [[goal]]
