@@ -440,8 +440,10 @@ report "every register within reach of a spare cluster" $problems
 
 # USED SPARES
 # A metal-only change lists the spares that it takes (scripts/operand_patch.py). Exactly those are
-# held to their new use: every input off the ties and the output driving a load. The checks below
-# then hold every other spare tied and open.
+# held to their new use: at least one input off the ties and the output driving a load. An input
+# may stay on a low tie only as the constant of a multiplexer or an OR2 (a multiplexer's A0 low
+# makes it an AND, its S and A1 low or an OR2's B low make a buffer); any other input on a tie
+# fails. The checks below then hold every other spare tied and open.
 set used {}
 if {[info exists ::env(CHECK_SPARES_USED)]} {
     set problems {}
@@ -462,17 +464,28 @@ if {[info exists ::env(CHECK_SPARES_USED)]} {
     }
     close $stream
     if {$listed != [dict size $used]} { lappend problems "the list counts $listed spares and names [dict size $used]" }
+    set held_low 0
     dict for {inst -} $used {
+        set kind [lindex [dict get $spares $inst] 1]
+        set signals 0
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {[$iterm isInputSignal]} {
                 if {$net eq "NULL"} { lappend problems "[$inst getName] $pin floats"; continue }
+                set tie ""
                 foreach driver [$net getITerms] {
                     if {[$driver isOutputSignal] && [dict exists $spares [$driver getInst]] &&
                         [lindex [dict get $spares [$driver getInst]] 1] in {tielo tiehi}} {
-                        lappend problems "[$inst getName] $pin is still on the tie [[$driver getInst] getName]"
+                        set tie [$driver getInst]
                     }
+                }
+                if {$tie eq ""} {
+                    incr signals
+                } elseif {[lindex [dict get $spares $tie] 1] eq "tielo" && $kind in {mux2 or2}} {
+                    incr held_low
+                } else {
+                    lappend problems "[$inst getName] $pin is still on the tie [$tie getName]"
                 }
             } elseif {[$iterm isOutputSignal]} {
                 if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -480,8 +493,9 @@ if {[info exists ::env(CHECK_SPARES_USED)]} {
                 }
             }
         }
+        if {$signals == 0} { lappend problems "[$inst getName] takes no signal: every input is on a tie" }
     }
-    puts "CHECK spares used: [dict size $used] of $listed listed in $::env(CHECK_SPARES_USED)"
+    puts "CHECK spares used: [dict size $used] of $listed listed in $::env(CHECK_SPARES_USED), $held_low inputs held low as constants"
     report "used spares off the ties and driving" $problems
 }
 
