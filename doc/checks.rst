@@ -456,6 +456,47 @@ differ). Both run in ``make signoff``. ``make memory-shapes`` prints the
 memories' own counts, layer by layer, by the same method, checked against a
 flattened copy.
 
+Checks of a metal-only change
+-----------------------------
+
+Release 1.3 (doc/plan.rst, Operand B holds between operations) is built
+beside release 1.2, and ``make signoff`` runs release 1.2's own checks on
+its layout (scan, reset, TopMetal2, routed floorplan, clock, views, LEF,
+netlist bench, fill timing and isolation, memories in the GDS) beside these,
+each with a broken input that must fail it:
+
+- ``make mask-xor`` compares the change's filled GDS with release 1.2's,
+  layer by layer, each merged, by XOR. Any difference on a base layer
+  (wells, implants, Activ, GatPoly, Cont, their fill) fails it; it prints
+  the layers that differ with their area, and the masks that change.
+  ``mask-xor-fault`` moves one Activ shape of a copy, which must fail it.
+- ``make change-operand-trace`` holds each lane's ``b`` to the change's
+  rule in every core cycle of a bench run in four states (mk/trace.mk);
+  ``change-operand-trace-fault`` runs it on release 1.2's RTL, which must
+  fail in the first kernel pass.
+- ``make change-equivalence-final`` proves the change's final netlist equal
+  to the patched RTL, as ``make equivalence-final`` does for release 1.2;
+  its fault copy turns a register-port gate into an OR.
+- ``make change-release-proof`` states the change's claim, its final
+  netlist against release 1.2's from reset with registers free, at every
+  output and memory pin; its fault copy is a change whose lane 0 never
+  loads ``b``. The checker ends without an answer on the claim, which is
+  listed in signoff/pending. ``make change-release-cosim`` stands in: both
+  netlists run the bench's 12 runs side by side and every output and
+  memory input pin is compared at each clock edge after reset in four
+  states; ``change-release-cosim-fault`` must find the lane 0 copy
+  different at a memory address pin. That is simulation on the bench's
+  stimulus, not a proof.
+- ``make change-floorplan-routed`` holds the change's layout to release
+  1.2's floorplan and spare plan with the used spares listed: a used spare
+  takes at least one signal and drives a load, and keeps an input on a tie
+  only as a low constant of a multiplexer (A0 for an AND, S and A1 for a
+  buffer) or an OR2 (B for a buffer); every other spare stays on its ties
+  with its output open. Its fault run has three broken copies: a floating
+  spare input, a used spare left out of the list, and an unused spare
+  added to it.
+
+
 Testbench runs and mutants
 --------------------------
 
