@@ -141,7 +141,7 @@ CHANGE_OWN_CHECKS = change-scan-check:scan_check change-scan-check-fault:scan_ch
 	change-equivalence-final:equivalence_final change-equivalence-final-fault:equivalence_final \
 	change-release-proof:release_proof change-release-proof-fault:release_proof \
 	change-release-cosim:release_cosim change-release-cosim-fault:release_cosim \
-	change-operand-trace:operand_trace change-operand-trace-fault:operand_trace \
+	change-operand-trace:operand_trace change-operand-trace-fault:operand_trace change-operand-trace-mutant:operand_trace \
 	mask-xor:mask_xor mask-xor-fault:mask_xor \
 	change-fill-timing:fill_timing change-fill-timing-fault:fill_timing \
 	change-fill-isolation:fill_isolation change-fill-isolation-fault:fill_isolation \

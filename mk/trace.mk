@@ -51,3 +51,23 @@ change-operand-trace-fault:
 		$(TRACE_FAULT_DIR)/sim.log || \
 		{ echo "change-operand-trace-fault: the run gave no failure verdict (exit $$(cat $(TRACE_FAULT_DIR)/status))"; false; }
 	@echo "change-operand-trace-fault: release 1.2 failed as it must"
+
+# The sign-off command's mutant 107 of the change: in the backward runner's load logic,
+# cycle[0] stuck at 1 in 'cycle[item.cycle] && stage_valid[item.stage]'. No port shows it, and
+# the bench passes it; the change's rule must catch it. The copy of the patched sources takes
+# the mutant in the runner module, for the backward program only.
+CHANGE_MUTANT_DIR ?= build/change/mutant_107
+.PHONY: change-operand-trace-mutant
+change-operand-trace-mutant: change-src
+	@rm -rf $(CHANGE_MUTANT_DIR) && mkdir -p $(CHANGE_MUTANT_DIR) && cp -r $(CHANGE_SRC)/rtl $(CHANGE_MUTANT_DIR)/
+	@sed -i 's/if (cycle\[item\.cycle\] && stage_valid\[item\.stage\]) begin/if ((cycle[item.cycle] || (PROGRAM == cas_schedule_pkg::PROGRAM_BACKWARD \&\& item.cycle == 0)) \&\& stage_valid[item.stage]) begin/' \
+		$(CHANGE_MUTANT_DIR)/rtl/cas_schedule_runner.sv
+	@grep -q "item.cycle == 0" $(CHANGE_MUTANT_DIR)/rtl/cas_schedule_runner.sv || \
+		{ echo "change-operand-trace-mutant: the mutant did not apply"; false; }
+	@$(call operand_trace_run,$(CHANGE_MUTANT_DIR)/trace,$(patsubst $(CHANGE_SRC)/rtl/%,$(CHANGE_MUTANT_DIR)/rtl/%,$(CHANGE_RTL_FILES)),$(CHANGE_SRC)/tb/suleja_cas_tb.sv,$(CHANGE_SRC)/tests/xtrace/operand_x_tb.sv)
+	@if $(call operand_trace_passed,$(CHANGE_MUTANT_DIR)/trace); then \
+		echo "change-operand-trace-mutant: the check passed the mutant"; false; fi
+	@grep -qE "^XTRACE FAIL: operand B in core cycle [0-9]+, lanes [01]+: load rule broken" $(CHANGE_MUTANT_DIR)/trace/sim.log || \
+		{ echo "change-operand-trace-mutant: the run gave no failure verdict (exit $$(cat $(CHANGE_MUTANT_DIR)/trace/status))"; false; }
+	@grep -q "^BENCH PASS" $(CHANGE_MUTANT_DIR)/trace/sim.log && echo "change-operand-trace-mutant: the bench passes the mutant" || true
+	@echo "change-operand-trace-mutant: the change's rule caught the mutant"
