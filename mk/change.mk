@@ -139,7 +139,7 @@ $(CHANGE_FLOW)/final.odb $(CHANGE_FLOW)/final.def $(CHANGE_FLOW)/final.v $(CHANG
 
 # FILL
 # Release 1.2's fill stays, less the Metal1 to Metal4 shapes that the changed wiring needs clear
-# (scripts/fill_patch.py); critical changed nets keep the clock nets' space, as in release 1.2.
+# (scripts/fill_patch.py); every net critical in the change keeps the clock nets' space, as in release 1.2.
 $(CHANGE_FLOW)/final.gds $(CHANGE_FLOW)/fill.gds $(CHANGE_FLOW)/fill_rects.txt &: $(CHANGE_FLOW)/final.odb \
 		$(FLOW_DIR)/fill.gds scripts/fill_patch.py scripts/fill.py scripts/fill_timing.tcl
 	@echo "layout: change fill"

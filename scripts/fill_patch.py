@@ -46,13 +46,15 @@ def main():
     if abs(layout.dbu - base.dbu) > 1e-12:
         fail("the layouts differ in database unit")
 
-    # Changed nets that are critical keep the clock nets' space from fill, as in release 1.2.
+    # Every net that is critical in the change keeps the clock nets' space from fill, as in
+    # release 1.2, whose fill kept it from the nets critical there: a net on a path that the
+    # change's logic made critical gives way as well, whether its own wiring changed or not.
     changed = {line.strip().replace("\\", "") for line in open(args.changed) if line.strip()}
     critical = set()
     for path in args.critical:
         critical |= {line.strip().replace("\\", "") for line in open(path) if line.strip()}
     critical_changed = sorted(changed & critical)
-    clocks = fill.clock_wiring(args.def_path, layout, critical_changed)
+    clocks = fill.clock_wiring(args.def_path, layout, sorted(critical))
 
     memory_cells = [inst.cell.cell_index() for inst in top.each_inst()
                     if inst.cell.name.startswith(fill.MEMORY_PREFIX)]
@@ -72,7 +74,7 @@ def main():
     out.dbu = layout.dbu
     fill_top = out.create_cell(args.top)
     rects = open(args.rects, "w")
-    lines = [f"critical changed nets: {len(critical_changed)} of {len(changed)}"]
+    lines = [f"critical nets: {len(critical)}, of them {len(critical_changed)} of the {len(changed)} changed nets"]
     for name in list(fill.PATTERNS) + ["Activ"]:
         index = base.find_layer(fill.LAYERS[name], fill.FILLER)
         if index is None:
