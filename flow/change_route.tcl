@@ -119,6 +119,36 @@ foreach net [$block getNets] {
 }
 puts "change route: $held nets held as special wiring, $boxes shapes"
 
+# CLOCK NETS
+# The tree must not get slower: a new wire on the track beside a clock wire adds to its load
+# (release 1.3's first layout put an operand net along a clock gate's output for 8.4 um, and that
+# gate's output slew rose by 3.2 ps at the slow corner). The clock gates drive their branch from a
+# cell of drive 1 and hold the tree's slowest pins, so the wiring of each net that a clock gate
+# drives keeps the next track on each side free of new wiring on Metal2 to Metal4, by an
+# obstruction of this session. A halo round every clock net left the first round with 16
+# violations after 20 minutes.
+set halo {Metal2 {480 0} Metal3 {0 420} Metal4 {480 0}}
+set halos {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![$net isSpecial]} continue
+    set gated 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} { set gated 1 }
+    }
+    if {!$gated} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {![dict exists $halo [$layer getName]]} continue
+            lassign [dict get $halo [$layer getName]] dx dy
+            lappend halos [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+        }
+    }
+}
+puts "change route: [llength $halos] wire shapes of clock gates' outputs keep a free track on each side"
+
 # Each kept net's new pins route as a net of their own, from a pin placed on the kept wiring where
 # they join it; scripts/splice_nets.py adds that wiring to the kept net's.
 set branches [open $build_dir/branch_nets.txt w]
@@ -179,6 +209,7 @@ check_antennas -report_file $build_dir/change_antenna.rpt
 # The held shapes stay behind: DEF cannot write some of them as special wiring, and only the
 # changed nets' wiring is taken from here.
 foreach term $pseudo { odb::dbBTerm_destroy $term }
+foreach obstruction $halos { odb::dbObstruction_destroy $obstruction }
 write_db $build_dir/change_route_held.odb
 foreach net [$block getNets] {
     if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
