@@ -24,8 +24,8 @@ suleja_cas_eco,exceptions,16
 suleja_cas_eco,hold_slack_ns,0.072892
 suleja_cas_eco,max_delays_ns,80.695
 suleja_cas_eco,period_ns,8.695
-suleja_cas_eco,power_mw,30.9297
-suleja_cas_eco,setup_slack_ns,0.129468
+suleja_cas_eco,power_mw,30.9303
+suleja_cas_eco,setup_slack_ns,0.108984
 suleja_cas_eco,synth_cells,37620
 suleja_cas_eco,timed_endpoints,22448
-suleja_cas_eco,wire_length_um,2.5565e+06
+suleja_cas_eco,wire_length_um,2.55644e+06
