@@ -91,6 +91,33 @@ Runs on the way
   ten vias onto Metal5 and five small Metal5 shapes, and nothing is added
   on Metal5; the change's configuration names them under ``[frozen]``
   ``except`` with that reason, and the frozen check passes.
+- **Fill.** The change first kept release 1.2's fill but round its own
+  critical changed nets, and setup with the fill was -0.043 ns at the slow
+  corner (``make change-fill-timing``): the operand paths through the hold
+  multiplexers are now the critical ones, and release 1.2's fill, drawn
+  when they had more than 1.0 ns of slack, lay close to their unchanged
+  nets. Every net critical in the change (806 on paths under 1.0 ns) now
+  keeps the clock nets' space from the fill, as release 1.2's critical nets
+  did, and setup with the fill is +0.037 ns, for 2,010 um2 more of Metal2
+  fill removed.
+- **Clock tree.** The change's clock check (``make change-clock-check``)
+  holds the slowest tree pin of each corner and mode to release 1.2's, read
+  to 0.1 ps from the lists of every tree pin's slew (with the fill). The
+  layout of commit ``048b2d5`` gave 0.1496 ns at ``clkbuf_0__00433_/A``
+  against 0.1465 ns at the slow corner: the operand net
+  ``change_lane0_b15_next`` ran on Metal2 on the track beside the clock
+  gate output ``_00433_`` for 8.4 um, and that net's load rose from 4.54
+  to 5.06 fF. In the scratch routing session, the wiring of every net that
+  a clock gate drives now keeps the next track on each side free (an
+  obstruction of 0.48 um on Metal2 and Metal4, 0.42 um on Metal3; 330
+  shapes), and the change routes clean in its first round (commit
+  ``f159b68``). The slowest pin is then 0.1466 ns, still 0.1 ps over
+  release 1.2's: ``_00433_`` is back to 4.56 fF, but the gate's input leaf
+  net ``clknet_leaf_5_core_clk`` carries 56.99 fF against 56.41 fF, from new
+  wiring beside it. This is open (signoff/pending): the next layout extends
+  the free track to the nets that clock gates take as their clock. A free
+  track beside every clock net's wiring (21,701 shapes) left the first
+  round with 16 violations after 20 minutes and was stopped.
 - **Floorplan check of a change.** Release 1.2's routed floorplan check
   held every input of a used spare off the ties, which a multiplexer used
   as an AND (A0 low) or as a buffer cannot meet: 39 problems. A used spare
@@ -105,7 +132,11 @@ The build
 from the committed lists (34 spares left out, 36 joins moved), in about 6
 minutes, and gave the DEF ``086c7d08``, the final netlist ``6d833e77`` and
 the filled GDS ``e96adb21``, the same as the six-round build that wrote the
-lists.
+lists. The fill of commit ``048b2d5`` (above) gives the GDS ``b93d92b1``
+from the same DEF, and the clock nets' free track of commit ``f159b68``
+the DEF ``5783454f`` and the GDS ``edc0d17d``, with the same final netlist
+(``6d833e77``), again clean in the first round. The figures below are of
+that layout unless a line says otherwise.
 
 Spares used
 ~~~~~~~~~~~
@@ -159,23 +190,23 @@ Masks
 ~~~~~
 
 ``make mask-xor`` (release 1.2's filled GDS against the change's, merged
-per layer, 40 layers, 244 s)::
+per layer, 40 layers, 338 s)::
 
     CHANGED MASKS
-      Metal1 (metal): 163.0186 um2
-      Metal2 (metal): 8220.2589 um2
-      Metal3 (metal): 11749.4275 um2
-      Metal4 (metal): 7615.3274 um2
+      Metal1 (metal): 282.8980 um2
+      Metal2 (metal): 10247.4658 um2
+      Metal3 (metal): 14432.1635 um2
+      Metal4 (metal): 14842.7073 um2
       Metal5 (metal): 46.1070 um2
-      Via1 (metal): 28.1838 um2
-      Via2 (metal): 102.8907 um2
-      Via3 (metal): 39.9247 um2
+      Via1 (metal): 28.4913 um2
+      Via2 (metal): 102.3226 um2
+      Via3 (metal): 39.6302 um2
       Via4 (metal): 0.3610 um2
     PASS mask xor: no base layer differs, metal masks that change: Metal1,
     Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
 
-Metal1 changes where new wiring reaches the spares' pins (23 um2 drawn) and
-140 fill squares give way; Metal5 and Via4 by the four nets above, which
+Metal1 changes where new wiring reaches the spares' pins (24 um2 drawn) and
+259 fill squares give way; Metal5 and Via4 by the four nets above, which
 held ten vias onto Metal5 in release 1.2 (2, 2, 4 and 2) and five merged
 Metal5 shapes of 46 um2.
 TopVia1, TopMetal1 and TopMetal2 and every base layer (wells, implants,
@@ -197,19 +228,19 @@ outline, and the lowest and highest 800 um window):
      - kit's limits
    * - Metal1
      - 38.40% (37.60 to 38.65)
-     - 38.40% (37.59 to 38.65)
+     - 38.39% (37.59 to 38.65)
      - 35 to 60% (windows 25 to 75)
    * - Metal2
      - 35.95% (27.75 to 37.71)
-     - 35.81% (27.56 to 37.71)
+     - 35.71% (27.36 to 37.71)
      - 35 to 60% (windows 25 to 75)
    * - Metal3
      - 37.76% (30.14 to 39.44)
-     - 37.74% (30.09 to 39.44)
+     - 37.62% (29.75 to 39.44)
      - 35 to 60% (windows 25 to 75)
    * - Metal4
      - 41.32% (33.13 to 44.99)
-     - 41.13% (32.86 to 44.99)
+     - 40.79% (32.08 to 44.99)
      - 35 to 60% (windows 25 to 75)
    * - Metal5
      - 48.98% (36.87 to 58.25)
@@ -218,16 +249,17 @@ outline, and the lowest and highest 800 um window):
 
 Activ, GatPoly and TopMetal1 are unchanged. Every layer stays within the
 kit's limits (TopMetal2's chip-wide minimum apart), but the margins are not
-all release 1.2's: Metal2 keeps 0.81 points over its minimum (0.95 in
-release 1.2) and its lowest window 2.56 points (2.75), since the fill gives
-way to the new wiring and is not redrawn where wiring left. This is open.
+all release 1.2's: Metal2 keeps 0.71 points over its minimum (0.95 in
+release 1.2) and its lowest window 2.36 points (2.75), since the fill gives
+way to the new wiring and to the nets that the change made critical, and is
+not redrawn where wiring left. This is open.
 
 Port arcs
 ~~~~~~~~~
 
-``make views-compare``: of 706 arcs in each functional model and 711 in
-each shift model, these moved by 1 ps or more (slow corner; typical and
-fast in brackets):
+``make views-compare``, on the layout of commit ``8d4275d``: of 706 arcs
+in each functional model and 711 in each shift model, these moved by 1 ps
+or more (slow corner; typical and fast in brackets):
 
 - ``scan_out[3]`` clock-to-output +213 ps (+120, +70): the last flop of
   chain 3 is ``u_smoother.u_runner.cycle[5]``, whose output now also
@@ -277,3 +309,147 @@ Each takes about 5 s. The sign-off bench stays black-box, since the sign-off
 command runs it on flattened RTL and on netlists; the patched unit benches
 (``eco/20_operand_b_bench.patch``) connect the new load ports and check the
 hold there.
+
+Picture
+-------
+
+``runs/change.png`` (``make change-final``, from the DEF above): the changed
+nets alone with their whole wiring, kept and new, on Metal2 to Metal5, and
+each used spare as a box 4 um larger all round. The change lies in the
+logic east and south-east of the memories; the densest groups of boxes are
+the hold multiplexers and load gates in clusters 34, 41 and 43 beside the
+three lanes' operand B registers, and the long runs are the load terms'
+wiring from both runners.
+
+.. image:: change.png
+   :width: 500
+
+Sign-off of the change
+----------------------
+
+``signoff run signoff/suleja_cas_eco.toml --record -j 10`` in the working
+folder on the layout of commit ``f159b68`` (DEF ``5783454f``, GDS
+``edc0d17d``), beside the change's own checks, renewed the change's rows
+of runs/signoff.csv (2,212 s)::
+
+    PASS  lock, design, size, placement, bench (16 of 16), structure, antenna,
+          grid, parasitics, crossings, electrical (19 of 19), slack (39 of 39),
+          corners, macros, coverage, clocks, constrained, exceptions, sdc,
+          frozen (11 of 11), gatesim (24 of 24), power, routing, mutants, ir,
+          lvs (12 of 12), rtl, goals (6 of 6)
+    OPEN  equiv        5 of 6 items passed, 1546 s   [tool: row, below]
+    PASS  rtl          7 of 7 items passed, 2191 s
+            note: not a full proof: 274 of 15959 compare points rest on 20000 random cycles
+    OPEN  drc          3 of 4 items passed, 2212 s
+            fail rule/TM2.c ... [open: tool: ...]
+    PASS  goals        6 of 6 items passed (cells_added, cells_removed, cells_moved,
+          cells_resized all 0; nets_rerouted = 423, with no bound)
+    figures: synth_cells=37620 wire_length_um=2.5564e+06 power_mw=30.93
+      setup_slack_ns=0.10898 hold_slack_ns=0.072892 ...
+    SIGNOFF OPEN suleja_cas_eco (not signed off): 28 passed; open: equiv, drc;
+      not applicable: rebuilt, levels, faults, record
+
+An earlier whole run with --record on the layout of commit ``8d4275d``,
+before the equiv row was listed, ended in SIGNOFF FAIL on equiv with the
+same 27 registers, setup +0.129 ns and every other group as above.
+
+Coverage was 97.8% of lines and 93.5% of branches; mutants 29 of 30 (all)
+and 17 of 20 (control, 3 more proved equivalent), with survivor 107 in the
+new load logic beside release 1.2's three. ``make
+change-operand-trace-mutant`` plants survivor 107 in a copy of the patched
+RTL, and the change's rule fails it in core cycle 6032 in lane 0, where no
+port shows it.
+
+**equiv.** The 27 undecided registers are lane 2's products. The change's
+final netlist keeps release 1.2's gates for the multipliers, and files.synth
+is the patched RTL resynthesized, whose multiplier cones differ from release
+1.2's (one product bit's cone has 784 gates in release 1.2's netlist of
+lane 2 and 821 in the resynthesis; lanes 0 and 1 differ less and are
+decided). The check's last SAT pass gives up at its conflict limit, and a
+second run with those registers listed under ``[[retimed]]`` ended the
+same. The row stands in signoff/pending as ``tool:``, with ``make
+change-equivalence-final`` (the final netlist proved equal to the patched
+RTL at every output and memory pin from reset) standing in.
+
+**rtl.** The points resting on random runs did not fall from 245: 274 here,
+where a run of release 1.2's configuration in the same session left 284, so
+the count moves between runs with the check's own time-outs under load.
+They are the multipliers', reciprocal's, detector's, rotator's and
+interpolator's products in both releases; no operand B register is among
+them in either. The change concerns what those registers hold in cycles no
+port reads, which the rtl check compares and decides.
+
+Before and after
+----------------
+
+Release 1.2 from its release run (runs/24_release.rst); release 1.3 from
+the layout of commit ``f159b68`` as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup, func slow (sign-off; with fill)
+     - +0.974 ns (+0.862)
+     - +0.109 ns (+0.038)
+   * - hold, fast (sign-off; with fill)
+     - +0.073 ns (+0.085)
+     - +0.073 ns (+0.085)
+   * - clock, slow with fill: insertion, skew, slowest tree pin
+     - 1.666, 0.257, 0.1465 ns
+     - 1.666, 0.257, 0.1466 ns
+   * - Metal2 density, global (lowest window)
+     - 35.95% (27.75%)
+     - 35.71% (27.36%)
+   * - power, typical, sign-off workload
+     - 30.75 mW
+     - 30.93 mW
+   * - wire length
+     - 2,514,470 um
+     - 2,556,440 um
+
+Own checks on the final layout
+------------------------------
+
+Run on the layout of ``f159b68`` in the working folder: ``make
+change-fill-timing`` PASS (table below), ``make change-floorplan-routed``
+PASS (164 used spares, 39 inputs held low as constants), ``make mask-xor``
+PASS, ``make change-density`` (every layer within the kit's limits but
+TopMetal2), and ``make change-clock-check`` FAIL by 0.1 ps at the slow
+corner (listed in signoff/pending)::
+
+    corner  mode     setup ns  with fill   change   hold ns  with fill   change
+    slow    func        0.109      0.038   -0.071     0.254      0.256    0.002
+    slow    shift       8.283      8.119   -0.164     0.254      0.256    0.002
+    typ     func        2.353      2.322   -0.031     0.150      0.152    0.001
+    typ     shift      11.170     11.072   -0.098     0.150      0.152    0.001
+    fast    func        2.913      2.895   -0.017     0.073      0.085    0.012
+    fast    shift      12.860     12.792   -0.068     0.073      0.085    0.012
+    fill-timing: PASS
+
+``make change-equivalence-final`` proved the final netlist (``6d833e77``,
+the same bytes on the layouts of ``8d4275d`` and ``f159b68``) equal to the
+patched RTL at 02:50 on this machine; a second run at 05:06, beside the
+whole sign-off run and the clock checks, ended without an answer when its budget
+ran out (196 points). The full own-check set of ``make signoff`` ran once, on the
+layout of ``8d4275d`` (``make signoff-change-checks``): scan, reset,
+TopMetal2, routed floorplan, views, LEF, netlist bench, equivalence,
+release proof fault, co-simulation, operand trace, mask check, fill
+isolation and memories in the GDS passed with their fault runs; the release
+proof was OPEN (listed); the clock check and its fault run failed there
+only for want of release 1.2's own clock run, which ``make signoff`` makes
+first; and the fill timing failed (-0.043 ns with the fill), which commit
+``048b2d5`` mended. It has not run as a whole on the layout of
+``f159b68``.
+
+Not run
+-------
+
+- The release runs of release 1.3 from two fresh clones. Two were started
+  at ``048b2d5`` and stopped when the clock check failed; none has been
+  made on ``f159b68``.
+- The kit's extra DRC rules on the change's GDS: started twice and stopped
+  each time the GDS changed.
+- ``make views-compare`` on the layout of ``f159b68``.

@@ -257,8 +257,19 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0 after detailed route
      - 0 markers (main deck, filler rules); density: TM2.c (chip); extra rules 0
      - 1,222,744
+   * - 25_change (1.3, metal-only change on 1.2's base layers)
+     - 37,620 resynthesized; 164 spares used in layout, no cell added
+     - whole sign-off of the change with --record: SIGNOFF OPEN, every group passes but drc (TM2.c, tool:) and equiv (lane 2's products undecided, tool:); frozen 11 of 11
+     - +0.109 (+0.038 with fill)
+     - 0
+     - +0.073 (+0.085 with fill)
+     - 0 after the changed nets' route
+     - 0 markers (main deck, filler rules); density: TM2.c (chip)
+     - 1,222,744
 
-The pictures of the current run are ``spares.png`` (the spare cells of the
+``change.png`` shows release 1.3's changed nets alone, their whole wiring
+on Metal2 to Metal5, and each spare that the change uses as a box 4 um
+larger all round (the darker squares), made by ``make change-final``. The pictures of the current run are ``spares.png`` (the spare cells of the
 release 1.2 layout, each drawn 4 um larger, made by ``make final``),
 ``fill.png`` and ``fill_zoom.png`` (the
 filled layout of run 17, made by ``make fill-pictures``), ``route.png`` (the
