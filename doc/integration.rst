@@ -630,8 +630,11 @@ power grid are release 1.2's.
   flop, ``u_smoother.u_runner.cycle[5]``, drives one more load, and
   ``scan_out[4]``'s by 35 ps; ``scan_in[6]`` moves by under 4 ps, and
   ``sym_out_data[22]`` and ``sym_out_valid`` by 1 ps. Every other arc moved
-  by less than 1 ps. A chip timed with release 1.2's views re-times the
-  scan outputs with release 1.3's.
+  by less than 1 ps. These figures are of the layout of commit ``8d4275d``;
+  the layout of ``f159b68`` moves a few changed nets off the tracks beside
+  the clock gates' outputs, and its arcs have not been compared yet. A chip
+  timed with release 1.2's views re-times the scan outputs with release
+  1.3's.
 - **Sign-off.** The change has its own configuration,
   ``signoff/suleja_cas_eco.toml``, held to the same locked limits, with a
   ``[frozen]`` table against release 1.2's routed database and the

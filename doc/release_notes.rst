@@ -3,9 +3,68 @@ Release notes
 
 Suleja-CAS has five releases, each a commit of main that was cloned into a
 fresh folder with an empty build/ and taken through ``make signoff``. The
-chip team takes release 1.2. Only a SIGNOFF PASS of the sign-off command
+chip team takes release 1.2. Release 1.3, release 1.2's base layers with
+new metal masks, is built and checked in the working folder but has had no
+release runs yet. Only a SIGNOFF PASS of the sign-off command
 is signed off, and the last one, with the release bars, is release 1.0.1's.
 The closed and open items of all releases are listed at the end.
+
+
+Release 1.3 (built, not yet released)
+-------------------------------------
+
+Release 1.3 is release 1.2's base layers with new metal masks, Metal1 to
+Metal5 and Via1 to Via4; its layout is that of commit ``f159b68``. Each multiplier lane's
+operand B register now loads only for an operation of a symbol and holds
+otherwise (doc/plan.rst, Operand B holds between operations), a change
+made as a chip team makes one after tape-out: a patch to a copy of the
+frozen RTL, resynthesized with the same script, and in the layout on 164
+spare cells by their pins and new wiring alone (runs/25_change.rst). No
+cell is added, removed, moved or resized; the clock tree, the scan chains,
+the pins, the grid and the top routing stay. Release 1.2 is still built and
+signed off from the same commit, and its files do not change.
+
+Two fresh-clone runs of ``make signoff`` were started at commit
+``048b2d5`` and stopped, since the change's clock check had found the
+tree's slowest pin at 0.1496 ns against release 1.2's 0.1465 ns: an operand
+net ran on the track beside a clock gate's output. The layout of
+``f159b68`` keeps new wiring a track away from every clock gate's
+output, and its figures come from the working folder
+(runs/25_change.rst). The release runs are still to be made. The change's
+configuration ends in SIGNOFF OPEN on two ``tool:`` rows, TopMetal2's
+chip-wide minimum and the equivalence check of lane 2's products, so it
+would not meet the release bar of TopMetal2's row alone.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **The change.** ``eco/10_operand_b_load.patch`` adds each runner's
+  ``operand_load`` (a select in its cycle with its operation's stage
+  valid) and the lanes' hold; ``eco/20_operand_b_bench.patch`` carries the
+  unit benches and the trace top. The reference model's outputs do not
+  change, since no output sees the operand in the cycles it now holds.
+- **Layout.** ``make change-final`` maps the change onto spares
+  (``scripts/operand_patch.py``), moves pins, cuts the changed nets' kept
+  wiring back from the pins they lost, routes only the changed nets on
+  Metal2 to Metal4 round every other net held as it is, splices the wiring
+  in and checks it, in rounds that give up spares or move joins where
+  violations stay; the committed lists of those make a build route clean in
+  its first round. Three operand nets and one spare tie give up their
+  Metal5 wiring (ten vias onto Metal5), named with the reason in the
+  ``[frozen]`` table. Release 1.2's fill stays, less the shapes that the
+  new wiring and the change's critical nets need clear.
+- **Timing.** Setup slack falls from +0.974 to +0.109 ns (+0.038 ns with
+  the fill), since the operand paths now pass a hold multiplexer; hold
+  stays +0.073 ns. Power is 30.93 mW against 30.75 mW. The clock tree's
+  slowest pin is 0.1 ps slower than release 1.2's (open).
+- **Checks.** The change's configuration, its rule as a check with a fault
+  run and a mutant run, the mask check, the final netlist proof against
+  the patched RTL, the release proof with its co-simulation stand-in, and
+  release 1.2's own checks on the change's layout (doc/checks.rst, Checks
+  of a metal-only change).
+- **Hand-off.** The change's views in ``build/change/views``, with the
+  spare map marking the used spares, and the port arcs that moved
+  (doc/integration.rst, Release 1.3).
 
 
 Release 1.2
@@ -467,13 +526,28 @@ Open items and known weaknesses
   many times over, and the sign-off command's LVS step outgrew the machine
   on it (runs/19_release.rst, corrected by runs/20_lvs_memory.rst). Release
   1.1.1 replaces it.
-- The spares have not been used in a change. Their sizing for the operand
-  select change rests on a count from the netlist
-  (``scripts/operand_change.py``), and they are 2.27% of the logic's cells
-  against an aim of 1.5 to 2%, the 0.71% sized for that change on top of
-  the clusters' own 1.56%. The floorplan check holds them on the placed
-  design, and ``make check-floorplan-routed``, added after the release
-  commit, on the routed layout (runs/23_spares.rst).
+- Release 1.3's equivalence check (the change's final netlist against its
+  resynthesized netlist) leaves the 27 product registers of multiplier
+  lane 2 undecided and fails: the final netlist keeps release 1.2's gates
+  for that multiplier while the resynthesis builds the product another
+  way. It is a ``tool:`` row of signoff/pending; ``make
+  change-equivalence-final`` proves the final netlist equal to the patched
+  RTL at every output and memory pin, and the rtl check passes.
+- The claim that no port sees release 1.3's change, the change's final
+  netlist against release 1.2's from reset, ends without an answer in the
+  equivalence checker; the co-simulation of both netlists on the bench's 12
+  runs stands in, which is simulation, not a proof.
+- Release 1.3 keeps less margin than release 1.2: setup +0.109 ns
+  (+0.038 ns with the fill) against +0.974 ns, Metal2 density 35.71% over
+  the outline (0.71 points over the minimum, 0.95 in release 1.2) and its
+  lowest window 27.36% (27.75%). Three operand nets and a spare tie change
+  Metal5 and Via4 where release 1.2 routed them there, and
+  ``scan_out[3]``'s clock-to-output grows by 213 ps at the slow corner.
+- The spares' sizing: release 1.3 used 164 of the 947, in 18 clusters,
+  against 105 gates counted for the change, since the load is built as the
+  RTL's own function for every register state and runner registers take
+  buffers. They are 2.27% of the logic's cells against an aim of 1.5 to
+  2%, the 0.71% sized for that change on top of the clusters' own 1.56%.
 - The sign-off command runs under a 40 GB address-space limit in ``make
   signoff``, and a step that needs more fails its check as an error instead
   of stopping the run. That was seen on probes under 20 GB, not on a whole

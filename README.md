@@ -16,24 +16,47 @@ drawn enlarged.
 
 ## Release
 
-The chip team takes release 1.2 (commit `7f9c341`), the filled macro with spare cells in its base
-layers for a metal-only change (doc/floorplan.rst, Spare cells; doc/integration.rst, Metal-only
-changes). Two whole runs of `make signoff` with `signoff 1.6d`, each from a fresh clone, ended in
-**SIGNOFF OPEN** with one open item, TopMetal2's chip-wide minimum density, and built the same
-netlist, DEF and GDS; two more clones repeated it (runs/24_release.rst). Every other check of
-the sign-off command passed, and every own check passed. Only SIGNOFF PASS is signed off, so
-release 1.2 is not signed off. The last SIGNOFF PASS, with the release bars, is release 1.0.1
-(commit `11f0696`, runs/16_release.rst), which draws no fill and is below the kit's density
-minimum on most layers.
+The chip team takes **release 1.2** (commit `7f9c341`): two whole runs of `make signoff` with
+`signoff 1.6d`, each from a fresh clone, ended in **SIGNOFF OPEN** with one open item,
+TopMetal2's chip-wide minimum density, and built the same netlist, DEF and GDS
+(runs/24_release.rst).
 
-Closed in release 1.2:
+**Release 1.3 is built but not yet released.** It is release 1.2's base layers with new metal
+masks, Metal1 to Metal5 and Via1 to Via4: a metal-only change on 164 of release 1.2's 947 spare
+cells, after which each multiplier lane's operand B register loads only for an operation of a
+symbol and holds otherwise (doc/plan.rst, Operand B holds between operations; doc/integration.rst,
+Metal-only changes). No cell is added, removed, moved or resized, and every base layer, TopVia1,
+TopMetal1 and TopMetal2 are release 1.2's, as the mask check shows (runs/25_change.rst). The RTL
+change is a patch under eco/; rtl/ keeps its frozen content, and `make signoff` builds and signs
+off release 1.2 as before, then the change. Its figures below come from the working build of
+commit `f159b68`, not from release runs: the two fresh-clone runs were started at `048b2d5`
+and stopped when the change's clock check found the tree's slowest pin 3.1 ps slower than release
+1.2's, which `f159b68`'s layout mends, and they have not been made again. The change's
+configuration ends in SIGNOFF OPEN on two `tool:` rows, TopMetal2's minimum and the equivalence
+check of lane 2's products (Open items), not on TopMetal2's alone.
 
-- spare cells for a metal-only change, 54 clusters held by the floorplan check, sized for twice
-  the next planned change, on the clock tree and the scan chains, with a spare map in the views;
-- the layout closed again round them, with more setup margin (+0.97 ns) and Metal2 and Metal3
-  density at or above release 1.1.1's (runs/23_spares.rst);
-- the memory copies in the GDS of releases 1.0 to 1.1 drew exactly the kit's geometry, shown by a
-  per-layer XOR (runs/22_memory_xor.rst); `make memory-xor` holds the current GDS to it.
+Only SIGNOFF PASS is signed off, so neither release is signed off in that sense. The last SIGNOFF
+PASS, with the release bars, is release 1.0.1 (commit `11f0696`, runs/16_release.rst), which
+draws no fill and is below the kit's density minimum on most layers.
+
+Done for release 1.3, in the working build:
+
+- the operand B change, in the RTL by patch and in the layout on spares alone, with its own
+  sign-off configuration (`signoff/suleja_cas_eco.toml`: the same locked limits, a `[frozen]`
+  table against release 1.2's routed database, and the change's targets), which passes every
+  group but `drc` (TopMetal2, as for release 1.2) and `equiv` (see the open items);
+- the change's own rule as a check that fails on the frozen RTL in the first kernel pass and
+  passes on the patched RTL, and catches the one surviving mutant of the new load logic
+  (`make change-operand-trace`, `change-operand-trace-fault`, `change-operand-trace-mutant`);
+- the change's final netlist proved equal to the patched RTL at every output and memory pin from
+  reset (`make change-equivalence-final`);
+- a per-layer XOR of the two releases' GDS (`make mask-xor`): no base layer differs, and it lists
+  the masks that change; the views, spare map with the used spares marked, and the port arcs
+  that moved (`make views`, `make views-compare`).
+
+Closed in release 1.2: spare cells for a metal-only change in 54 clusters, the layout closed
+again round them (+0.97 ns of setup), and the memory copies in the GDS shown equal to the kit's
+(runs/23_spares.rst, runs/22_memory_xor.rst).
 
 What each release changed, its runs and the full lists of closed and open items are in the
 release notes (doc/release_notes.rst).
@@ -74,34 +97,87 @@ freeze at `b8a7615`.
 | no control output unknown after reset | none | pass, RTL and final netlist | `make reset-check` |
 | TopMetal2 empty | empty | pass, DEF, GDS, memories and LEF | `make topmetal2-check`, `make lef-check` |
 
+## Targets of release 1.3
+
+From the working build of commit `f159b68` (runs/25_change.rst), not from release runs: the
+change's whole sign-off run with --record (`signoff run signoff/suleja_cas_eco.toml`, `signoff
+1.6d`) and its own checks, run one by one. Release 1.2's figures are in the table above.
+
+| target | the change's aim | release 1.3 | release 1.2 | source |
+|---|---|---|---|---|
+| cells added, removed, moved, resized | 0 (the change's goals) | 0, 0, 0, 0; frozen 11 of 11 (base layers, placement, clock tree, pins, pin order, outline, ports; Metal5, TopVia1, TopMetal1 but four named nets) | - | `signoff` goals, frozen |
+| nets rerouted | recorded | 423 | - | `signoff` goals |
+| spares used | within the spares | 164 of 947 (99 MUX2, 43 OR2, 18 BUF, 2 NOR2, 2 INV) in 18 clusters | 0 | runs/25_change.rst |
+| masks that change | metal only | Metal1 to Metal5, Via1 to Via4; no base layer, TopVia1, TopMetal1 or TopMetal2 | - | `make mask-xor` |
+| the change's rule on operand B | every core cycle | pass on the patched RTL; fails on the frozen RTL in core cycle 877 and on mutant 107 in core cycle 6032 | fails | `make change-operand-trace` and its fault and mutant runs |
+| bit-exact to the model | every symbol | 16 of 16 bench items, 24 of 24 gate-level | same | `signoff` bench, gatesim |
+| coverage, mutants | 90%; 85% and 70% | 97.8% lines, 93.5% branches; 29 of 30, 17 of 20 (4 survivors, the fourth caught by the rule) | 97.3, 92.3; 29 of 30, 18 of 20 | `signoff` coverage, mutants |
+| equivalence | proved | final netlist proved equal to the patched RTL at every output and memory pin; `equiv` against files.synth open on lane 2's 27 products (`tool:`); rtl passes, 274 points on random runs | proved | `make change-equivalence-final`; `signoff` equiv, rtl |
+| setup, every mode and corner | 0 ns | +0.109 ns (func, slow); with fill +0.038 ns | +0.974 (+0.862) | `signoff` slack; `make change-fill-timing` |
+| hold, every mode and corner | 0 ns | +0.073 ns (fast); with fill +0.085 ns | +0.073 (+0.085) | `signoff` slack; `make change-fill-timing` |
+| clock tree, with fill | release 1.2's tree no slower | insertion 1.666 ns and skew 0.257 ns (slow) as release 1.2; slowest tree pin 0.1466 ns against 0.1465 (open) | 0.1465 ns | `make change-clock-check` |
+| density | the kit's rules, release 1.2's margins | every layer within the kit's limits but TopMetal2's chip-wide minimum; Metal2 35.71%, lowest window 27.36% (release 1.2 35.95%, lowest window 27.75%) | as in the table above | `make change-density` |
+| power | beside release 1.2's | 30.93 mW (typical, the sign-off workload) | 30.75 mW | `signoff` power |
+| DRC, LVS, antennas, IR drop | clean | DRC: 0 markers of the main deck with the fill, TM2.c open as for release 1.2 (`tool:`); LVS 12 of 12; antennas and IR drop pass | clean but TM2.c | `signoff` drc, lvs, antenna, ir |
+| port arcs moved | listed | `scan_out[3]` +213 ps (slow), `scan_out[4]` +35 ps, `scan_in[6]` under 4 ps, two `sym_out` arcs 1 ps, the rest under 1 ps (layout of `8d4275d`) | - | `make views-compare` |
+
 ## Open items
 
-These stand outside the sign-off command's verdict, except the first, which is its one open row.
+These stand outside the sign-off command's verdicts, except the first, which is the one open row
+of both configurations, and release 1.3's equivalence check, the change's second.
 
 - **TopMetal2 density.** TopMetal2 is empty in the macro by the hand-off sheet, so the kit's
   deck fails the block on TopMetal2's global minimum of 25% (TM2.c), a rule of the whole chip.
-  It is the one row of signoff/pending (`tool:`), with `make topmetal2-check` standing in, and
-  the chip fills TopMetal2 over the row (doc/integration.rst, Fill and density).
+  It is a `tool:` row of signoff/pending for each release, with `make topmetal2-check` and
+  `make change-topmetal2-check` standing in, and the chip fills TopMetal2 over the row
+  (doc/integration.rst, Fill and density). Tried again with `signoff 1.6d` in this release's runs:
+  the same single item fails.
 - **Fill outside sign-off's extraction.** The fill is drawn into the GDS alone, so sign-off's
   timing, power and IR drop do not see it. `make fill-timing` and `make fill-power` count it,
   and the IR drop with the fill is scaled from the power, not run (doc/integration.rst).
 - **Wire corners.** The sign-off timing, the clock check and the views scale one nominal
   extraction's capacitance by 1.12 and 0.88, since the PDK has no reference extraction rules per
   corner (doc/checks.rst).
-- **The rtl check.** It rests on random simulation for 245 of its 15,959 compare points, and its
-  verdict did not repeat in one clean rerun of release 1.0 (runs/15_rtl_check.rst).
-  `make equivalence-final` proves every output and memory pin equal to the RTL from reset.
+- **The rtl check.** It rests on random simulation for 245 of its 15,959 compare points in release
+  1.2's release run, and for 274 in release 1.3's recorded run, where release 1.2's own run in the
+  same session left 284: the count moves from run to run. In neither release is an operand B
+  register among them. Its verdict did not repeat in one clean rerun of release 1.0
+  (runs/15_rtl_check.rst). `make equivalence-final` and `make change-equivalence-final` prove
+  every output and memory pin equal to the RTL, and the patched RTL, from reset.
 - **Three surviving mutants.** No port sequence that the specification allows tells them from the
   design. A bounded proof of the third did not finish, so the argument rests on reasoning and
-  port traces (doc/checks.rst).
+  port traces (doc/checks.rst). On the patched RTL a fourth survives, in the new load logic
+  (mutant 107); no port shows it, and the change's own rule catches it
+  (`make change-operand-trace-mutant`).
 - **The kit's extra DRC rules** run outside sign-off, since sign-off's release bars leave them
   out above 10,000 cells. They found no error on release 1.2's GDS in 3,310 s on two threads
   (runs/24_release.rst), and a later layout is checked by them only if that run is repeated.
-- **The spares are unused so far.** No metal-only change has been made with them. Their sizing
-  for the operand select change rests on a count from the netlist (`scripts/operand_change.py`),
-  and they are 2.27% of the logic's cells against an aim of 1.5 to 2%: the clusters' own mix is
-  1.56%, and the 0.71% sized for that change comes on top. The floorplan check holds them on the
-  placed and, since the release commit, on the routed layout (runs/23_spares.rst).
+- **Release 1.3's equivalence check.** The sign-off command's `equiv` compares the change's final
+  netlist with its resynthesized netlist and leaves the 27 product registers of multiplier lane 2
+  undecided, which fails it: the final netlist keeps release 1.2's gates for that multiplier, as a
+  metal-only change must, and the resynthesis builds the same product another way. It is the
+  change's second `tool:` row of signoff/pending; `make change-equivalence-final` proves the
+  final netlist equal to the patched RTL at every output and memory pin from reset, and the rtl
+  check passes. So the change's runs end in SIGNOFF OPEN on two rows, not on TopMetal2 alone.
+- **The change's claim that no port sees it.** The proof of the change's final netlist against
+  release 1.2's, from reset with registers free, ends without an answer in the equivalence
+  checker (signoff/pending). `make change-release-cosim` stands in: both netlists on the bench's 12
+  runs, every output and memory input pin compared at each clock edge. That is simulation on the
+  bench's stimulus, not a proof.
+- **Release 1.3's margins.** Setup is +0.109 ns (+0.038 ns with the fill) against release 1.2's
+  +0.974 ns, since the operand paths pass a hold multiplexer; Metal2 density is 35.71% (lowest
+  window 27.36%) against 35.95% (27.75%); `scan_out[3]`'s clock-to-output grows by 213 ps at the
+  slow corner. Three operand nets and a spare tie give up ten vias onto Metal5 and 46 um2 of
+  Metal5, named in the change's `[frozen]` table (runs/25_change.rst).
+- **Release 1.3's clock tree.** Its slowest tree pin at the slow corner, with the fill, is
+  0.1466 ns against release 1.2's 0.1465 ns on the same pin (`clkbuf_0__00433_/A`), since new
+  wiring runs beside the clock gate's input leaf net; the 0.15 ns limit holds, and insertion,
+  skew and the other corners equal release 1.2's. The change's aim of a tree no slower is missed
+  by 0.1 ps, and the row stands in signoff/pending (`suleja_cas_eco.clock_skew`).
+- **The spares.** Release 1.3 used 164 of the 947 (18 clusters), against 105 gates first counted,
+  since the load is built as the RTL's own function for every register state and runner
+  registers take buffers; 783 stay for a later change. They are 2.27% of the logic's cells
+  against an aim of 1.5 to 2%.
 - **Netlist simulation.** The bench script on a netlist fails, since its simulator never releases
   the kit's flops from reset (tools/README.rst). `make netlist-bench` passes on the final netlist,
   and no timing simulation with delays from the layout is delivered.
@@ -125,7 +201,12 @@ command is `make test`, which CI runs through .ci/run.
 | `make test` | the landing checks (CI runs this): model sweep, vectors and schedule up to date, unit tests, bench with coverage and mutants, the flow through placement, equivalence, early sign-off |
 | `make bench` | the top-level testbench on the RTL, every run |
 | `make netlist-bench` | every bench run on the final netlist with the kit's cell models, about 30 s; the sign-off's own gate-level simulation (gatesim) builds its cells from Liberty instead |
-| `make signoff` | every stage to GDS, the whole sign-off run (under a 40 GB address-space limit, `SIGNOFF_MEMORY_GB`) and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars. About half an hour from a clean clone on eight cores (runs/24_release.rst) |
+| `make signoff` | every stage to GDS, the whole sign-off run (under a 40 GB address-space limit, `SIGNOFF_MEMORY_GB`) and the own checks; fails on any verdict but PASS or OPEN, and on an own check that signoff/pending does not list; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars. Release 1.2's part took about half an hour from a clean clone on eight cores (runs/24_release.rst); with the change's build, sign-off and own checks after it, a whole run from a clean clone has not been timed yet |
+| `make change-src`, `make change-synth`, `make change-final` | release 1.3: the patches under eco/ applied to a copy of the sources, its synthesis with the same script, and the change on release 1.2's routed database on spares (build/change) |
+| `make change-operand-trace`, `-fault`, `-mutant` | the change's rule on each lane's operand B register in every core cycle of a bench run in four states, on the patched RTL, on release 1.2's RTL (must fail) and on the surviving mutant of the new load logic (must fail) |
+| `make mask-xor`, `make mask-xor-fault` | the two releases' GDS compared layer by layer by XOR: no base layer may differ; prints the masks that change |
+| `make change-equivalence-final`, `make change-release-proof`, `make change-release-cosim` | the change's final netlist proved equal to the patched RTL; its claim against release 1.2's netlist (undecided so far); both netlists side by side on the bench |
+| `make views-compare`, `make change-density` | the port arcs that moved between the two releases' models; the change's density as `make density` measures release 1.2's |
 | `make views`, `make views-check` | the hand-off views under build/views, the spare map among them, and their port arcs against the layout's own timing |
 | `make check-floorplan`, `make check-floorplan-fault` | the placed design against the floorplan, the scan chains and the spare plan (mix, regions, distance rule, ties, open outputs, sizing), with the cell count and the spares apart; three broken copies must fail it; `make check-floorplan-routed` holds the routed layout to the same plan |
 | `make lef-check`, `make scan-description` | the delivered LEF's antenna figures and mirrored feed pins; the scan chain description |
