@@ -433,7 +433,8 @@ corner (listed in signoff/pending)::
 the same bytes on the layouts of ``8d4275d`` and ``f159b68``) equal to the
 patched RTL at 02:50 on this machine; a second run at 05:06, beside the
 whole sign-off run and the clock checks, ended without an answer when its budget
-ran out (196 points). The full own-check set of ``make signoff`` ran once, on the
+ran out (196 points), and a third at 05:36, with less beside it, proved it
+equal again. The full own-check set of ``make signoff`` ran once, on the
 layout of ``8d4275d`` (``make signoff-change-checks``): scan, reset,
 TopMetal2, routed floorplan, views, LEF, netlist bench, equivalence,
 release proof fault, co-simulation, operand trace, mask check, fill
