@@ -3,6 +3,7 @@ module cas_float_multiplier (
   input  logic        clk,
   input  logic [23:0] operand_a,      // float, the gain of a fixed product
   input  logic [23:0] operand_b,      // float, or the fixed factor in [15:0]
+  input  logic        load_b,         // an operation of a symbol selects operand B
   input  logic [15:0] operand_c,      // addend of a fixed product
   input  logic [15:0] control,
   input  logic [15:0] error_value,    // taken in the multiply stage instead of operand B
@@ -37,7 +38,10 @@ module cas_float_multiplier (
 
   always_ff @(posedge clk) begin
     a <= operand_a;
-    b <= operand_b;
+    // Operand B loads only for an operation of a symbol and holds otherwise.
+    if (load_b) begin
+      b <= operand_b;
+    end
     addend <= operand_c;
     fixed <= select_fixed;
     shift <= select_shift;

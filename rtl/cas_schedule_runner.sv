@@ -26,6 +26,7 @@ module cas_schedule_runner #(
   input  logic [23:0]         external [EXTERNALS],
   input  logic [23:0]         unit_result [UNITS],
   output logic [23:0]         operand [PORTS],
+  output logic                operand_load [PORTS],
   output logic [15:0]         control [UNITS],
   output logic [23:0]         register_value [REGISTERS],
 
@@ -123,6 +124,23 @@ module cas_schedule_runner #(
       item = select_entry(entry);
       if (select_enable[entry]) begin
         operand[item.port] = operand[item.port] | source[item.source];
+      end
+    end
+  end
+
+  // OPERAND LOADS
+  // A port loads for an operation of a symbol: one of its selects is in its cycle while the
+  // operation's stage is valid. A unit's operand register that holds otherwise takes no state
+  // from an operation of no symbol.
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      operand_load[port] = 1'b0;
+    end
+    for (int entry = 0; entry < SELECT_TOTAL; entry++) begin
+      select_t item;
+      item = select_entry(entry);
+      if (cycle[item.cycle] && stage_valid[item.stage]) begin
+        operand_load[item.port] = 1'b1;
       end
     end
   end

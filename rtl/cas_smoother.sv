@@ -33,6 +33,7 @@ module cas_smoother #(
 
   // LANES BORROWED FROM THE ENGINE
   output logic [PORTS-1:0][23:0] lane_operand,
+  output logic [PORTS-1:0]       lane_load,
   output logic [UNITS-1:0][15:0] lane_control,
   input  logic [UNITS-1:0][23:0] unit_result
 );
@@ -130,6 +131,7 @@ module cas_smoother #(
 
   // BACKWARD SCHEDULE
   logic [23:0]         operand [PORTS];
+  logic                operand_load [PORTS];
   logic [15:0]         control [UNITS];
   logic [23:0]         result [UNITS];
   logic [23:0]         register_value [REGISTERS];
@@ -158,6 +160,7 @@ module cas_smoother #(
     .external       (external),
     .unit_result    (result),
     .operand        (operand),
+    .operand_load   (operand_load),
     .control        (control),
     .register_value (register_value),
     .cycle          (cycle),
@@ -169,6 +172,7 @@ module cas_smoother #(
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       lane_operand[port] = operand[port];
+      lane_load[port] = operand_load[port];
     end
     for (int unit = 0; unit < UNITS; unit++) begin
       lane_control[unit] = control[unit];

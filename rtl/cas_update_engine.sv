@@ -54,6 +54,7 @@ module cas_update_engine #(
 
   // LANES LENT TO THE SMOOTHER
   input  logic [PORTS-1:0][23:0]       lane_operand,
+  input  logic [PORTS-1:0]             lane_load,
   input  logic [UNITS-1:0][15:0]       lane_control,
   output logic [UNITS-1:0][23:0]       unit_result
 );
@@ -198,6 +199,7 @@ module cas_update_engine #(
 
   // FORWARD SCHEDULE
   logic [23:0]         forward_operand [PORTS];
+  logic                forward_load [PORTS];
   logic [15:0]         forward_control [UNITS];
   logic [23:0]         result [UNITS];
   logic [23:0]         register_value [REGISTERS];
@@ -220,6 +222,7 @@ module cas_update_engine #(
     .external       (external),
     .unit_result    (result),
     .operand        (forward_operand),
+    .operand_load   (forward_load),
     .control        (forward_control),
     .register_value (register_value),
     .cycle          (cycle),
@@ -300,13 +303,15 @@ module cas_update_engine #(
   assign covariance_wdata = {4'd0, covariance_data};
 
   // LANES
-  // Each lane takes the OR of both passes' selects; the pass that is idle drives zeros.
+  // Each lane takes the OR of both passes' selects and loads; the pass that is idle drives zeros.
   logic [23:0] operand [PORTS];
+  logic        operand_load [PORTS];
   logic [15:0] control [UNITS];
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       operand[port] = forward_operand[port] | lane_operand[port];
+      operand_load[port] = forward_load[port] | lane_load[port];
     end
     for (int unit = 0; unit < UNITS; unit++) begin
       control[unit] = forward_control[unit] | lane_control[unit];
@@ -329,6 +334,7 @@ module cas_update_engine #(
         .clk         (clk),
         .operand_a   (operand[3 * lane]),
         .operand_b   (operand[3 * lane + 1]),
+        .load_b      (operand_load[3 * lane + 1]),
         .operand_c   (operand[3 * lane + 2][15:0]),
         .control     (control[lane]),
         .error_value (error_value),

@@ -378,6 +378,7 @@ module suleja_cas #(
 
   // UPDATE ENGINE AND SMOOTHER
   logic [PORTS-1:0][23:0] lane_operand;
+  logic [PORTS-1:0]       lane_load;
   logic [UNITS-1:0][15:0] lane_control;
   logic [UNITS-1:0][23:0] unit_result;
   logic [63:0]            smoothed_state;
@@ -434,6 +435,7 @@ module suleja_cas #(
     .covariance_addr   (engine_covariance_addr),
     .covariance_wdata  (engine_covariance_wdata),
     .lane_operand      (lane_operand),
+    .lane_load         (lane_load),
     .lane_control      (lane_control),
     .unit_result       (unit_result)
   );
@@ -462,6 +464,7 @@ module suleja_cas #(
     .covariance_addr   (smoother_covariance_addr),
     .covariance_rdata  (covariance_rdata),
     .lane_operand      (lane_operand),
+    .lane_load         (lane_load),
     .lane_control      (lane_control),
     .unit_result       (unit_result)
   );

@@ -886,7 +886,9 @@ def make_tables(program, allocation, interval, mul_count):
         last_time = max(last_time, time)
         if node.kind == "op":
             code = {"always": 0, "first": 1, "later": 2}[condition]
-            stage = node.time // interval if code else 0
+            # Every select names its operation's stage: a condition reads its first symbol, and the
+            # operand B load of a multiplier lane its validity.
+            stage = node.time // interval
             selects.append((time % interval, stage, code, node_port(node, port), source_index(source)))
     selects = sorted(set(selects))
     controls = []
@@ -1329,8 +1331,9 @@ def write_package(path, results):
     out.append("  localparam int WRITE_MAX = %d;" % write_max)
     out.append("")
     out.append("  // ENTRIES")
-    out.append("  // A select with condition 1 applies only while its stage holds the first symbol, one with")
-    out.append("  // condition 2 only otherwise; condition 0 always applies.")
+    out.append("  // A select names the stage of the operation that it feeds. One with condition 1 applies only")
+    out.append("  // while that stage holds the first symbol, one with condition 2 only otherwise; condition 0")
+    out.append("  // always applies.")
     out.append("  typedef struct packed {")
     out.append("    logic [3:0] cycle;")
     out.append("    logic [2:0] stage;")

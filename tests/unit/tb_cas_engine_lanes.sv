@@ -85,6 +85,7 @@ module tb_cas_engine_lanes;
   // LANES
   logic [23:0] multiplier_in_a = '0;
   logic [23:0] multiplier_in_b = '0;
+  logic        multiplier_in_load = 1'b0;
   logic [15:0] multiplier_in_c = '0;
   logic [15:0] multiplier_in_control = '0;
   logic [23:0] multiplier_result;
@@ -102,6 +103,7 @@ module tb_cas_engine_lanes;
     .clk         (clk),
     .operand_a   (multiplier_in_a),
     .operand_b   (multiplier_in_b),
+    .load_b      (multiplier_in_load),
     .operand_c   (multiplier_in_c),
     .control     (multiplier_in_control),
     .error_value (16'd0),
@@ -144,6 +146,7 @@ module tb_cas_engine_lanes;
 
   initial begin
     int total;
+    int hold_index;
     if (!$value$plusargs("vectors=%s", directory)) begin
       directory = "build/engine/vectors";
     end
@@ -157,12 +160,35 @@ module tb_cas_engine_lanes;
       $finish;
     end
 
+    // HOLD OF OPERAND B
+    // A float product with a nonzero result is issued once more after the vectors, then with
+    // operand B inverted and not loaded; each result must stay the model's.
+    hold_index = -1;
+    for (int index = 0; index < multiplier_a.size(); index++) begin
+      if (multiplier_control[index] == '0 && multiplier_expected[index] != '0)
+        hold_index = index;
+    end
+    if (hold_index < 0) begin
+      $display("FAIL no float product among the multiplier vectors");
+      $finish;
+    end
+
     for (int edge_index = 0; edge_index < total + 4; edge_index++) begin
       if (edge_index < multiplier_a.size()) begin
         multiplier_in_a = multiplier_a[edge_index];
         multiplier_in_b = multiplier_b[edge_index];
         multiplier_in_c = multiplier_c[edge_index];
         multiplier_in_control = multiplier_control[edge_index];
+        multiplier_in_load = 1'b1;
+      end else if (edge_index == multiplier_a.size()) begin
+        multiplier_in_a = multiplier_a[hold_index];
+        multiplier_in_b = multiplier_b[hold_index];
+        multiplier_in_c = multiplier_c[hold_index];
+        multiplier_in_control = multiplier_control[hold_index];
+        multiplier_in_load = 1'b1;
+      end else begin
+        multiplier_in_b = ~multiplier_b[hold_index];
+        multiplier_in_load = 1'b0;
       end
       if (edge_index < adder_a.size()) begin
         adder_in_a = adder_a[edge_index];
@@ -180,6 +206,10 @@ module tb_cas_engine_lanes;
       #1;
       if (edge_index >= 1 && edge_index - 1 < multiplier_a.size()) begin
         check("multiplier", edge_index - 1, multiplier_result, multiplier_expected[edge_index - 1]);
+        checked[0]++;
+      end
+      if (edge_index > multiplier_a.size()) begin
+        check("multiplier holding operand B", hold_index, multiplier_result, multiplier_expected[hold_index]);
         checked[0]++;
       end
       if (edge_index >= 1 && edge_index - 1 < adder_a.size()) begin

@@ -115,6 +115,7 @@ module tb_cas_engine_pass #(
   logic [63:0] covariance_rdata;
 
   logic [PORT_COUNT-1:0][23:0] lane_operand;
+  logic [PORT_COUNT-1:0]       lane_load;
   logic [UNIT_COUNT-1:0][15:0] lane_control;
   logic [UNIT_COUNT-1:0][23:0] unit_result;
 
@@ -161,6 +162,7 @@ module tb_cas_engine_pass #(
     .covariance_addr   (engine_covariance_addr),
     .covariance_wdata  (engine_covariance_wdata),
     .lane_operand      (lane_operand),
+    .lane_load         (lane_load),
     .lane_control      (lane_control),
     .unit_result       (unit_result)
   );
@@ -189,6 +191,7 @@ module tb_cas_engine_pass #(
     .covariance_addr   (smoother_covariance_addr),
     .covariance_rdata  (covariance_rdata),
     .lane_operand      (lane_operand),
+    .lane_load         (lane_load),
     .lane_control      (lane_control),
     .unit_result       (unit_result)
   );
@@ -320,7 +323,7 @@ module tb_cas_engine_pass #(
       if (engine_means_enable && smoother_means_enable) begin
         fail("engine and smoother both drive the means memory");
       end
-      if (smoother_active == 0 && (lane_operand != '0 || lane_control != '0)) begin
+      if (smoother_active == 0 && (lane_operand != '0 || lane_load != '0 || lane_control != '0)) begin
         fail("smoother drives the lanes outside its pass");
       end
     end

@@ -34,8 +34,9 @@ module operand_x_tb;
   assign operand_b[2] = bench.dut.u_engine.operand[7];
 
   // LOADS
-  // In release 1.2 operand B loads at every core edge.
-  assign load = '1;
+  assign load[0] = bench.dut.u_engine.g_multiplier[0].g_present.u_multiplier.load_b;
+  assign load[1] = bench.dut.u_engine.g_multiplier[1].g_present.u_multiplier.load_b;
+  assign load[2] = bench.dut.u_engine.g_multiplier[2].g_present.u_multiplier.load_b;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
