@@ -8,11 +8,6 @@ include mk/clock.mk
 include mk/signoff.mk
 include mk/netsim.mk
 include mk/trace.mk
-include mk/change.mk
-include mk/change_proofs.mk
-include mk/masks.mk
-include mk/cosim.mk
-include mk/change_checks.mk
 
 # LANDING CHECKS
 # Model, unit tests, the bench with coverage and mutants, the flow through placement, equivalence

@@ -156,15 +156,18 @@ equivalence: $(FLOW_DIR)/place.odb
 equivalence-final: $(FLOW_DIR)/final.odb
 	@$(MAKE) --no-print-directory prove-netlist EQ_NETLIST=$(FLOW_DIR)/final.v EQ_DIR=$(EQ_ROOT)/equivalence_final
 
-# A copy of the final netlist with one gate of the register port turned from AND to OR must fail.
-EQ_FAULT_GATE = _33191_
+# A copy of the final netlist with the register port's write strobe gate (access_write AND
+# access_valid) turned from AND to OR must fail.
+EQ_FAULT_PICK = python3 -c 'import re, sys; \
+	cells = re.findall(r"sg13g2_and2_1 (\S+) \(([^;]*)\);", open(sys.argv[1]).read()); \
+	print(" ".join(name for name, pins in cells if "u_reg_port.access_write " in pins and "u_reg_port.access_valid " in pins))'
 
 equivalence-final-fault: $(FLOW_DIR)/final.odb
 	@rm -rf $(EQ_ROOT)/equivalence_fault && mkdir -p $(EQ_ROOT)/equivalence_fault
-	@grep -q "sg13g2_and2_1 $(EQ_FAULT_GATE) " $(FLOW_DIR)/final.v || \
-		{ echo "equivalence-final-fault: gate $(EQ_FAULT_GATE) is no AND in the final netlist"; false; }
-	@sed 's/sg13g2_and2_1 $(EQ_FAULT_GATE) /sg13g2_or2_1 $(EQ_FAULT_GATE) /' $(FLOW_DIR)/final.v \
-		> $(EQ_ROOT)/equivalence_fault/netlist.v
+	@gate=$$($(EQ_FAULT_PICK) $(FLOW_DIR)/final.v); \
+	[ $$(echo $$gate | wc -w) -eq 1 ] || { echo "equivalence-final-fault: $${gate:-no} AND gate of the write strobe in the final netlist"; exit 1; }; \
+	sed "s/sg13g2_and2_1 $$gate /sg13g2_or2_1 $$gate /" $(FLOW_DIR)/final.v > $(EQ_ROOT)/equivalence_fault/netlist.v; \
+	echo "equivalence-final-fault: $$gate turned to OR"
 	@if $(MAKE) --no-print-directory prove-netlist EQ_NETLIST=$(EQ_ROOT)/equivalence_fault/netlist.v \
 		EQ_DIR=$(EQ_ROOT)/equivalence_fault/prove; then \
 		echo "equivalence-final-fault: the broken netlist was proved equal"; false; fi

@@ -64,8 +64,3 @@ fill-pictures:
 psd-probe:
 	@[ -f $(DENSITY_GDS) ] || { echo "psd-probe: $(DENSITY_GDS) is missing, make final first"; exit 1; }
 	@$(PYTHON_EXE) scripts/psd_probe.py $(DENSITY_GDS)
-
-# The change's GDS, measured the same way into a folder of its own (release 1.3).
-.PHONY: change-density
-change-density:
-	@$(MAKE) --no-print-directory DENSITY_DIR=build/change/density DENSITY_GDS=build/change/flow/final.gds density

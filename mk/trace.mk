@@ -8,15 +8,12 @@
 # in the first core cycle that breaks a rule, and names the sources that the lane selected and
 # the register-file entries and error registers that no reset or write has set. b has no reset,
 # so it holds its power-up content until its first load; each lane's count of those cycles is
-# printed. Release 1.2 (rtl/) fails it in the first kernel pass of the first forward pass; the
-# change (build/change/src) must pass it in every cycle of the run. The bench itself stays
-# black-box, since sign-off runs it on netlists and on a flattened copy of the RTL.
+# printed. The bench itself stays black-box, since sign-off runs it on netlists and on a
+# flattened copy of the RTL.
 TRACE_DIR ?= build/trace
 TRACE_TEST ?= workload
-CHANGE_TRACE_DIR ?= build/change/trace
-TRACE_FAULT_DIR ?= build/change/trace_fault
 
-.PHONY: operand-trace change-operand-trace change-operand-trace-fault
+.PHONY: operand-trace operand-trace-mutant
 
 # Arguments: folder, RTL files, bench, trace top. The run's exit status is kept beside its log.
 operand_trace_run = rm -rf $(1) && mkdir -p $(1) && \
@@ -35,39 +32,21 @@ operand-trace:
 		{ echo "operand-trace: FAIL (exit $$(cat $(TRACE_DIR)/status), see $(TRACE_DIR)/sim.log)"; false; }
 	@echo "operand-trace: pass"
 
-change-operand-trace: change-src
-	@$(call operand_trace_run,$(CHANGE_TRACE_DIR),$(CHANGE_RTL_FILES),$(CHANGE_SRC)/tb/suleja_cas_tb.sv,$(CHANGE_SRC)/tests/xtrace/operand_x_tb.sv)
-	@$(call operand_trace_passed,$(CHANGE_TRACE_DIR)) || \
-		{ echo "change-operand-trace: FAIL (exit $$(cat $(CHANGE_TRACE_DIR)/status), see $(CHANGE_TRACE_DIR)/sim.log)"; false; }
-	@echo "change-operand-trace: pass"
-
-# The bad input is release 1.2's RTL with its own bench and trace top. The check must end in its
-# own failure verdict there, not in a crash or a time-out.
-change-operand-trace-fault:
-	@$(call operand_trace_run,$(TRACE_FAULT_DIR),$(CHECK_RTL_FILES),tb/suleja_cas_tb.sv,tests/xtrace/operand_x_tb.sv)
-	@if $(call operand_trace_passed,$(TRACE_FAULT_DIR)); then \
-		echo "change-operand-trace-fault: the check passed release 1.2"; false; fi
-	@grep -qE "^XTRACE FAIL: operand B in core cycle [0-9]+, lanes [01]+: load rule broken, never-written state taken" \
-		$(TRACE_FAULT_DIR)/sim.log || \
-		{ echo "change-operand-trace-fault: the run gave no failure verdict (exit $$(cat $(TRACE_FAULT_DIR)/status))"; false; }
-	@echo "change-operand-trace-fault: release 1.2 failed as it must"
-
-# The sign-off command's mutant 107 of the change: in the backward runner's load logic,
-# cycle[0] stuck at 1 in 'cycle[item.cycle] && stage_valid[item.stage]'. No port shows it, and
-# the bench passes it; the change's rule must catch it. The copy of the patched sources takes
-# the mutant in the runner module, for the backward program only.
-CHANGE_MUTANT_DIR ?= build/change/mutant_107
-.PHONY: change-operand-trace-mutant
-change-operand-trace-mutant: change-src
-	@rm -rf $(CHANGE_MUTANT_DIR) && mkdir -p $(CHANGE_MUTANT_DIR) && cp -r $(CHANGE_SRC)/rtl $(CHANGE_MUTANT_DIR)/
+# The sign-off command's mutant 107: in the backward runner's load logic, cycle[0] stuck at 1 in
+# 'cycle[item.cycle] && stage_valid[item.stage]'. No port shows it, and the bench passes it; the
+# rule must catch it. A copy of the RTL takes the mutant in the runner module, for the backward
+# program only.
+TRACE_MUTANT_DIR ?= build/trace_mutant
+operand-trace-mutant:
+	@rm -rf $(TRACE_MUTANT_DIR) && mkdir -p $(TRACE_MUTANT_DIR) && cp -r rtl $(TRACE_MUTANT_DIR)/
 	@sed -i 's/if (cycle\[item\.cycle\] && stage_valid\[item\.stage\]) begin/if ((cycle[item.cycle] || (PROGRAM == cas_schedule_pkg::PROGRAM_BACKWARD \&\& item.cycle == 0)) \&\& stage_valid[item.stage]) begin/' \
-		$(CHANGE_MUTANT_DIR)/rtl/cas_schedule_runner.sv
-	@grep -q "item.cycle == 0" $(CHANGE_MUTANT_DIR)/rtl/cas_schedule_runner.sv || \
-		{ echo "change-operand-trace-mutant: the mutant did not apply"; false; }
-	@$(call operand_trace_run,$(CHANGE_MUTANT_DIR)/trace,$(patsubst $(CHANGE_SRC)/rtl/%,$(CHANGE_MUTANT_DIR)/rtl/%,$(CHANGE_RTL_FILES)),$(CHANGE_SRC)/tb/suleja_cas_tb.sv,$(CHANGE_SRC)/tests/xtrace/operand_x_tb.sv)
-	@if $(call operand_trace_passed,$(CHANGE_MUTANT_DIR)/trace); then \
-		echo "change-operand-trace-mutant: the check passed the mutant"; false; fi
-	@grep -qE "^XTRACE FAIL: operand B in core cycle [0-9]+, lanes [01]+: load rule broken" $(CHANGE_MUTANT_DIR)/trace/sim.log || \
-		{ echo "change-operand-trace-mutant: the run gave no failure verdict (exit $$(cat $(CHANGE_MUTANT_DIR)/trace/status))"; false; }
-	@grep -q "^BENCH PASS" $(CHANGE_MUTANT_DIR)/trace/sim.log && echo "change-operand-trace-mutant: the bench passes the mutant" || true
-	@echo "change-operand-trace-mutant: the change's rule caught the mutant"
+		$(TRACE_MUTANT_DIR)/rtl/cas_schedule_runner.sv
+	@grep -q "item.cycle == 0" $(TRACE_MUTANT_DIR)/rtl/cas_schedule_runner.sv || \
+		{ echo "operand-trace-mutant: the mutant did not apply"; false; }
+	@$(call operand_trace_run,$(TRACE_MUTANT_DIR)/trace,$(patsubst rtl/%,$(TRACE_MUTANT_DIR)/rtl/%,$(CHECK_RTL_FILES)),tb/suleja_cas_tb.sv,tests/xtrace/operand_x_tb.sv)
+	@if $(call operand_trace_passed,$(TRACE_MUTANT_DIR)/trace); then \
+		echo "operand-trace-mutant: the check passed the mutant"; false; fi
+	@grep -qE "^XTRACE FAIL: operand B in core cycle [0-9]+, lanes [01]+: load rule broken" $(TRACE_MUTANT_DIR)/trace/sim.log || \
+		{ echo "operand-trace-mutant: the run gave no failure verdict (exit $$(cat $(TRACE_MUTANT_DIR)/trace/status))"; false; }
+	@grep -q "^BENCH PASS" $(TRACE_MUTANT_DIR)/trace/sim.log && echo "operand-trace-mutant: the bench passes the mutant" || true
+	@echo "operand-trace-mutant: the rule caught the mutant"

@@ -143,33 +143,8 @@ views-set-check-fault: $(VIEWS_FILES) $(VIEWS_FIGURES)
 	$(call views_fault,func,slow,feed_out_valid)
 	$(call views_fault,shift,fast,reg_ack)
 
-# RELEASE 1.3
-# The change's views come from its own routed layout by the same rules, in a second make that names
-# the views folder and the layout folder. FLOW_DIR is not overridden there, because flow/flow.mk would
-# then define its layout stages in the change's folder, where mk/change.mk builds the change's own.
-CHANGE_VIEWS_DIR = $(CHANGE_DIR)/views
-CHANGE_VIEWS_FLAGS = --no-print-directory VIEWS_DIR=$(CHANGE_VIEWS_DIR) VIEWS_FLOW_DIR=$(CHANGE_FLOW) \
-	VIEWS_FLOW_TARGET=change-final VIEWS_SPARES_USED=$(CHANGE_FLOW)/spares_used.txt
+views: views-set
 
-.PHONY: change-views change-views-check change-views-check-fault views-compare
+views-check: views-set-check
 
-change-views:
-	@$(MAKE) $(CHANGE_VIEWS_FLAGS) views-set
-
-change-views-check:
-	@$(MAKE) $(CHANGE_VIEWS_FLAGS) views-set-check
-
-change-views-check-fault:
-	@$(MAKE) $(CHANGE_VIEWS_FLAGS) views-set-check-fault
-
-views: views-set change-views
-
-views-check: views-set-check change-views-check
-
-views-check-fault: views-set-check-fault change-views-check-fault
-
-# The port arcs of each model that the change moved by a picosecond or more, against release 1.2's
-views-compare: views
-	@for library in $(notdir $(FUNC_LIBS) $(SHIFT_LIBS)); do \
-		python3 scripts/compare_views.py $(VIEWS_DIR)/$$library $(CHANGE_VIEWS_DIR)/$$library --threshold 1 || exit 1; \
-	done
+views-check-fault: views-set-check-fault

@@ -37,12 +37,6 @@ step unit_engine env BUILD_DIR=build/ci/engine bash tests/unit/run_engine.sh
 # FUNCTION
 step signoff_function signoff run signoff/suleja_cas.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_function
 
-# RELEASE 1.3 CHANGE
-step change_sources make change-src change-schedule-current
-step change_unit_engine bash -c 'cd build/change/src && BUILD_DIR=$OLDPWD/build/ci/change_engine bash tests/unit/run_engine.sh'
-step change_operand_trace make change-operand-trace change-operand-trace-fault
-step change_function signoff run signoff/suleja_cas_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_change_function
-
 # FLOW THROUGH PLACEMENT
 step flow_placed make ci-flow
 step floorplan_check_fault make check-floorplan-fault
