@@ -497,7 +497,7 @@ The host
 - Set the priors, variances, ``LLR_TIMEOUT`` and ``CARRIER``, then set
   ``CONTROL.CAPTURE``. The copy skips to the end of the next burst of its
   carrier and takes the bursts after it.
-- An access takes about 200 ns, so the register port suits set-up and
+- An access takes about 220 ns, so the register port suits set-up and
   status, not data.
 - The counters saturate at 0xFFFF and are cleared by any write.
 

@@ -291,8 +291,9 @@ Pass-through
 
 Every word offered on ``feed_in`` leaves on ``feed_out`` unchanged, in order,
 exactly once, whatever its carrier and whatever the copy is doing. A word
-transferred in at edge t is offered on ``feed_out`` from edge t+1, so with a
-ready neighbour it reaches the next copy at edge t+2. Because
+transferred in at edge t is offered on ``feed_out`` from edge t+1, or from the
+edge at which the word ahead of it leaves, if that is later. With a neighbour
+that is always ready, it reaches the next copy at edge t+2. Because
 ``feed_in_ready`` comes from a flop, it falls one cycle after the pass-through
 fills, and one more word can still arrive. The skid buffer has two places for
 this. The copy lowers ``feed_in_ready`` only when the east side stops taking
@@ -333,6 +334,9 @@ in ``DROP_COUNT``, in two cases:
 - No buffer is free at its first word. ``STATUS.DROP_BUSY`` is set.
 - It has one word, or its 512th word is not marked last. ``STATUS.DROP_LENGTH``
   is set.
+
+A burst that finds no free buffer at its first word sets ``DROP_BUSY`` alone,
+whatever its length.
 
 After a drop the copy skips its carrier's words up to and including the
 burst's last word. A dropped burst produces no symbols, and the buffer it
@@ -615,11 +619,15 @@ two-flop synchronizer. The cfg side lowers its request level as it raises
 takes the next request only after the acknowledge level has fallen again.
 
 Let e0 be the cfg_clk edge at which ``reg_req`` is first sampled high.
-``reg_ack`` rises at edge e0+4, e0+5 or e0+6, depending on the phase of the
-two clocks and on the synchronizers. It falls at the edge after the one at
-which ``reg_req`` is first sampled low. With a master that answers each edge
-in the next cycle, an access takes about 10 cfg_clk cycles, as derived in the
-`plan <plan.rst>`__.
+``reg_ack`` rises at edge e0+5 whatever the phase of the two clocks. A
+synchronizer that resolves late can delay it by one edge, and the two together
+by two edges, to e0+7. It falls at the edge after the one at which ``reg_req``
+is first sampled low. With a master that samples ``reg_ack`` at each cfg_clk
+edge and changes ``reg_req`` after it, an access takes 10 to 12 cfg_clk
+cycles (about 220 ns), as derived in the `plan <plan.rst>`__. A master that
+answers within the cycle needs two cycles fewer. For such a master,
+``reg_ack`` can rise one edge later, up to e0+8, when the acknowledge
+synchronizer resolves late on the fall of the previous level.
 
 
 Resets
@@ -672,7 +680,9 @@ Soft reset
 - both buffers are free, any burst that was loading, loaded or iterating is
   abandoned without being counted, and no word is captured;
 - ``sym_out_valid`` falls even without a transfer, so the decoder sees a
-  burst without its last symbol;
+  burst without its last symbol. It falls at the first core edge after the
+  write that sets the bit takes effect, and a symbol may still be transferred
+  at that edge;
 - ``llr_in_ready`` stays high and all pairs are discarded.
 
 If a wait was open when the soft reset began, ``OWED`` adds 1. Registers,

@@ -301,20 +301,34 @@ Let e0 be the cfg_clk edge at which the input register first holds
 
 - At e1 the cfg side raises its request level and captures the held address
   and data.
-- The core sees the level after two core_clk edges and performs the access
-  at the third, 17.4 to 26.1 ns after e1 (one more edge, 34.8 ns, if the
-  first flop resolves late). It raises its acknowledge level at the same
-  edge.
+- The core sees the level after two core_clk edges and takes the access at
+  the third, 17.4 to 26.1 ns after e1. It performs the access in that cycle
+  and raises its acknowledge level at the fourth edge, 26.1 to 34.8 ns after
+  e1. Both are one edge (8.7 ns) later if the first flop resolves late.
 - The cfg side sees the acknowledge after two cfg_clk edges and raises
   ``reg_ack`` at the third (one edge later if its first flop resolves late).
 
-The acknowledge level changes between e0 + 37.4 ns and e0 + 54.8 ns, so
-``reg_ack`` rises at e0 + 80, 100 or 120 ns, that is at edge e0+4, e0+5 or
-e0+6. With a master that answers in one cycle, the next e0 follows five edges
-after ``reg_ack`` rises, so an access takes 9 to 11 cfg_clk cycles, about
-200 ns. The held words are stable for at least one core_clk cycle before the
-core uses them, which the constraints bound with a maximum delay of one core
-period on all crossing paths.
+The acknowledge level changes between e0 + 46.1 ns and e0 + 54.8 ns. The
+first cfg_clk edge after it is e0 + 60 ns whatever the phase of the two
+clocks, so ``reg_ack`` rises at e0 + 100 ns (edge e0+5). A late first flop in
+the core moves the level to at most e0 + 63.5 ns, past e0 + 60 ns for some
+phases, and a late first flop on the cfg side adds one edge. Either can delay
+``reg_ack`` by one edge and the two together by two, so it rises at edge e0+5,
+e0+6 or e0+7. The held words are stable for at least one core_clk cycle
+before the core uses them, which the constraints bound with a maximum delay of
+one core period on all crossing paths.
+
+The access time assumes a master that samples ``reg_ack`` at each cfg_clk
+edge and changes ``reg_req`` after it. It drops ``reg_req`` after the first
+edge at which it sees ``reg_ack`` high, the copy lowers ``reg_ack`` two edges
+later, and the master's next request is sampled two edges after that. The next
+e0 therefore follows five edges after ``reg_ack`` rises, and an access takes
+10 to 12 cfg_clk cycles, about 220 ns. A master that answers within the cycle,
+which the handshake also allows, needs two cycles fewer. The core lowers its
+acknowledge level 17.4 to 34.8 ns after ``reg_ack`` rises, and the cfg side
+sees the fall by the third edge, or the fourth if its first flop resolves
+late. The faster master's next request is sampled at the third edge, so in
+the late case it waits one edge more.
 
 
 Departures from the hand-off sheet
