@@ -71,13 +71,13 @@
       "+test=carriers",
       "+test=resets",
       "+test=reset_cut",
-      "+test=registers",
+      "+test=registers +then=status_events",
       "+test=phase_wrap",
       "+test=wide_prior",
       "+test=soft_reset",
-      "+test=decoder",
-      "+test=capture",
-      "+test=owed"
+      "+test=decoder +then=burst_end_buffer",
+      "+test=capture +then=carrier_last_word",
+      "+test=owed +then=llr_timeout_write,soft_reset_end"
     ]
   },
   "spec": "doc/plan.rst",

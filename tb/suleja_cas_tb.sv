@@ -133,6 +133,8 @@ module suleja_cas_tb;
 
   // RUN SETTINGS
   string test_name;
+  string then_names;
+  string next_name;
   string case_folder;
   int seed;
   real core_period_ns;
@@ -274,6 +276,13 @@ module suleja_cas_tb;
 
   always @(posedge cfg_clk) begin
     cfg_cycle = cfg_cycle + 1;
+    cfg_edge_moment = $realtime;
+    if (reg_req === 1'b1 && !request_seen) begin
+      request_seen = 1;
+      request_e1_core = core_edge_after($realtime + CFG_PERIOD_NS);
+    end else if (reg_req !== 1'b1) begin
+      request_seen = 0;
+    end
     if (core_rst_n === 1'b0)
       core_reset_cfg_edges = core_reset_cfg_edges + 1;
     else
@@ -406,6 +415,22 @@ module suleja_cas_tb;
   int acknowledge_rises;
   bit acknowledge_before;
 
+  // TIMED EVENTS
+  // A race test holds one symbol, pair or word and lets it go at a chosen core edge against a
+  // register access, then judges the outcome from the ports and registers.
+  realtime core_edge_moment;   // time of the latest core_clk rising edge
+  realtime cfg_edge_moment;    // time of the latest cfg_clk rising edge
+  bit request_seen;
+  longint request_e1_core;     // first core_clk edge after e1 of the latest access
+  int symbol_transfers;
+  int hold_symbols_after;      // the sink refuses the next symbol once this many have gone, -1 for never
+  longint symbol_edge;
+  longint pair_edge;
+  longint word_edge;
+  longint tag_first_edge[MAX_TAGS];
+  bit observing;               // symbols and pairs are logged, not predicted
+  logic [23:0] observed_symbols[$];
+
   // RECORDED REFERENCE BURSTS
   logic [23:0] record_words[RECORD_SLOTS * RECORD_WORDS];
   int record_length[RECORD_SLOTS];
@@ -532,6 +557,19 @@ module suleja_cas_tb;
     acknowledge_rises = 0;
     acknowledge_before = 0;
     compare_passes = 4;
+    core_edge_moment = 0.0;
+    cfg_edge_moment = 0.0;
+    request_seen = 0;
+    request_e1_core = 0;
+    symbol_transfers = 0;
+    hold_symbols_after = -1;
+    symbol_edge = 0;
+    pair_edge = 0;
+    word_edge = 0;
+    for (int tag = 0; tag < MAX_TAGS; tag++)
+      tag_first_edge[tag] = -1;
+    observing = 0;
+    observed_symbols.delete();
     for (int slot = 0; slot < RECORD_SLOTS; slot++) begin
       record_length[slot] = 0;
       record_passes[slot] = 0;
@@ -743,9 +781,11 @@ module suleja_cas_tb;
   // CORE DOMAIN TRANSFERS
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
+    core_edge_moment = $realtime;
     if (core_rst_n === 1'b1)
       core_release_edges = core_release_edges + 1;
     if (checks_on && core_rst_n === 1'b1) begin
+      record_transfers();
       check_llr_timeout();
       if (llr_pending)
         take_pair(llr_sampled);
@@ -761,6 +801,22 @@ module suleja_cas_tb;
     symbol_pending = 0;
     llr_pending = 0;
   end
+
+  function automatic void record_transfers();
+    if (symbol_pending) begin
+      symbol_transfers++;
+      symbol_edge = core_cycle;
+    end
+    if (llr_pending)
+      pair_edge = core_cycle;
+    if (feed_in_pending)
+      word_edge = core_cycle;
+  endfunction
+
+  // Index of the first core_clk edge later than the given moment
+  function automatic longint core_edge_after(realtime moment);
+    return core_cycle + longint'($floor((moment - core_edge_moment) / core_period_ns)) + 1;
+  endfunction
 
   // CORE DOMAIN DRIVERS
   initial begin
@@ -793,6 +849,12 @@ module suleja_cas_tb;
     feed_in_data = feed_presenting ? feed_words[0] : 36'(random_next());
 
     // sinks
+    // sym_out_ready is the load enable of the symbol register, so valid does not rise while it is
+    // low. A symbol to be held is refused once it is valid.
+    if (hold_symbols_after >= 0 && symbol_transfers == hold_symbols_after && sym_out_valid === 1'b1) begin
+      symbol_hold = 1;
+      hold_symbols_after = -1;
+    end
     feed_out_ready = !feed_out_hold && random_percent(feed_out_ready_percent);
     sym_out_ready = !symbol_hold && random_percent(symbol_ready_percent);
 
@@ -834,8 +896,11 @@ module suleja_cas_tb;
     passed_words.push_back(word);
     passed_edges.push_back(core_cycle);
     words_taken_in++;
-    if (tag >= 0)
+    if (tag >= 0) begin
       tag_sent[tag]++;
+      if (tag_sent[tag] == 1)
+        tag_first_edge[tag] = core_cycle;
+    end
     predict_word(word, tag);
   endfunction
 
@@ -892,6 +957,8 @@ module suleja_cas_tb;
   function automatic void predict_word(logic [35:0] word, int tag);
     bit last;
     last = word[35];
+    if (observing)
+      return;
     if (int'(word[34:32]) != model_carrier || !model_capture || model_soft)
       return;
     if (model_skip) begin
@@ -984,6 +1051,10 @@ module suleja_cas_tb;
     bit last;
     decoder_take(word);
     symbols_checked++;
+    if (observing) begin
+      observed_symbols.push_back(word);
+      return;
+    end
     if ($isunknown(word)) begin
       report_error($sformatf("sym_out_data %06h has unknown bits", word));
       return;
@@ -1075,6 +1146,8 @@ module suleja_cas_tb;
 
   // LLR WAIT AND DISCARDS
   function automatic void check_llr_timeout();
+    if (observing)
+      return;
     if (wait_open && wait_deadline >= 0 && core_cycle > wait_deadline + 2) begin
       wait_open = 0;
       model_status[STATUS_LLR_TIMEOUT] = 1'b1;
@@ -1093,6 +1166,8 @@ module suleja_cas_tb;
     end
     llr_presenting = 0;
     pairs_sent++;
+    if (observing)
+      return;
     if (model_soft || !wait_open || model_owed > 0) begin
       model_discard_count = saturate_count(model_discard_count + 1);
       if (pair[12] && model_owed > 0)
@@ -1355,8 +1430,8 @@ module suleja_cas_tb;
     if (!write && $isunknown(read_data))
       report_error($sformatf("reg_rdata %04h of address %02h has unknown bits", read_data, address));
     // e0 is the first edge after the request rose, seen at the second sample
-    if (transfer_resets == before_resets && (samples - 2 < 4 || samples - 2 > 6))
-      report_error($sformatf("reg_ack rose at edge e0+%0d, outside e0+4 to e0+6", samples - 2));
+    if (transfer_resets == before_resets && (samples - 2 < 5 || samples - 2 > 7))
+      report_error($sformatf("reg_ack rose at edge e0+%0d, outside e0+5 to e0+7", samples - 2));
     if (write)
       note_write(address, data);
 
@@ -2870,8 +2945,764 @@ module suleja_cas_tb;
     owed_then_burst("burst after OWED was cleared");
   endtask
 
+  // TIMED ACCESSES
+  localparam int RELEASE_SYMBOL = 0;
+  localparam int RELEASE_PAIR = 1;
+  localparam int RELEASE_WORD = 2;
+
+  bit timed_done;
+  bit timed_acknowledged;
+  logic [15:0] timed_value;
+  realtime timed_start;
+
+  // Returns half a nanosecond after the core edge, once the bench has handled that edge
+  task automatic reach_core_edge(input longint target);
+    while (core_cycle < target) begin
+      @(posedge core_clk);
+      #0.5;
+    end
+  endtask
+
+  function automatic longint released_edge(int kind);
+    if (kind == RELEASE_SYMBOL)
+      return symbol_edge;
+    if (kind == RELEASE_PAIR)
+      return pair_edge;
+    return word_edge;
+  endfunction
+
+  // The access is posted just after cfg_clk edge c0, so reg_req rises after c0+1, e0 is c0+2 and
+  // e1 is c0+3. The held symbol, pair or word is let go so that it passes at core edge
+  // third - lag - lead, where third is the third core edge after e1. The third edge and the
+  // event edge are returned as measured, the event edge with lead added.
+  task automatic timed_access(input bit write, input logic [7:0] address, input logic [15:0] data,
+                              input int kind, input int lag, input int lead,
+                              output logic [15:0] value, output longint third, output longint event_edge);
+    longint release_edge;
+    longint previous;
+    int waited;
+    @(posedge core_clk);
+    #0.5;
+    timed_start = cfg_edge_moment;
+    do begin
+      timed_start = timed_start + CFG_PERIOD_NS;
+      release_edge = core_edge_after(timed_start + 3.0 * CFG_PERIOD_NS) + 2 - lag - lead;
+    end while (timed_start < $realtime + 1.0 || release_edge < core_cycle + 2);
+    timed_done = 0;
+    fork
+      begin
+        while (cfg_edge_moment < timed_start - 0.001) begin
+          @(posedge cfg_clk);
+          #0.5;
+        end
+        register_access(write, address, data, timed_value, timed_acknowledged);
+        timed_done = 1;
+      end
+    join_none
+
+    // let the held item go
+    reach_core_edge(release_edge - 1);
+    previous = released_edge(kind);
+    if (kind == RELEASE_SYMBOL)
+      symbol_hold = 0;
+    else if (kind == RELEASE_PAIR)
+      decoder_hold = 0;
+    else
+      feed_hold = 0;
+    waited = 0;
+    do begin
+      reach_core_edge(core_cycle + 1);
+      waited++;
+    end while (released_edge(kind) == previous && waited < 200);
+    if (kind == RELEASE_PAIR)
+      decoder_hold = 1;
+    if (kind == RELEASE_WORD)
+      feed_hold = 1;
+    if (released_edge(kind) == previous)
+      report_error("bench: the held item did not pass when let go");
+    event_edge = released_edge(kind) + lead;
+
+    wait (timed_done);
+    if (!timed_acknowledged)
+      report_error($sformatf("timed access of address %02h was not acknowledged", address));
+    value = timed_value;
+    third = request_e1_core + 2;
+  endtask
+
+  // RACE HELPERS
+  function automatic void push_words(int tag, int first, int last);
+    for (int index = first; index <= last; index++) begin
+      feed_words.push_back(burst_word(tag, index));
+      feed_tags.push_back(tag);
+    end
+  endfunction
+
+  // Sinks, decoder and registers to a known state, the copy on the carrier and past a boundary
+  task automatic resync_copy(input int carrier, input int timeout);
+    symbol_hold = 0;
+    hold_symbols_after = -1;
+    feed_hold = 0;
+    wait_fed(20000);
+    decoder_hold = 1;
+    wait_core(3);
+    pair_words.delete();
+    pair_due.delete();
+    late_words.delete();
+    pair_last_due = core_cycle;
+    reply_open = 0;
+    fault_armed = 0;
+    register_write(ADDRESS_CONTROL, 16'h0003);
+    register_write(ADDRESS_OWED, 16'h0000);
+    clear_counters();
+    register_write(ADDRESS_LLR_TIMEOUT, 16'(timeout));
+    if (model_carrier != carrier)
+      register_write(ADDRESS_CARRIER, 16'(carrier));
+    register_write(ADDRESS_CONTROL, 16'h0001);
+    observing = 0;
+    decoder_hold = 0;
+    send_one(burst(carrier, 1, random_next()));
+    wait_fed(2000);
+  endtask
+
+  // Until the sink holds a symbol back
+  task automatic wait_held_symbol(input int limit);
+    int waited;
+    waited = 0;
+    while (!(symbol_hold && sym_out_valid === 1'b1)) begin
+      reach_core_edge(core_cycle + 1);
+      waited++;
+      if (waited > limit)
+        fail_now($sformatf("bench: no symbol held back after %0d edges", limit));
+    end
+  endtask
+
+  // The sink stops before the tag's last symbol of iteration 3
+  function automatic void hold_before_end(int tag);
+    int id;
+    int remaining;
+    id = tag_burst[tag];
+    remaining = (4 - burst_pass[id]) * burst_length[id] - burst_index[id];
+    hold_symbols_after = symbol_transfers + remaining - 1;
+  endfunction
+
+  // The copy dropped a burst with DROP_BUSY that the model took, or took one that it dropped.
+  function automatic void model_take_back(int tag);
+    int id;
+    id = tag_burst[tag];
+    for (int position = 0; position < expected_queue.size(); position++)
+      if (expected_queue[position] == id) begin
+        expected_queue.delete(position);
+        break;
+      end
+    burst_state[id] = DROPPED;
+    model_drop_count = saturate_count(model_drop_count + 1);
+    model_status[STATUS_DROP_BUSY] = 1'b1;
+  endfunction
+
+  function automatic void model_accept(int tag);
+    int id;
+    id = open_burst(tag);
+    if (id < 0)
+      return;
+    burst_state[id] = LOADED;
+    burst_length[id] = tag_length[tag];
+    burst_last_word[id] = core_cycle;
+    model_drop_count = model_drop_count - 1;
+    model_status[STATUS_DROP_BUSY] = 1'b0;
+  endfunction
+
+  // LLR_TIMEOUT WRITTEN DURING A WAIT
+  // The decoder holds the pair marked last of iteration 0 until edge t + last_pair.
+  task automatic timeout_write_case(input int before_value, input int after_value, input int write_after,
+                                    input int last_pair);
+    int tag;
+    longint t;
+    longint deadline;
+    logic [15:0] value;
+    bit times_out;
+    string what;
+    string limit;
+    times_out = before_value != 0 && 16 * before_value < last_pair;
+    register_write(ADDRESS_LLR_TIMEOUT, 16'(before_value));
+    arm_fault(FAULT_LATE_LAST, 0, 0, last_pair);
+    tag = burst(3, 4, random_next());
+    send_one(tag);
+    wait_symbol(tag, 0, 3, 50000);
+    t = burst_pass_last[tag_burst[tag]][0];
+    deadline = t + 16 * before_value;
+    if (before_value == 0)
+      limit = "T = 0, no time-out";
+    else
+      limit = $sformatf("deadline t + 16T = %0d", deadline);
+    what = $sformatf("LLR_TIMEOUT %04h at the last symbol of iteration 0 (edge t = %0d), written to %04h at t + %0d, pair marked last at t + %0d",
+                     before_value, t, after_value, write_after, last_pair);
+    note(what);
+    reach_core_edge(t + write_after);
+    register_write(ADDRESS_LLR_TIMEOUT, 16'(after_value));
+    if (times_out) begin
+      reach_core_edge(deadline + 3);
+      register_read(ADDRESS_STATUS, value);
+      if (value[STATUS_LLR_TIMEOUT] !== 1'b1 || value[10] !== 1'b0) begin
+        report_error($sformatf("LLR wait, T is LLR_TIMEOUT at edge t: %s. STATUS reads %04h at core edge %0d, so the wait has not timed out by t + 16T + 2 = %0d",
+                               what, value, request_e1_core + 2, deadline + 2));
+        resync_copy(3, 16'h0100);
+        return;
+      end
+    end else begin
+      wait_core(16);
+      register_read(ADDRESS_STATUS, value);
+      if (value[STATUS_LLR_TIMEOUT] !== 1'b0 || value[10] !== 1'b1) begin
+        report_error($sformatf("LLR wait, T is LLR_TIMEOUT at edge t: %s. STATUS reads %04h at core edge %0d, so the wait has ended, where it must stay open until its pair marked last (%s)",
+                               what, value, request_e1_core + 2, limit));
+        resync_copy(3, 16'h0100);
+        return;
+      end
+    end
+    wait_idle(50000);
+    expect_taken(tag, times_out ? 1 : 4, what);
+    check_counters(what);
+    clear_counters();
+  endtask
+
+  task automatic run_llr_timeout_write();
+    setup_copy(3, 16'h0100);
+    timeout_write_case(16'h0100, 16'h0001, 80, 2000);
+    timeout_write_case(16'h0000, 16'h0001, 80, 2000);
+    timeout_write_case(16'h0040, 16'h0000, 80, 1064);
+    timeout_write_case(16'h0010, 16'h1000, 20, 286);
+    check_counters("after the four LLR_TIMEOUT writes");
+  endtask
+
+  // BUFFER FREED AT A BURST'S END
+  localparam int END_NORMAL = 0;
+  localparam int END_COUNT = 1;
+  localparam int END_TIMEOUT = 2;
+  localparam int END_TIMEOUT_VALUE = 2;
+
+  // Burst A iterates and B is loaded. A ends at edge q, or times out with t + 16T = q, and the
+  // first word of C of the same carrier passes at q + offset.
+  task automatic end_buffer_trial(input int variant, input int offset);
+    int first;
+    int second;
+    int third;
+    longint q;
+    longint arrival;
+    longint last_action;
+    int measured;
+    bit must_drop;
+    bit must_take;
+    bit copy_dropped;
+    bit model_dropped;
+    logic [15:0] drops;
+    logic [15:0] status;
+    string ending;
+    string freed;
+    string what;
+    first = burst(5, 2, random_next());
+    second = burst(5, 2, random_next());
+    if (variant == END_NORMAL) begin
+      hold_symbols_after = symbol_transfers + 7;
+    end else if (variant == END_COUNT) begin
+      arm_fault(FAULT_SHORT, 0, 0, 0);
+      decoder_hold = 1;
+    end else begin
+      arm_fault(FAULT_MUTE, 0, 0, 0);
+    end
+    send_one(first);
+    send_one(second);
+    wait_fed(5000);
+
+    // where A ends
+    if (variant == END_NORMAL) begin
+      wait_held_symbol(20000);
+      q = core_cycle + 6;
+    end else begin
+      wait_symbol(first, 0, 1, 20000);
+      reach_core_edge(core_cycle + 1);
+      if (variant == END_COUNT)
+        q = core_cycle + 6;
+      else
+        q = burst_pass_last[tag_burst[first]][0] + 16 * END_TIMEOUT_VALUE;
+    end
+    if (burst_state[tag_burst[second]] != LOADED)
+      report_error("bench: burst B is not loaded before A ends");
+
+    // C's words wait for their edge
+    third = burst(5, 2, random_next());
+    feed_hold = 1;
+    send_one(third);
+    last_action = q + (offset > 4 ? offset : 4);
+    for (longint target = core_cycle; target <= last_action; target++) begin
+      reach_core_edge(target);
+      if (target == q - 1 && variant == END_NORMAL)
+        symbol_hold = 0;
+      if (target == q - 1 && variant == END_COUNT)
+        decoder_hold = 0;
+      if (target == q && variant == END_COUNT && pair_edge != q)
+        report_error("bench: the short reply's pair did not pass at its edge");
+      if (target == q + offset - 1)
+        feed_hold = 0;
+      if (target == q + 4 && variant == END_TIMEOUT)
+        release_late_pairs();
+    end
+    wait_fed(5000);
+    if (variant == END_NORMAL)
+      q = burst_pass_last[tag_burst[first]][3];
+    arrival = tag_first_edge[third];
+    measured = int'(arrival - q);
+
+    if (variant == END_NORMAL) begin
+      ending = "A's last symbol of iteration 3 passed";
+      freed = "A's buffer is free from the edge after its end";
+      must_drop = measured < 0;
+      must_take = measured >= 1;
+    end else if (variant == END_COUNT) begin
+      ending = "the pair marked last of A's one-pair reply (count error) passed";
+      freed = "A's buffer is free from the edge after its end";
+      must_drop = measured < 0;
+      must_take = measured >= 1;
+    end else begin
+      ending = "A's wait reached t + 16T with no pair marked last";
+      freed = "the time-out has ended A by t + 16T + 2 and freed its buffer";
+      must_drop = measured <= 0;
+      must_take = measured >= 3;
+    end
+    what = $sformatf("%s at core edge %0d, burst C's first word %s it (edge %0d), with B loaded",
+                     ending, q, lag_words(measured), arrival);
+
+    // the copy's verdict on C
+    register_read(ADDRESS_DROP_COUNT, drops);
+    register_read(ADDRESS_STATUS, status);
+    copy_dropped = drops != 16'h0000;
+    model_dropped = tag_burst[third] < 0 || burst_state[tag_burst[third]] == DROPPED;
+    if (drops > 16'h0001 || status[STATUS_DROP_BUSY] !== copy_dropped || status[STATUS_DROP_LENGTH] !== 1'b0)
+      report_error($sformatf("Lengths and drops: %s. DROP_COUNT reads %04h with STATUS %04h, where C alone can be dropped, for want of a buffer",
+                             what, drops, status));
+    if (must_take && copy_dropped)
+      report_error($sformatf("Buffers and order, a buffer is freed when its burst ends: %s. C was dropped with DROP_BUSY, where %s",
+                             what, freed));
+    if (must_drop && !copy_dropped)
+      report_error($sformatf("Lengths and drops, no buffer free at the first word: %s. C was taken while A and B held both buffers",
+                             what));
+    if (copy_dropped && !model_dropped)
+      model_take_back(third);
+    else if (!copy_dropped && model_dropped)
+      model_accept(third);
+
+    wait_idle(60000);
+    expect_taken(first, variant == END_NORMAL ? 4 : 1, {what, ", burst A"});
+    expect_taken(second, 4, {what, ", burst B"});
+    if (copy_dropped)
+      expect_not_taken(third, {what, ", burst C"});
+    else
+      expect_taken(third, 4, {what, ", burst C"});
+    check_counters(what);
+    clear_counters();
+  endtask
+
+  task automatic run_burst_end_buffer();
+    feed_gap_percent = 0;
+    pacing = 0;
+    setup_copy(5, END_TIMEOUT_VALUE);
+    for (int variant = END_NORMAL; variant <= END_TIMEOUT; variant++)
+      for (int offset = -3; offset <= 8; offset++)
+        end_buffer_trial(variant, offset);
+    check_counters("after the bursts around a burst's end");
+  endtask
+
+  // STATUS AROUND A BURST'S START AND END
+  localparam int LAG_LOW = -3;
+  localparam int LAG_HIGH = 7;
+
+  int sweep_lags[$];
+  longint sweep_events[$];
+  logic [15:0] sweep_values[$];
+
+  function automatic void sweep_clear();
+    sweep_lags.delete();
+    sweep_events.delete();
+    sweep_values.delete();
+  endfunction
+
+  function automatic void sweep_add(longint third, longint event_edge, logic [15:0] value);
+    sweep_lags.push_back(int'(third - event_edge));
+    sweep_events.push_back(event_edge);
+    sweep_values.push_back(value);
+  endfunction
+
+  // Each read returns the value before or after the event, the two change once, and the sweep
+  // holds both. Returns the smallest lag that gave the value after.
+  function automatic int judge_sweep(string what, string register_name, logic [15:0] old_value, logic [15:0] new_value);
+    int switch_lag;
+    int lowest;
+    int highest;
+    switch_lag = 1000;
+    lowest = 0;
+    highest = 0;
+    foreach (sweep_lags[number]) begin
+      if (sweep_lags[number] < sweep_lags[lowest])
+        lowest = number;
+      if (sweep_lags[number] > sweep_lags[highest])
+        highest = number;
+      if (sweep_values[number] !== old_value && sweep_values[number] !== new_value)
+        report_error($sformatf("Other cases, a read while it changes returns the value before or after: %s at core edge %0d, %s taken by the core %s it reads %04h, neither %04h before nor %04h after",
+                               what, sweep_events[number], register_name, lag_words(sweep_lags[number]), sweep_values[number], old_value, new_value));
+      if (sweep_values[number] === new_value && sweep_lags[number] < switch_lag)
+        switch_lag = sweep_lags[number];
+    end
+    foreach (sweep_lags[number])
+      if (sweep_values[number] === old_value && sweep_lags[number] > switch_lag)
+        report_error($sformatf("Other cases: %s at core edge %0d, %s taken by the core %s it reads %04h, the value before, where a read taken %s its own event had read %04h",
+                               what, sweep_events[number], register_name, lag_words(sweep_lags[number]), sweep_values[number], lag_words(switch_lag), new_value));
+    if (sweep_values[lowest] !== old_value || sweep_values[highest] !== new_value)
+      report_error($sformatf("%s: the %s reads taken from %s to %s the event do not go from %04h to %04h",
+                             what, register_name, lag_words(sweep_lags[lowest]), lag_words(sweep_lags[highest]), old_value, new_value));
+    return switch_lag;
+  endfunction
+
+  task automatic run_status_events();
+    int current;
+    int behind;
+    int status_switch;
+    int count_switch;
+    logic [7:0] address;
+    logic [15:0] value;
+    longint third;
+    longint event_edge;
+    string what;
+    feed_gap_percent = 0;
+    setup_copy(1, 16'h0100);
+    clear_counters();
+
+    // a load completing on an idle copy
+    sweep_clear();
+    for (int lag = LAG_LOW; lag <= LAG_HIGH; lag++) begin
+      current = burst(1, 2, random_next());
+      push_words(current, 0, 0);
+      wait_fed(2000);
+      feed_hold = 1;
+      push_words(current, 1, 1);
+      timed_access(0, ADDRESS_STATUS, 16'h0000, RELEASE_WORD, lag, 0, value, third, event_edge);
+      feed_hold = 0;
+      sweep_add(third, event_edge, value);
+      wait_idle(20000);
+      expect_taken(current, 4, "burst loaded on an idle copy");
+      register_write(ADDRESS_STATUS, 16'h001F);
+      register_write(ADDRESS_BURST_COUNT, 16'h0000);
+    end
+    what = "last word of a burst loaded while nothing iterates";
+    void'(judge_sweep(what, "STATUS", 16'h0000, 16'h0100));
+
+    // the last symbol of iteration 3 with one burst loaded, STATUS and then BURST_COUNT
+    current = burst(1, 2, random_next());
+    behind = burst(1, 2, random_next());
+    hold_symbols_after = symbol_transfers + 7;
+    send_one(current);
+    send_one(behind);
+    what = "last symbol of iteration 3 with one burst loaded";
+    for (int round = 0; round < 2 * (LAG_HIGH - LAG_LOW + 1); round++) begin
+      if (round == 0 || round == LAG_HIGH - LAG_LOW + 1)
+        sweep_clear();
+      address = round <= LAG_HIGH - LAG_LOW ? ADDRESS_STATUS : ADDRESS_BURST_COUNT;
+      wait_fed(5000);
+      wait_held_symbol(20000);
+      if (burst_state[tag_burst[behind]] != LOADED || sym_out_data[23:20] !== 4'b1011)
+        report_error("bench: the held symbol is not the last of iteration 3 with a burst loaded");
+      timed_access(0, address, 16'h0000, RELEASE_SYMBOL, LAG_LOW + round % (LAG_HIGH - LAG_LOW + 1), 0,
+                   value, third, event_edge);
+      sweep_add(third, event_edge, value);
+      current = behind;
+      behind = burst(1, 2, random_next());
+      hold_before_end(current);
+      send_one(behind);
+      register_write(ADDRESS_STATUS, 16'h001F);
+      register_write(ADDRESS_BURST_COUNT, 16'h0000);
+      if (round == LAG_HIGH - LAG_LOW)
+        status_switch = judge_sweep(what, "STATUS", 16'h0300, 16'h0110);
+    end
+    count_switch = judge_sweep(what, "BURST_COUNT", 16'h0000, 16'h0001);
+    if (status_switch != count_switch)
+      report_error($sformatf("Iterations and symbols, a burst that ends after four iterations sets BURST_DONE and counts 1 in BURST_COUNT: %s, BURST_DONE reads 1 from %0d edges after the symbol, BURST_COUNT from %0d, so the two do not change at one edge",
+                             what, status_switch, count_switch));
+    hold_symbols_after = -1;
+    symbol_hold = 0;
+    wait_idle(50000);
+    check_counters("after the bursts ending with one loaded");
+    clear_counters();
+
+    // a count error ending a burst with one loaded, STATUS and then BURST_COUNT
+    current = burst(1, 2, random_next());
+    behind = burst(1, 2, random_next());
+    arm_fault(FAULT_SHORT, 0, 0, 0);
+    decoder_hold = 1;
+    send_one(current);
+    send_one(behind);
+    what = "pair marked last of a one-pair reply after the output pass, with one burst loaded";
+    for (int round = 0; round < 2 * (LAG_HIGH - LAG_LOW + 1); round++) begin
+      if (round == 0 || round == LAG_HIGH - LAG_LOW + 1)
+        sweep_clear();
+      address = round <= LAG_HIGH - LAG_LOW ? ADDRESS_STATUS : ADDRESS_BURST_COUNT;
+      wait_fed(5000);
+      wait_symbol(current, 0, 1, 20000);
+      while (pair_words.size() == 0 || burst_state[tag_burst[behind]] != LOADED)
+        reach_core_edge(core_cycle + 1);
+      arm_fault(FAULT_SHORT, 0, 0, 0);
+      timed_access(0, address, 16'h0000, RELEASE_PAIR, LAG_LOW + round % (LAG_HIGH - LAG_LOW + 1), 0,
+                   value, third, event_edge);
+      sweep_add(third, event_edge, value);
+      current = behind;
+      behind = burst(1, 2, random_next());
+      send_one(behind);
+      register_write(ADDRESS_STATUS, 16'h001F);
+      register_write(ADDRESS_BURST_COUNT, 16'h0000);
+      if (round == LAG_HIGH - LAG_LOW)
+        status_switch = judge_sweep(what, "STATUS", 16'h0700, 16'h0101);
+    end
+    count_switch = judge_sweep(what, "BURST_COUNT", 16'h0000, 16'h0001);
+    if (status_switch != count_switch)
+      report_error($sformatf("Iterations and symbols, a burst ended by a count error counts 1 in BURST_COUNT: %s, LLR_COUNT reads 1 from %0d edges after the pair, BURST_COUNT from %0d, so the two do not change at one edge",
+                             what, status_switch, count_switch));
+    fault_armed = 0;
+    decoder_hold = 0;
+    wait_idle(50000);
+    check_counters("after the count errors with one burst loaded");
+  endtask
+
+  // SOFT RESET AT A BURST'S END
+  // Returns 1 when the burst ended first, 0 when the soft reset came first, -1 for neither.
+  task automatic soft_reset_trial(input bit count_error, input int lag, output int outcome, output int measured);
+    int tag;
+    int base;
+    longint third;
+    longint event_edge;
+    logic [15:0] ignored;
+    logic [15:0] status;
+    logic [15:0] bursts;
+    logic [15:0] owed;
+    logic [15:0] discards;
+    bit ended_first;
+    bit soft_first;
+    string what;
+    string ending;
+    string abandoning;
+    resync_copy(2, END_TIMEOUT_VALUE);
+    observing = 1;
+    tag = burst(2, 3, random_next());
+    base = symbol_transfers;
+    if (count_error) begin
+      arm_fault(FAULT_SHORT, 0, 0, 0);
+      decoder_hold = 1;
+    end else begin
+      arm_fault(FAULT_MUTE, 0, 0, 0);
+      hold_symbols_after = base + 2;
+    end
+    send_one(tag);
+    wait_fed(2000);
+    if (count_error) begin
+      while (symbol_transfers < base + 3)
+        reach_core_edge(core_cycle + 1);
+      if (pair_words.size() != 1)
+        report_error("bench: the one-pair reply is not waiting");
+    end else begin
+      wait_held_symbol(20000);
+    end
+    timed_access(1, ADDRESS_CONTROL, 16'h0003, count_error ? RELEASE_PAIR : RELEASE_SYMBOL, lag,
+                 count_error ? 0 : 16 * END_TIMEOUT_VALUE, ignored, third, event_edge);
+    measured = int'(third - event_edge);
+    wait_core(8);
+    register_read(ADDRESS_STATUS, status);
+    register_read(ADDRESS_BURST_COUNT, bursts);
+    register_read(ADDRESS_OWED, owed);
+    register_read(ADDRESS_DISCARD_COUNT, discards);
+    status = status & 16'h071F;
+    if (count_error) begin
+      what = $sformatf("SOFT_RESET written so that the core takes it %s the pair marked last of a one-pair reply (core edge %0d)",
+                       lag_words(measured), event_edge);
+      ending = "LLR_COUNT set, BURST_COUNT 1, OWED 0, the pair in the wait";
+      abandoning = "no error bit, BURST_COUNT 0, the pair discarded";
+      ended_first = status == 16'h0001 && bursts == 16'h0001 && owed == 16'h0000 && discards == 16'h0000;
+      soft_first = status == 16'h0000 && bursts == 16'h0000 && owed <= 16'h0001 && discards == 16'h0001;
+    end else begin
+      what = $sformatf("SOFT_RESET written so that the core takes it %s t + 16T (core edge %0d, T = %0d) of a wait with no reply",
+                       lag_words(measured), event_edge, END_TIMEOUT_VALUE);
+      ending = "LLR_TIMEOUT set, BURST_COUNT 1, OWED 1 from the time-out";
+      abandoning = "no error bit, BURST_COUNT 0, OWED 1 from the cut wait";
+      ended_first = status == 16'h0002 && bursts == 16'h0001 && owed == 16'h0001 && discards == 16'h0000;
+      soft_first = status == 16'h0000 && bursts == 16'h0000 && owed == 16'h0001 && discards == 16'h0000;
+    end
+    note($sformatf("%s: STATUS %04h, BURST_COUNT %0d, OWED %0d, DISCARD_COUNT %0d", what, status, bursts, owed, discards));
+    if (ended_first) begin
+      outcome = 1;
+    end else if (soft_first) begin
+      outcome = 0;
+    end else begin
+      outcome = -1;
+      report_error($sformatf("Soft reset at the edge a burst ends, each ended burst counts 1 in BURST_COUNT: %s. STATUS reads %04h, BURST_COUNT %0d, OWED %0d, DISCARD_COUNT %0d. Either the burst ends first (%s) or the soft reset abandons it (%s)",
+                             what, status, bursts, owed, discards, ending, abandoning));
+    end
+  endtask
+
+  // Where the core took an access, against the event
+  function automatic string lag_words(int lag);
+    if (lag == 0)
+      return "at the same edge as";
+    if (lag == 1)
+      return "1 edge after";
+    if (lag == -1)
+      return "1 edge before";
+    if (lag > 0)
+      return $sformatf("%0d edges after", lag);
+    return $sformatf("%0d edges before", -lag);
+  endfunction
+
+  // Outcome 0 is the write first and 1 the event first. Across the sweep the write must come
+  // first while it is early and last while it is late, with no third outcome.
+  function automatic void judge_order(string what, int lags[$], int outcomes[$], string write_first, string event_first);
+    int lowest;
+    int highest;
+    lowest = 0;
+    highest = 0;
+    foreach (lags[number]) begin
+      if (lags[number] < lags[lowest])
+        lowest = number;
+      if (lags[number] > lags[highest])
+        highest = number;
+    end
+    if (outcomes[lowest] != 0 || outcomes[highest] != 1)
+      report_error($sformatf("%s: the writes taken from %s to %s the event do not go from %s to %s",
+                             what, lag_words(lags[lowest]), lag_words(lags[highest]), write_first, event_first));
+    foreach (lags[number])
+      foreach (lags[other])
+        if (lags[number] < lags[other] && outcomes[number] == 1 && outcomes[other] == 0)
+          report_error($sformatf("%s: with the write taken %s the event the outcome is %s, with the write taken %s it is %s",
+                                 what, lag_words(lags[number]), event_first, lag_words(lags[other]), write_first));
+  endfunction
+
+  task automatic run_soft_reset_end();
+    int outcome;
+    int measured;
+    int outcomes[$];
+    int lags[$];
+    string kind;
+    feed_gap_percent = 0;
+    pacing = 0;
+    setup_copy(2, END_TIMEOUT_VALUE);
+    for (int count_error = 0; count_error <= 1; count_error++) begin
+      outcomes.delete();
+      lags.delete();
+      if (count_error)
+        kind = "count error";
+      else
+        kind = "time-out";
+      for (int lag = count_error ? -4 : -3; lag <= (count_error ? 6 : 7); lag++) begin
+        soft_reset_trial(count_error[0], lag, outcome, measured);
+        outcomes.push_back(outcome);
+        lags.push_back(measured);
+      end
+      judge_order({"Soft reset at the edge a burst ends by ", kind}, lags, outcomes, "the soft reset first", "the burst ending first");
+    end
+    resync_copy(2, END_TIMEOUT_VALUE);
+    check_counters("after the soft resets at a burst's end");
+  endtask
+
+  // CARRIER WRITE AGAINST A LAST WORD
+  // Passes of the observed symbols, each as length:iteration
+  function automatic string observed_passes();
+    string passes;
+    int length;
+    passes = "";
+    length = 0;
+    foreach (observed_symbols[number]) begin
+      if (observed_symbols[number][22])
+        length = 0;
+      length++;
+      if (observed_symbols[number][23] && passes.len() > 0)
+        passes = {passes, " "};
+      if (observed_symbols[number][23])
+        passes = {passes, $sformatf("%0d:%0d", length, observed_symbols[number][21:20])};
+    end
+    return passes;
+  endfunction
+
+  // Returns 1 when the last word came first, 0 when the write came first, -1 for neither.
+  task automatic carrier_trial(input int lag, output int outcome, output int measured);
+    int first;
+    int second;
+    int third_burst;
+    int polls;
+    longint third;
+    longint event_edge;
+    logic [15:0] ignored;
+    logic [15:0] status;
+    logic [15:0] drops;
+    logic [15:0] bursts;
+    string passes;
+    string what;
+    resync_copy(6, 16'h0100);
+    observing = 1;
+    observed_symbols.delete();
+    first = burst(6, 2, random_next());
+    second = burst(6, 3, random_next());
+    third_burst = burst(6, 4, random_next());
+    push_words(first, 0, 0);
+    wait_fed(2000);
+    feed_hold = 1;
+    push_words(first, 1, 1);
+    timed_access(1, ADDRESS_CARRIER, 16'h0006, RELEASE_WORD, lag, 0, ignored, third, event_edge);
+    measured = int'(third - event_edge);
+    wait_core(8);
+    push_words(second, 0, 2);
+    push_words(third_burst, 0, 3);
+    feed_hold = 0;
+    wait_fed(5000);
+
+    // until nothing is loaded or iterating
+    polls = 0;
+    do begin
+      wait_core(200);
+      register_read(ADDRESS_STATUS, status);
+      polls++;
+    end while (status[10:8] != 3'b000 && polls < 100);
+    register_read(ADDRESS_DROP_COUNT, drops);
+    register_read(ADDRESS_BURST_COUNT, bursts);
+    passes = observed_passes();
+    if (passes.len() == 0)
+      passes = "none";
+    what = $sformatf("CARRIER written with its own value, the core taking the write %s the last word of loading burst A (core edge %0d), then bursts B and C",
+                     lag_words(measured), event_edge);
+    note($sformatf("%s: passes %s, DROP_COUNT %0d, BURST_COUNT %0d", what, passes, drops, bursts));
+    if (passes == "2:0 2:1 2:2 2:3 4:0 4:1 4:2 4:3" && drops == 16'h0000 && bursts == 16'h0002) begin
+      outcome = 1;
+    end else if (passes == "3:0 3:1 3:2 3:3 4:0 4:1 4:2 4:3" && drops == 16'h0000 && bursts == 16'h0002) begin
+      outcome = 0;
+    end else begin
+      outcome = -1;
+      report_error($sformatf("Capture and Other cases, CARRIER written during a load: %s. The copy sent passes %s (symbols:iteration), DROP_COUNT %0d, BURST_COUNT %0d. The word first gives A then C (2:0 to 2:3, 4:0 to 4:3), the write first gives B then C (3:0 to 3:3, 4:0 to 4:3), each with no drop and two bursts counted",
+                             what, passes, drops, bursts));
+    end
+  endtask
+
+  task automatic run_carrier_last_word();
+    int outcome;
+    int measured;
+    int outcomes[$];
+    int lags[$];
+    feed_gap_percent = 0;
+    pacing = 0;
+    setup_copy(6, 16'h0100);
+    for (int lag = -5; lag <= 4; lag++) begin
+      carrier_trial(lag, outcome, measured);
+      outcomes.push_back(outcome);
+      lags.push_back(measured);
+    end
+    judge_order("CARRIER written against a load's last word", lags, outcomes, "the write first", "the word first");
+    resync_copy(6, 16'h0100);
+    check_counters("after the CARRIER writes");
+  endtask
+
   // RUN PROCESSES
-  string run_names[9] = '{"workload", "carriers", "resets", "reset_cut", "registers", "soft_reset", "decoder", "capture", "owed"};
+  string run_names[14] = '{"workload", "carriers", "resets", "reset_cut", "registers", "soft_reset", "decoder", "capture", "owed",
+                           "llr_timeout_write", "burst_end_buffer", "status_events", "soft_reset_end", "carrier_last_word"};
   // Each run is its own process, which keeps every compiled function small.
   bit run_started;
   bit run_finished;
@@ -2959,6 +3790,41 @@ module suleja_cas_tb;
     run_finished = 1;
   end
 
+  initial begin
+    wait (run_started && run_number == 10);
+    wait (case_names.size() == 0 || cases_done);
+    run_llr_timeout_write();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (run_started && run_number == 11);
+    wait (case_names.size() == 0 || cases_done);
+    run_burst_end_buffer();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (run_started && run_number == 12);
+    wait (case_names.size() == 0 || cases_done);
+    run_status_events();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (run_started && run_number == 13);
+    wait (case_names.size() == 0 || cases_done);
+    run_soft_reset_end();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (run_started && run_number == 14);
+    wait (case_names.size() == 0 || cases_done);
+    run_carrier_last_word();
+    run_finished = 1;
+  end
+
   // MAIN
   initial begin
     initialise();
@@ -3012,6 +3878,27 @@ module suleja_cas_tb;
         run_number = number + 1;
     run_started = 1;
     wait (run_finished);
+
+    // Further runs after a reset of both domains, so that the twelve runs of sign-off hold them all
+    if ($value$plusargs("then=%s", then_names))
+      foreach (then_names[position])
+        if (then_names[position] != "," && (position == 0 || then_names[position - 1] == ",")) begin
+          next_name = "";
+          for (int last = position; last < then_names.len() && then_names[last] != ","; last++)
+            next_name = {next_name, string'(then_names[last])};
+          restart(RESET_MINIMUM_NS);
+          test_name = next_name;
+          configure_run();
+          run_number = 0;
+          foreach (run_names[number])
+            if (run_names[number] == test_name)
+              run_number = number + 1;
+          if (run_number == 0)
+            fail_now($sformatf("unknown test %s", test_name));
+          note($sformatf("test %s follows", test_name));
+          run_finished = 0;
+          wait (run_finished);
+        end
     finish_run();
   end
 

@@ -18,7 +18,8 @@ models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 
-tests=(workload stalls carriers resets reset_cut registers phase_wrap wide_prior soft_reset decoder capture owed)
+tests=(workload stalls carriers resets reset_cut registers phase_wrap wide_prior soft_reset decoder capture owed
+       llr_timeout_write burst_end_buffer status_events soft_reset_end carrier_last_word)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
@@ -45,7 +46,7 @@ for test in "${tests[@]}"; do
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   total=$(echo "$total + ${seconds:-0}" | bc)
-  printf '%-12s %6s s  %s\n' "$test" "${seconds:-?}" "${verdict:-no verdict}"
+  printf '%-18s %6s s  %s\n' "$test" "${seconds:-?}" "${verdict:-no verdict}"
   case "$verdict" in
     "BENCH PASS") ;;
     *) failed=1 ;;
