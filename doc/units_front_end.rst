@@ -110,7 +110,7 @@ cycles and nothing in that path can stall. The pass therefore reads a symbol
 only while fewer than 8 symbols are read and not yet in the output register,
 which keeps the 8-word output queue from overflowing and still sustains one
 symbol every two cycles. With ``sym_out_ready`` always high, a pass of N
-symbols takes 2N + 18 cycles from ``start`` to ``done``.
+symbols takes 2N + 17 cycles from ``start`` to ``done``.
 
 .. list-table:: Output pass, cycle by cycle for one symbol
    :header-rows: 1
@@ -144,8 +144,9 @@ must come straight from the block's pin, with no register in between. A soft
 reset opens the same gate through its test enable and drops
 ``sym_out_valid`` whether the decoder is ready or not.
 
-``started`` is high in the cycle after ``start``. ``done`` is high two cycles
-after the edge at which the decoder took the word marked last. The sequencer
+``started`` is high in the cycle after ``start``. ``done`` is high in the
+cycle after the edge at which the decoder took the word marked last. It is
+the AND of two flops, so that a burst can end at the next edge. The sequencer
 opens the LLR wait on ``started`` for iterations 0 to 2 and starts the
 time-out on ``done``.
 
@@ -349,7 +350,7 @@ twin.
    * - ``started``, ``done``
      - out
      - 1
-     - pulses to the sequencer
+     - pulses to the sequencer, ``done`` combinational from flops
    * - ``means_read_enable``, ``means_read_addr``
      - out
      - 1, 9

@@ -147,6 +147,12 @@ capture logic sees each transferred word once, one cycle after it enters. A
 load is abandoned without a drop when ``capture_restart`` or ``soft_reset``
 arrives, or ``capture`` falls, while a burst loads.
 
+A word seen in the same cycle as ``capture_restart``, or as a new value of
+``capture``, ``carrier`` or ``soft_reset``, is judged after the change. It is
+not captured, and a last word of the new carrier ends the skip that
+``capture_restart`` starts. No word ends a skip while ``soft_reset`` is high,
+so the skip after a soft reset starts with the first word seen once it is low.
+
 
 Burst buffer
 ------------
@@ -171,23 +177,25 @@ Burst buffer
      - in
      -
      - from the feed port, as above
-   * - ``burst_loaded``, ``burst_length``
+   * - ``burst_loaded``
      - out
-     - 1, 10
-     - the oldest loaded burst and its N (combinational from flops)
-   * - ``burst_take``
-     - in
      - 1
-     - pulse: the oldest loaded burst starts iterating
-   * - ``burst_release``
-     - in
-     - 1
-     - pulse: the iterating burst has ended, its buffer is free. A release
-       and a take may come in the same cycle.
+     - a loaded burst waits for its turn (``STATUS.LOADED``), combinational
+       from the buffer states
    * - ``burst_busy``
      - out
      - 1
-     - a burst iterates (``STATUS.BUSY``)
+     - a burst iterates (``STATUS.BUSY``), combinational from the buffer
+       states
+   * - ``burst_start``, ``burst_length``
+     - out
+     - 1, 10
+     - combinational pulse with N: a burst starts iterating at the next edge
+   * - ``burst_release``
+     - in
+     - 1
+     - combinational pulse: the iterating burst ends, and its buffer is free
+       from the next edge
    * - ``read_enable``, ``read_addr``
      - in
      - 1, 8
@@ -200,7 +208,14 @@ Burst buffer
 The two wrappers are instances ``u_burst0`` and ``u_burst1`` of this unit. With
 the unit instantiated as ``u_burst_buffer`` in the top, the macros are
 ``u_burst_buffer/u_burst0/u_macro`` and ``u_burst_buffer/u_burst1/u_macro``.
-``burst_loaded`` drives ``STATUS.LOADED``.
+
+Each buffer is free, loading, loaded or iterating. A burst waits as loaded
+only while the other buffer iterates, so at most one burst is loaded and the
+order of arrival is kept. ``burst_start`` is high when no burst will iterate
+after the next edge (none iterates, or ``burst_release`` is high) and either
+a burst is loaded or ``load_done`` completes a load. A completed load
+therefore goes straight to iterating when its turn has come, and a release
+and a start share their edge. ``soft_reset`` blocks ``burst_start``.
 
 
 LLR store
@@ -230,7 +245,8 @@ LLR store
    * - ``wait_cut``
      - in
      - 1
-     - pulse: the time-out has passed. Ignored when no wait is open.
+     - combinational pulse: the time-out has passed, and the wait closes at
+       the next edge. Ignored when no wait is open.
    * - ``wait_active``
      - out
      - 1
@@ -238,16 +254,18 @@ LLR store
    * - ``wait_done``, ``wait_count_error``
      - out
      - 1
-     - pulses: the pair marked last ended the wait, with a count other than N
-       when ``wait_count_error`` is also high
+     - combinational pulses: the pair marked last ends the wait at the next
+       edge, with a count other than N when ``wait_count_error`` is also high
    * - ``wait_timeout``
      - out
      - 1
-     - pulse: a ``wait_cut`` closed an open wait (``STATUS.LLR_TIMEOUT``)
+     - combinational pulse: a ``wait_cut`` closes the open wait at the next
+       edge (``STATUS.LLR_TIMEOUT``)
    * - ``discard``
      - out
      - 1
-     - pulse for ``DISCARD_COUNT``
+     - combinational pulse for ``DISCARD_COUNT``, at the edge at which the
+       pair changes ``OWED``
    * - ``owed``
      - out
      - 4
@@ -404,6 +422,49 @@ The seen-reset synchronizers start at "in reset" after their own domain's
 reset, which blocks the handshake for two edges after each release.
 
 
+Burst events
+------------
+
+Every change in a burst's state takes effect at one edge in all units, so
+that the buffers, ``STATUS``, ``BURST_COUNT`` and ``OWED`` never disagree.
+In the cycle before the edge of an end, given below, the sequencer raises
+``burst_release`` and ``event_burst_end`` with ``event_burst_done``,
+``event_llr_count`` or, for a time-out, ``wait_cut``, from which the LLR
+store raises ``wait_timeout``. At that edge the buffer is freed, the
+register file counts the burst and sets its bit, and the wait closes. A
+burst that the buffer starts at the same edge goes on without a gap in
+``BUSY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - cause of the end
+     - edge at which the burst ends
+   * - last symbol of iteration 3 transferred at edge q
+     - q + 1
+   * - pair marked last with a wrong count transferred at edge p, after the
+       output pass
+     - p + 1
+   * - the same pair during the output pass, whose last symbol is
+       transferred at edge q
+     - q + 1
+   * - no pair marked last, the iteration's last symbol transferred at
+       edge t
+     - t + 16T + 2
+
+The sequencer takes T from ``llr_timeout`` in the cycle after edge t, which
+is the value that a read taken at edge t returns, and counts the wait down
+from 16T. A later write to ``LLR_TIMEOUT`` therefore does not move the
+deadline. A pair marked last transferred at t + 16T + 1 meets the cut and is
+settled as owed.
+
+All these pulses are low while ``soft_reset`` is high. A burst that ends at
+the edge at which ``SOFT_RESET`` is written to 1 is therefore counted, with
+its bit. One that would end at a later edge is abandoned, and a wait cut this
+way adds 1 to ``OWED``.
+
+
 Wiring at the top
 -----------------
 
@@ -411,14 +472,15 @@ Wiring at the top
   with ``test_mode``. Their outputs are ``rst_n`` of every core unit and the
   two resets of ``cas_reg_port``.
 - Feed port ``load_*`` to the burst buffer, and ``free_available`` back.
-- Burst buffer ``burst_*`` to and from the sequencer, ``read_*`` from the
-  interpolator's request flops.
+- Burst buffer ``burst_start``, ``burst_length`` and ``burst_release`` to
+  and from the sequencer, ``read_*`` from the interpolator's request flops.
 - LLR store ``wait_open``, ``wait_length``, ``wait_cut`` from the sequencer,
   ``wait_done`` and ``wait_count_error`` back to it. ``wait_timeout`` gives
-  ``event_llr_timeout`` and ``wait_count_error`` gives ``event_llr_count``.
+  ``event_llr_timeout``.
 - Register file: ``event_drop_*`` from the feed port, ``event_discard`` from
-  the LLR store, ``event_burst_done`` and ``event_burst_end`` from the
-  sequencer, ``status_busy`` from ``burst_busy``, ``status_loaded`` from
-  ``burst_loaded``, ``status_llr_wait`` from ``wait_active``.
+  the LLR store, ``event_llr_count``, ``event_burst_done`` and
+  ``event_burst_end`` from the sequencer, ``status_busy`` from
+  ``burst_busy``, ``status_loaded`` from ``burst_loaded``,
+  ``status_llr_wait`` from ``wait_active``.
 - ``soft_reset`` from the register file to the feed port, the burst buffer,
   the LLR store and the sequencer.

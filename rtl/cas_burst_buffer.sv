@@ -15,10 +15,10 @@ module cas_burst_buffer (
   input  logic        load_abort,
 
   output logic        burst_loaded,
-  output logic [9:0]  burst_length,
-  input  logic        burst_take,
-  input  logic        burst_release,
   output logic        burst_busy,
+  output logic        burst_start,
+  output logic [9:0]  burst_length,
+  input  logic        burst_release,
 
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
@@ -38,15 +38,29 @@ module cas_burst_buffer (
   logic [9:0]    length [2];
   logic          free_index;
   logic          load_index;     // buffer being loaded
-  logic          head_index;     // oldest loaded buffer
-  logic          head_next;
+  logic          loaded_index;   // the loaded buffer, when one is loaded
   logic          iterate_index;  // buffer being read
+  logic          start_index;
+  logic          turn_free;      // the iterating burst, if any, ends at the next edge
+  logic          start_loaded;
+  logic          start_loading;
 
   assign free_available = state[0] == FREE || state[1] == FREE;
   assign free_index = state[0] != FREE;
-  assign burst_loaded = state[head_index] == LOADED;
-  assign burst_length = length[head_index];
+  assign burst_loaded = state[0] == LOADED || state[1] == LOADED;
   assign burst_busy = state[0] == ITERATING || state[1] == ITERATING;
+  assign loaded_index = state[1] == LOADED;
+
+  // A burst is loaded only while the other one iterates, so at most one
+  // waits and the order of arrival is kept. A load that completes when no
+  // burst iterates goes straight to its iterations.
+  assign turn_free = !soft_reset && (!burst_busy || burst_release);
+  assign start_loaded = turn_free && burst_loaded;
+  assign start_loading = turn_free && !burst_loaded && load_done && !load_abort
+                         && state[load_index] == LOADING;
+  assign burst_start = start_loaded || start_loading;
+  assign start_index = start_loaded ? loaded_index : load_index;
+  assign burst_length = start_loaded ? length[loaded_index] : load_length;
 
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
@@ -61,16 +75,16 @@ module cas_burst_buffer (
           if (load_abort) begin
             state_next[buffer] = FREE;
           end else if (load_done) begin
-            state_next[buffer] = LOADED;
+            state_next[buffer] = start_loading ? ITERATING : LOADED;
           end
         end
         LOADED: begin
-          if (burst_take && head_index == 1'(buffer)) begin
+          if (start_loaded) begin
             state_next[buffer] = ITERATING;
           end
         end
         default: begin
-          if (burst_release && iterate_index == 1'(buffer)) begin
+          if (burst_release) begin
             state_next[buffer] = FREE;
           end
         end
@@ -81,26 +95,20 @@ module cas_burst_buffer (
     end
   end
 
-  // Loaded bursts are taken in arrival order. The head moves to the other
-  // buffer only when its own burst is no longer waiting.
-  assign head_next = (state_next[head_index] != LOADED && state_next[!head_index] == LOADED) ? !head_index : head_index;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state[0] <= FREE;
       state[1] <= FREE;
       load_index <= 1'b0;
-      head_index <= 1'b0;
       iterate_index <= 1'b0;
     end else begin
       state[0] <= state_next[0];
       state[1] <= state_next[1];
-      head_index <= head_next;
       if (load_start) begin
         load_index <= free_index;
       end
-      if (burst_take) begin
-        iterate_index <= head_index;
+      if (burst_start) begin
+        iterate_index <= start_index;
       end
     end
   end

@@ -134,12 +134,14 @@ module cas_feed_port (
   // CARRIER MATCH
   logic        word_last;
   logic        word_match;
+  logic        boundary;
   logic        restart;
   logic        aligned;        // at a burst boundary of this carrier
   logic        taken;
 
   assign word_last = in_data[35];
   assign word_match = incoming && in_data[34:32] == carrier;
+  assign boundary = word_match && word_last;
   assign restart = capture_restart || soft_reset;
   assign taken = word_match && capture && aligned && !restart;
 
@@ -168,13 +170,18 @@ module cas_feed_port (
   assign abandon = loading && (restart || !capture);
   assign skip_rest = overrun || (busy_drop && !word_last);
 
+  // A word that meets capture_restart is judged after the restart, against the
+  // new CARRIER, so a last word of that carrier closes the skip at once. The
+  // skip after a soft reset starts with the first word after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b1;
-    end else if (restart || skip_rest) begin
+    end else if (soft_reset || skip_rest) begin
       aligned <= 1'b0;
-    end else if (!aligned && word_match && word_last) begin
+    end else if (boundary) begin
       aligned <= 1'b1;
+    end else if (capture_restart) begin
+      aligned <= 1'b0;
     end
   end
 

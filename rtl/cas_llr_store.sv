@@ -65,7 +65,7 @@ module cas_llr_store (
 
   assign cut = wait_active && (wait_cut || soft_reset);
   assign owed_after_cut = (cut && owed != 4'd15) ? owed + 4'd1 : owed;
-  assign keep = accepted && wait_active && !cut && owed_after_cut == 4'd0;
+  assign keep = accepted && wait_active && !cut && owed == 4'd0;
   assign drop = accepted && !keep;
   assign settle = drop && pair_last && owed_after_cut != 4'd0;
 
@@ -85,6 +85,7 @@ module cas_llr_store (
   logic [9:0]  pair_count;
   logic [9:0]  count_next;
   logic [9:0]  expected;
+  logic        count_full;     // the next kept pair makes the count N
   logic        ends;
   logic        store_next;
 
@@ -92,19 +93,24 @@ module cas_llr_store (
   assign ends = keep && pair_last;
   assign store_next = keep && pair_count < expected;
 
+  // The count is compared with N one pair ahead, which keeps the adder and
+  // comparator off the path from a pair to the burst's end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_active <= 1'b0;
       pair_count <= 10'd0;
+      count_full <= 1'b0;
     end else if (soft_reset) begin
       wait_active <= 1'b0;
     end else if (wait_open) begin
       wait_active <= 1'b1;
       pair_count <= 10'd0;
+      count_full <= wait_length == 10'd1;
     end else if (cut || ends) begin
       wait_active <= 1'b0;
     end else if (keep) begin
       pair_count <= count_next;
+      count_full <= count_next + 10'd1 == expected;
     end
   end
 
@@ -114,19 +120,13 @@ module cas_llr_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wait_done <= 1'b0;
-      wait_count_error <= 1'b0;
-      wait_timeout <= 1'b0;
-      discard <= 1'b0;
-    end else begin
-      wait_done <= ends;
-      wait_count_error <= ends && count_next != expected;
-      wait_timeout <= wait_active && wait_cut && !soft_reset;
-      discard <= drop;
-    end
-  end
+  // EVENTS
+  // These come from the pair classed in this cycle, so that STATUS, the
+  // counters and the burst's end change at the same edge as OWED and the wait.
+  assign wait_done = ends;
+  assign wait_count_error = ends && !count_full;
+  assign wait_timeout = wait_active && wait_cut && !soft_reset;
+  assign discard = drop;
 
   // STORE
   logic        store_write;

@@ -340,21 +340,21 @@ module cas_output_pass (
   end
 
   // PASS END
-  // The pass ends when the decoder takes the word marked last.
+  // The pass ends when the decoder takes the word marked last. done is high
+  // in the cycle after that transfer, straight from two flops, so that the
+  // burst can end at the next edge.
   logic last_shown;
 
   assign finish = ready_last && last_shown;
+  assign done = finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_shown <= 1'b0;
-      done <= 1'b0;
     end else if (soft_reset) begin
       last_shown <= 1'b0;
-      done <= 1'b0;
     end else begin
       last_shown <= sym_out_valid && sym_out_data[23];
-      done <= finish;
     end
   end
 

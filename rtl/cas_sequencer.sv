@@ -5,9 +5,8 @@ module cas_sequencer (
   input  logic        soft_reset,
 
   // BURST BUFFER
-  input  logic        burst_loaded,
+  input  logic        burst_start,
   input  logic [9:0]  burst_length,
-  output logic        burst_take,
   output logic        burst_release,
 
   // PASSES
@@ -33,8 +32,7 @@ module cas_sequencer (
   // STATUS
   output logic        event_llr_count,
   output logic        event_burst_done,
-  output logic        event_burst_end,
-  output logic        status_busy
+  output logic        event_burst_end
 );
 
   typedef enum logic [2:0] {
@@ -42,21 +40,50 @@ module cas_sequencer (
     FORWARD,
     BACKWARD,
     OUTPUT,
-    WAIT,
-    FINISH
+    WAIT
   } state_t;
 
   state_t      state;
   logic        reply_seen;      // last LLR pair taken during the output pass
   logic        reply_error;     // pair count differed from N
-  logic [19:0] wait_cycles;
-  logic        timeout_enabled;
-  logic        timeout_reached;
-  logic        completed;       // all four iterations ran
+  logic [19:0] timeout_left;    // cycles of the wait left before the time-out
+  logic        timeout_due;     // timeout_left has reached 0 from a nonzero LLR_TIMEOUT
 
-  assign timeout_enabled = llr_timeout != 16'd0;
-  assign timeout_reached = timeout_enabled && wait_cycles >= {llr_timeout, 4'd0};
   assign wait_length = symbol_count;
+
+  // BURST AND ITERATION EVENTS
+  // Each event takes effect at the next edge in every unit at once, so the
+  // buffers, STATUS and the counters never disagree about a burst.
+  logic pass_end;
+  logic final_pass;
+  logic reply_good;
+  logic reply_bad;
+  logic end_done;
+  logic end_count;
+  logic next_iteration;
+
+  assign pass_end = state == OUTPUT && output_done;
+  assign final_pass = iteration == 2'd3;
+  assign reply_good = (reply_seen && !reply_error) || (wait_done && !wait_count_error);
+  assign reply_bad = (reply_seen && reply_error) || (wait_done && wait_count_error);
+
+  assign end_done = !soft_reset && pass_end && final_pass;
+  assign end_count = !soft_reset && ((pass_end && !final_pass && reply_bad)
+                                     || (state == WAIT && wait_done && wait_count_error));
+  assign next_iteration = !soft_reset && ((pass_end && !final_pass && reply_good)
+                                          || (state == WAIT && wait_done && !wait_count_error));
+
+  // The cut reaches the LLR store in the cycle the time-out is decided, so a last pair arriving in
+  // that cycle is settled the same way on both sides.
+  assign wait_cut = !soft_reset && state == WAIT && timeout_due;
+
+  assign burst_release = end_done || end_count || wait_cut;
+  assign event_burst_done = end_done;
+  assign event_llr_count = end_count;
+  assign event_burst_end = burst_release;
+
+  // The register copy for the engine is taken at the edge that raises forward_start.
+  assign iteration_start = burst_start || next_iteration;
 
   // STATE MACHINE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,26 +93,19 @@ module cas_sequencer (
       iteration <= 2'd0;
       reply_seen <= 1'b0;
       reply_error <= 1'b0;
-      wait_cycles <= 20'd0;
-      completed <= 1'b0;
+      timeout_left <= 20'd0;
+      timeout_due <= 1'b0;
     end else if (soft_reset) begin
       state <= IDLE;
       iteration <= 2'd0;
       reply_seen <= 1'b0;
       reply_error <= 1'b0;
-      wait_cycles <= 20'd0;
-      completed <= 1'b0;
+    end else if (burst_start) begin
+      state <= FORWARD;
+      symbol_count <= burst_length;
+      iteration <= 2'd0;
     end else begin
       case (state)
-        IDLE: begin
-          if (burst_loaded) begin
-            state <= FORWARD;
-            symbol_count <= burst_length;
-            iteration <= 2'd0;
-            completed <= 1'b0;
-          end
-        end
-
         FORWARD: begin
           if (forward_done) begin
             state <= BACKWARD;
@@ -100,16 +120,22 @@ module cas_sequencer (
           end
         end
 
+        // The time-out is taken once, from LLR_TIMEOUT as it stands in the cycle after the
+        // last symbol's transfer, so a later write does not move this wait's deadline. A
+        // count of 0 never becomes due.
         OUTPUT: begin
           if (wait_done) begin
             reply_seen <= 1'b1;
             reply_error <= wait_count_error;
           end
           if (output_done) begin
-            wait_cycles <= 20'd0;
-            if (iteration == 2'd3) begin
-              state <= FINISH;
-              completed <= 1'b1;
+            timeout_left <= {llr_timeout, 4'd0};
+            timeout_due <= 1'b0;
+            if (next_iteration) begin
+              state <= FORWARD;
+              iteration <= iteration + 2'd1;
+            end else if (end_done || end_count) begin
+              state <= IDLE;
             end else begin
               state <= WAIT;
             end
@@ -117,21 +143,16 @@ module cas_sequencer (
         end
 
         WAIT: begin
-          wait_cycles <= wait_cycles + 20'd1;
-          if (reply_seen || wait_done) begin
-            if (reply_error || (wait_done && wait_count_error)) begin
-              state <= FINISH;
-            end else begin
-              state <= FORWARD;
-              iteration <= iteration + 2'd1;
-            end
-          end else if (timeout_reached) begin
-            state <= FINISH;
+          if (timeout_left != 20'd0) begin
+            timeout_left <= timeout_left - 20'd1;
           end
-        end
-
-        FINISH: begin
-          state <= IDLE;
+          timeout_due <= timeout_left == 20'd1;
+          if (next_iteration) begin
+            state <= FORWARD;
+            iteration <= iteration + 2'd1;
+          end else if (burst_release) begin
+            state <= IDLE;
+          end
         end
 
         default: begin
@@ -144,37 +165,16 @@ module cas_sequencer (
   // PULSES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      burst_take <= 1'b0;
-      burst_release <= 1'b0;
       forward_start <= 1'b0;
       backward_start <= 1'b0;
       output_start <= 1'b0;
       wait_open <= 1'b0;
-      event_llr_count <= 1'b0;
-      event_burst_done <= 1'b0;
-      event_burst_end <= 1'b0;
     end else begin
-      burst_take <= !soft_reset && state == IDLE && burst_loaded;
       forward_start <= iteration_start;
       backward_start <= !soft_reset && state == FORWARD && forward_done;
       output_start <= !soft_reset && state == BACKWARD && backward_done;
       wait_open <= !soft_reset && state == OUTPUT && output_started && iteration != 2'd3;
-      event_llr_count <= !soft_reset && ((state == WAIT && ((wait_done && wait_count_error) || (reply_seen && reply_error))));
-      burst_release <= !soft_reset && state == FINISH;
-      event_burst_done <= !soft_reset && state == FINISH && completed;
-      event_burst_end <= !soft_reset && state == FINISH;
     end
   end
-
-  // The cut reaches the LLR store in the cycle the time-out is decided, so a last pair arriving in
-  // that cycle is settled the same way on both sides.
-  assign wait_cut = !soft_reset && state == WAIT && !(reply_seen || wait_done) && timeout_reached;
-
-  // The register copy for the engine is taken at the edge that raises forward_start.
-  assign iteration_start = !soft_reset && ((state == IDLE && burst_loaded)
-                           || (state == WAIT && (reply_seen || wait_done)
-                               && !(reply_error || (wait_done && wait_count_error))));
-
-  assign status_busy = state != IDLE;
 
 endmodule

@@ -195,11 +195,9 @@ module suleja_cas #(
   logic        load_done;
   logic [9:0]  load_length;
   logic        load_abort;
-  logic        burst_loaded;
+  logic        burst_start;
   logic [9:0]  burst_length;
-  logic        burst_take;
   logic        burst_release;
-  logic        burst_busy;
   logic        buffer_read_enable;
   logic [7:0]  buffer_read_addr;
   logic [63:0] buffer_read_word;
@@ -243,17 +241,15 @@ module suleja_cas #(
     .load_done      (load_done),
     .load_length    (load_length),
     .load_abort     (load_abort),
-    .burst_loaded   (burst_loaded),
+    .burst_loaded   (status_loaded),
+    .burst_busy     (status_busy),
+    .burst_start    (burst_start),
     .burst_length   (burst_length),
-    .burst_take     (burst_take),
     .burst_release  (burst_release),
-    .burst_busy     (burst_busy),
     .read_enable    (buffer_read_enable),
     .read_addr      (buffer_read_addr),
     .read_word      (buffer_read_word)
   );
-
-  assign status_loaded = burst_loaded;
 
   // LLR STORE
   logic        wait_open;
@@ -307,9 +303,8 @@ module suleja_cas #(
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .soft_reset        (soft_reset),
-    .burst_loaded      (burst_loaded),
+    .burst_start       (burst_start),
     .burst_length      (burst_length),
-    .burst_take        (burst_take),
     .burst_release     (burst_release),
     .symbol_count      (symbol_count),
     .iteration         (iteration),
@@ -329,8 +324,7 @@ module suleja_cas #(
     .llr_timeout       (llr_timeout),
     .event_llr_count   (event_llr_count),
     .event_burst_done  (event_burst_done),
-    .event_burst_end   (event_burst_end),
-    .status_busy       (status_busy)
+    .event_burst_end   (event_burst_end)
   );
 
   // MEANS AND COVARIANCE MEMORIES

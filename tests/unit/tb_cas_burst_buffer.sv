@@ -12,10 +12,10 @@ module tb_cas_burst_buffer;
   logic [9:0]  load_length = '0;
   logic        load_abort = 1'b0;
   logic        burst_loaded;
-  logic [9:0]  burst_length;
-  logic        burst_take = 1'b0;
-  logic        burst_release = 1'b0;
   logic        burst_busy;
+  logic        burst_start;
+  logic [9:0]  burst_length;
+  logic        burst_release = 1'b0;
   logic        read_enable = 1'b0;
   logic [7:0]  read_addr = '0;
   logic [63:0] read_word;
@@ -37,10 +37,10 @@ module tb_cas_burst_buffer;
     .load_length    (load_length),
     .load_abort     (load_abort),
     .burst_loaded   (burst_loaded),
-    .burst_length   (burst_length),
-    .burst_take     (burst_take),
-    .burst_release  (burst_release),
     .burst_busy     (burst_busy),
+    .burst_start    (burst_start),
+    .burst_length   (burst_length),
+    .burst_release  (burst_release),
     .read_enable    (read_enable),
     .read_addr      (read_addr),
     .read_word      (read_word)
@@ -66,11 +66,12 @@ module tb_cas_burst_buffer;
 
   // LOAD SIDE
   // Writes a burst one word at a time, optionally while reads run on the
-  // other buffer, and keeps its contents for the reads.
+  // other buffer, and keeps its contents for the reads. The final cycle can
+  // carry a release of the iterating burst or a soft reset as well.
   logic [63:0] contents [$][$];
   int          lengths [$];
 
-  task automatic load(input int length, input bit finish);
+  task automatic load(input int length, input bit finish, input bit release_too = 1'b0, input bit soft_too = 1'b0);
     logic [63:0] words [$];
     load_start = 1'b1;
     step();
@@ -90,36 +91,56 @@ module tb_cas_burst_buffer;
     if (finish) begin
       load_done = 1'b1;
       load_length = 10'(length);
-      contents.push_back(words);
-      lengths.push_back(length);
+      if (!soft_too) begin
+        contents.push_back(words);
+        lengths.push_back(length);
+      end
     end else begin
       load_abort = 1'b1;
     end
+    burst_release = release_too;
+    soft_reset = soft_too;
     step();
     load_done = 1'b0;
     load_abort = 1'b0;
+    burst_release = 1'b0;
+    soft_reset = 1'b0;
   endtask
 
   // ITERATION SIDE
-  task automatic take();
-    if (!burst_loaded) begin
-      fail("take with nothing loaded");
+  // A burst starts at the edge of burst_start, with its N beside it, in the
+  // order the loads completed.
+  int starts = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && burst_start) begin
+      if (soft_reset) begin
+        fail("start during a soft reset");
+      end else if (burst_busy && !burst_release) begin
+        fail("start while a burst iterates");
+      end else if (starts >= lengths.size()) begin
+        fail("start with nothing loaded");
+      end else if (burst_length !== 10'(lengths[starts])) begin
+        fail($sformatf("length %0d, expected %0d", burst_length, lengths[starts]));
+      end
+      starts++;
     end
-    if (burst_length !== 10'(lengths[0])) begin
-      fail($sformatf("length %0d, expected %0d", burst_length, lengths[0]));
+  end
+
+  task automatic expect_starts(input int count, input string what);
+    if (starts != count) begin
+      fail($sformatf("%s: %0d starts, expected %0d", what, starts, count));
     end
-    burst_take = 1'b1;
-    step();
-    burst_take = 1'b0;
   endtask
 
-  // Reads every word of the taken burst back to back and checks each two
+  // Reads every word of the iterating burst back to back and checks each two
   // cycles after its address.
   task automatic read_all();
     logic [63:0] words [$];
     int          count;
     words = contents.pop_front();
     void'(lengths.pop_front());
+    starts--;
     count = words.size();
     for (int index = 0; index < count + 2; index++) begin
       read_enable = index < count;
@@ -149,18 +170,20 @@ module tb_cas_burst_buffer;
     step();
     expect_state(1'b1, 1'b0, 1'b0, "after reset");
 
-    // Two bursts loaded, taken in arrival order.
+    // A load that completes with nothing iterating starts at once, and the
+    // next one waits behind it.
     load(7, 1);
-    expect_state(1'b1, 1'b1, 1'b0, "one loaded");
+    expect_state(1'b1, 1'b0, 1'b1, "first started");
+    expect_starts(1, "first started");
     load(512, 1);
-    expect_state(1'b0, 1'b1, 1'b0, "both loaded");
-    take();
-    expect_state(1'b0, 1'b1, 1'b1, "first taken");
+    expect_state(1'b0, 1'b1, 1'b1, "second loaded");
+    expect_starts(1, "second loaded");
     read_all();
+
+    // A release starts the loaded burst at the same edge.
     release_burst();
-    expect_state(1'b1, 1'b1, 1'b0, "first released");
-    take();
-    expect_state(1'b1, 1'b0, 1'b1, "second taken");
+    expect_state(1'b1, 1'b0, 1'b1, "second started at the release");
+    expect_starts(1, "second started at the release");
 
     // A load into the freed buffer while the other is read.
     fork
@@ -168,40 +191,31 @@ module tb_cas_burst_buffer;
       load(300, 1);
     join
     expect_state(1'b0, 1'b1, 1'b1, "loaded while read");
-
-    // Release and take in the same cycle.
-    burst_release = 1'b1;
-    burst_take = 1'b1;
-    step();
-    burst_release = 1'b0;
-    burst_take = 1'b0;
-    expect_state(1'b1, 1'b0, 1'b1, "release and take together");
-    read_all();
-
-    // The burst in the second buffer is older than the one in the first.
-    load(5, 1);
     release_burst();
-    load(9, 1);
-    expect_state(1'b0, 1'b1, 1'b0, "order across buffers");
-    take();
-    read_all();
-    release_burst();
-    take();
+    expect_state(1'b1, 1'b0, 1'b1, "third started");
     read_all();
     release_burst();
     expect_state(1'b1, 1'b0, 1'b0, "all released");
+
+    // A load that completes at the edge of a release starts at that edge.
+    load(5, 1);
+    read_all();
+    load(9, 1, 1'b1);
+    expect_state(1'b1, 1'b0, 1'b1, "load done with the release");
+    expect_starts(1, "load done with the release");
+    read_all();
+    release_burst();
+    expect_state(1'b1, 1'b0, 1'b0, "released again");
 
     // An aborted load frees its buffer.
     load(40, 0);
     expect_state(1'b1, 1'b0, 1'b0, "aborted");
     load(2, 1);
-    take();
     read_all();
     release_burst();
 
     // Soft reset frees every buffer, and a load can start after it.
     load(11, 1);
-    take();
     load(13, 1);
     expect_state(1'b0, 1'b1, 1'b1, "before soft reset");
     soft_reset = 1'b1;
@@ -215,10 +229,17 @@ module tb_cas_burst_buffer;
     expect_state(1'b1, 1'b0, 1'b0, "no load during soft reset");
     contents.delete();
     lengths.delete();
+    starts = 0;
     load(3, 1);
-    take();
     read_all();
     release_burst();
+    load(6, 1, 1'b0, 1'b1);
+    expect_state(1'b1, 1'b0, 1'b0, "load done with a soft reset");
+    expect_starts(0, "load done with a soft reset");
+    load(4, 1);
+    read_all();
+    release_burst();
+    expect_state(1'b1, 1'b0, 1'b0, "after soft reset");
 
     // Core reset.
     load(4, 1);

@@ -501,7 +501,7 @@ module tb_cas_front_end;
                done_count, started_count, count);
         errors++;
       end
-      if (started_cycle != begin_cycle + 1 || done_cycle != last_taken_cycle + 2) begin
+      if (started_cycle != begin_cycle + 1 || done_cycle != last_taken_cycle + 1) begin
         $error("case %0d: started in cycle %0d after start in %0d, done in %0d after the last word in %0d", number,
                started_cycle, begin_cycle, done_cycle, last_taken_cycle);
         errors++;

@@ -76,6 +76,24 @@ module tb_cas_llr_store;
     end
   end
 
+  // The end of a wait and its pulse meet at one edge: a pulse is high in the
+  // cycle before the edge at which the wait closes.
+  always @(posedge clk) begin
+    logic active_before;
+    logic ended_before;
+    logic soft_before;
+    active_before = wait_active;
+    ended_before = wait_done || wait_timeout;
+    soft_before = soft_reset;
+    #1;
+    if (rst_n && ended_before && (!active_before || wait_active)) begin
+      fail("a wait's end pulse without its close at the same edge");
+    end
+    if (rst_n && active_before && !wait_active && !ended_before && !soft_before) begin
+      fail("a wait closed without its end pulse");
+    end
+  end
+
   task automatic expect_events(input int discard_count, input int done_count, input int error_count,
                                input int timeout_count, input int owed_value, input string what);
     step();
