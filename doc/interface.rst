@@ -709,6 +709,20 @@ taken once both sides are out of reset.
 Where requests meet
 -------------------
 
+Edges in these rules are core edges. The core takes a register access at the
+third core edge after e1. A read returns the values that stand after that
+edge, and a write takes effect at the next. A pair transferred at edge t
+changes ``OWED``, ``LLR_WAIT`` and ``DISCARD_COUNT`` at edge t+1, and the
+transfer of symbol 0 opens a wait at t+1. A feed word transferred at edge t
+changes ``DROP_COUNT``, ``DROP_BUSY``, ``DROP_LENGTH`` and ``LOADED`` at
+t+2, or ``BUSY`` when it completes a load while no burst iterates. A burst
+ends at the first edge after the transfer of its last symbol, or of the pair
+marked last that makes a count error (of the iteration's last symbol if the
+output pass is still running), and at t + 16T + 2 by time-out, with t and T
+as under LLR wait. At that edge its buffer is freed, ``BUSY``, ``LOADED``,
+``LLR_WAIT``, ``BURST_DONE`` or the error bit, ``OWED`` and ``BURST_COUNT``
+change, and a loaded burst starts its iterations.
+
 Register access cut by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -758,6 +772,9 @@ Other cases
        word of the new carrier.
    * - ``CAPTURE`` cleared during a load
      - The load is abandoned, as for a ``CARRIER`` write.
+   * - Feed word at the edge a ``CARRIER`` or ``CAPTURE`` write takes effect
+     - The write comes first. The word is not captured, and a last word of the
+       carrier as written ends the skip that the write starts.
    * - Burst with no free buffer at its first word
      - Dropped whole, ``DROP_BUSY``. A buffer freed at the same edge may or
        may not be used.
