@@ -1,7 +1,8 @@
 NETSIM_DIR = build/netsim
 NETSIM_NETLIST ?= $(FLOW_DIR)/final.v
 NETSIM_BENCH ?= tb/suleja_cas_tb.sv
-NETSIM_TESTS = workload stalls carriers resets reset_cut registers phase_wrap wide_prior soft_reset decoder capture owed
+NETSIM_TESTS = workload stalls carriers resets reset_cut registers phase_wrap wide_prior soft_reset decoder capture owed \
+	llr_timeout_write burst_end_buffer status_events soft_reset_end carrier_last_word
 NETSIM_TIME_LIMIT = 900
 NETSIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETSIM_MODELS = $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -21,7 +22,7 @@ netsim_runs = mkdir -p $(1) && passed=0; failed=0; \
 			$(NETSIM_BENCH) +test=$$test +cases=tests/cases > $(1)/run.$$test.log 2>&1; status=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(1)/run.$$test.log | tail -1); \
-		printf "%-12s %7.1f s  %s\n" $$test $$seconds "$${verdict:-no verdict (exit $$status)}"; \
+		printf "%-18s %7.1f s  %s\n" $$test $$seconds "$${verdict:-no verdict (exit $$status)}"; \
 		if [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); fi; \
 	done; \
