@@ -531,16 +531,16 @@ slow corner:
 
 We keep 150 um. No endpoint of the release 1.2 layout has less than
 0.82 ns of setup slack at the slow corner, so one spare level fits on every
-path. A fix of an enable or a condition often takes two levels, and two
-levels at 150 um cost about 1.3 ns, which 597 of the 22,448 timed endpoints
-(2.7%) lack; at 200 um the same patch would cost 1.6 ns. The operand B
-registers' data pins, which the next change patches with one level, have
-0.98 to 1.12 ns. Edges stay far under every limit at these lengths.
+path there. A fix of an enable or a condition often takes two levels, and
+two levels at 150 um cost about 1.3 ns, which 597 of its 22,448 timed
+endpoints (2.7%) lack; at 200 um the same patch would cost 1.6 ns. Edges stay
+far under every limit at these lengths.
 
-The stage places clusters to a reach of 140 um and keeps the other 10 um
-for legalization, which moves clusters and registers by a few microns
-each. On the release 1.2 layout the farthest register lies 147.2 um from a
-cluster.
+The stage places clusters to a reach of 130 um. After it has legalized the
+clusters, any register more than 135 um from a cluster gets one of its own.
+The other 15 um are kept for the later placement, which moved one register
+by 15.4 um in a layout of release 1.4 (runs/26_relayout.rst). On the
+release 1.4 layout the farthest register lies 135.8 um from a cluster.
 
 Amount and spread
 ~~~~~~~~~~~~~~~~~
@@ -548,7 +548,8 @@ Amount and spread
 The clusters cover the registers by a greedy pick from free points on a
 5 um grid, clear of every memory and its halo by 4 um more. A pick whose
 registers others reach is dropped, and two picks whose own registers a
-single point reaches give way to it. That gives 54 clusters:
+single point reaches give way to it. That gives 61 clusters, and legalization leaves four registers to clusters
+of their own, 65 in all:
 
 .. list-table::
    :header-rows: 1
@@ -558,92 +559,30 @@ single point reaches give way to it. That gives 54 clusters:
      - clusters
      - note
    * - north band
-     - 3
-     - register port and sequencer; two have a cfg_clk flop too
-   * - burst channel
      - 5
+     - register port and sequencer; three have a cfg_clk flop too
+   * - burst channel
+     - 7
      - one has a cfg_clk flop too
    * - means channel
-     - 4
+     - 5
      -
    * - covariance channel
-     - 2
+     - 4
      -
    * - east column
-     - 19
-     - one has a cfg_clk flop too; part of the sizing for the next change
-   * - south band
      - 21
-     - with most of the sizing for the next change, beside the engine
+     - two have a cfg_clk flop too
+   * - south band
+     - 23
+     - beside the engine
 
 No spare lies in a memory strip or its halo. The channels need clusters of
 their own, because a register at the west end of a channel is 800 um from
-the east column. There are 947 spare cells, 2.27% of the 41,794 logic cells
+the east column. There are 786 spare cells, 1.88% of the 41,850 logic cells
 of the placed design (every standard cell but fillers, decoupling cells,
-antenna diodes and spares): 652 cells of the clusters' own mix (1.56%) and
-295 sized for the next change below (0.71%). The aim was 1.5 to 2%; the
-clusters' own mix meets it, and the sizing for the next change comes on
-top. The cell counts that are set against the estimate of about 32,000
-leave the spares out.
-
-Sized for the next change
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The next release makes the operand B register ``b`` of each multiplier lane
-load only for an operation of a symbol, so that it never takes
-register-file or error state that nothing has written since power-up
-(doc/checks.rst, Equivalence of the final netlist). ``scripts/operand_change.py``
-works it out from the routed netlist and DEF.
-
-- An operation is of a symbol when its stage is valid in the runner that
-  issues it. The load of lane N is the OR, over the lane's operations that
-  select a B operand in kernel cycle c at stage k, of ``cycle[c] &
-  stage_valid[k]``, of the engine's runner in the forward pass and of the
-  smoother's runner in the backward pass. Every input is a register output.
-- The change touches the 24 flops ``u_engine.g_multiplier[N].g_present.
-  u_multiplier.b[23:0]`` of each lane and their D nets, each of which has
-  the flop as its only load.
-- Holding ``b`` takes a multiplexer on each D net (Q fed back), the load
-  condition of each lane as a few multiplexers and OR gates, three copies
-  of its last gate to keep the 24 selects within the fanout limit, and a
-  buffer on three ``stage_valid`` registers that would pass their fanout
-  limit.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 12 12 12 12
-
-   * - gates
-     - MUX2
-     - OR2
-     - BUF
-     - total
-     - twice
-   * - the change, three lanes
-     - 81
-     - 21
-     - 3
-     - 105
-     - 210
-   * - spares within reach of the operand B registers
-     - 174
-     - 54
-     -
-     -
-     -
-   * - spares within reach of the stage_valid registers
-     -
-     -
-     - 9
-     -
-     -
-
-The stage adds two multiplexers to the cluster nearest each operand B
-register, six multiplexers and 18 OR gates to the cluster nearest each
-lane's centre, and three buffers to the cluster nearest each runner's
-``stage_valid`` registers. A multiplexer with one data input tied low is an
-AND gate, so the same spares also serve a change that zeroes ``b`` instead
-of holding it (72 AND2 gates and the load logic).
+antenna diodes and spares), within the aim of 1.5 to 2%. The cell counts
+that are set against the estimate of about 32,000 leave the spares out.
 
 Placement, tie-off and the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,8 +608,8 @@ tree or the scan chains, so each is built on them:
   its domain's reset net) and Q's functional load; the clock and the chain
   stay as they are.
 
-Their cost is 58 sinks more (core_clk 4,874 from 4,820, cfg_clk 79 from
-75), 0.36 mW of clock power (0.285 mW in the spare flops' clock pins and
+Release 1.4 has 71 spare flops. Release 1.2's 58 cost 58 sinks more
+(core_clk 4,874 from 4,820, cfg_clk 79 from 75), 0.36 mW of clock power (0.285 mW in the spare flops' clock pins and
 0.07 mW more in the tree, together 1.2% of the block's 30.75 mW at the
 typical corner), and no skew: 0.257 ns at the slow corner against 0.266 ns
 in release 1.1.1 (``make clock-check``, runs/23_spares.rst). Every flop,
@@ -691,8 +630,8 @@ masters of each kind and each cluster's mix, the count of each kind in each
 region against the plan's table (a cluster counts in the region of its
 centroid), no spare in a memory's keep-out, the distance rule, every input
 on a tie of its own cluster within the fanout limit, no output used but a
-flop's scan path, each spare flop's clock and scan enable, and the room for
-twice the next change. It prints the cell count with the spares apart.
+flop's scan path, and each spare flop's clock and scan enable. It prints the
+cell count with the spares apart.
 
 ``make check-floorplan-fault`` writes three broken copies of the placed
 design and passes only if each fails the check on its own item: ``u_burst1``

@@ -34,51 +34,10 @@ puts "spare clusters: [llength $places]"
 # MIX OF EACH CLUSTER
 set mixes [lmap place $places { set spare_cluster }]
 
-proc nearest_place {x y} {
-    set best 0
-    set best_distance Inf
-    set index 0
-    foreach place $::places {
-        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$distance < $best_distance} { set best $index; set best_distance $distance }
-        incr index
-    }
-    return $best
-}
-
-proc add_mix {index extra} {
-    set mix [lindex $::mixes $index]
-    dict for {kind count} $extra { dict incr mix $kind $count }
-    lset ::mixes $index $mix
-}
-
 proc centre {entries} {
     set count [llength $entries]
     list [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / $count}] \
         [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / $count}]
-}
-
-set lanes {}
-set runners {}
-foreach entry $registers {
-    set name [[lindex $entry 2] getName]
-    if {[regexp $spare_bit_pattern $name -> lane]} {
-        dict lappend lanes $lane $entry
-        add_mix [nearest_place {*}[lrange $entry 0 1]] $spare_bit_extra
-    }
-    if {[regexp $spare_runner_pattern $name -> runner]} { dict lappend runners $runner $entry }
-}
-if {[dict size $lanes] != 3 || [dict size $runners] != 2} {
-    error "found [dict size $lanes] multiplier lanes and [dict size $runners] runners, not 3 and 2"
-}
-dict for {lane entries} $lanes {
-    if {[llength $entries] != 24} { error "lane $lane has [llength $entries] operand B registers, not 24" }
-    lassign [centre $entries] x y
-    add_mix [nearest_place $x $y] $spare_lane_extra
-    puts [format "lane %s: operand B registers round %.1f %.1f um" $lane $x $y]
-}
-dict for {runner entries} $runners {
-    add_mix [nearest_place {*}[centre $entries]] $spare_runner_extra
 }
 
 # NETS OF A SPARE FLOP

@@ -291,6 +291,7 @@ if {$routed} {
 
 # SPARE CELLS
 source flow/spare_plan.tcl
+source flow/spare_regions.tcl
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -584,34 +585,6 @@ dict for {inst entry} $spares {
     if {$source ne "scan_en" || $inverted} { lappend problems "[$inst getName] SCE is not on scan_en or its buffers" }
 }
 report "spare outputs open, flops on a clock, scan_en and the chain" $problems
-
-# NEXT CHANGE
-# The clusters within reach of the operand B registers of the multiplier lanes, and of the
-# runners' stage_valid registers, hold twice what the operand select change takes.
-set problems {}
-foreach {group pattern kinds} [list "operand B" $spare_bit_pattern {mux2 or2} "runner stage_valid" $spare_runner_pattern {buf}] {
-    set matched [lmap inst $registers { if {[regexp $pattern [$inst getName]]} { set inst } else continue }]
-    if {![llength $matched]} { lappend problems "no $group registers found"; continue }
-    set near {}
-    dict for {cluster reached} $reach_of {
-        foreach inst $matched {
-            if {$inst in $reached} { dict set near $cluster 1; break }
-        }
-    }
-    set held {}
-    foreach cluster [dict keys $near] {
-        foreach inst [dict get $clusters $cluster] { dict incr held [lindex [dict get $spares $inst] 1] }
-    }
-    set line {}
-    foreach kind $kinds {
-        set have [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
-        set need [expr {2 * [dict get $spare_change $kind]}]
-        if {$have < $need} { lappend problems "clusters near the $group registers hold $have $kind, the change needs $need" }
-        lappend line "$kind $have, at least $need"
-    }
-    puts "CHECK spares near [llength $matched] $group registers, [dict size $near] clusters: [join $line {, }]"
-}
-report "spares sized for the operand select change" $problems
 
 # CELL COUNT
 set logic 0
