@@ -161,6 +161,52 @@ dict for {inst clock_net} $memory_clock {
     puts [format "%s: %s on %s, %.1f um away" [$inst getName] $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# BAND BUFFERS
+# A tree net behind a clock gate reached two feed port registers across u_burst1 and u_means, a
+# detour of about 1 mm round the east end of the column, and its buffer's load saw 0.179 ns after
+# routing and fill. Loads that a tree net reaches only round a memory therefore get a buffer of
+# their own at the east end of their band, at their mean height, as the channel taps do for the
+# clock port.
+set bands {}
+set band_bottom [[$block getCoreArea] yMin]
+foreach inst $macros {
+    lappend bands [list $band_bottom [[$inst getBBox] yMin]]
+    set band_bottom [[$inst getBBox] yMax]
+}
+lappend bands [list $band_bottom [[$block getCoreArea] yMax]]
+set band_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set band_loads {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    lassign [pin_center $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [regexp {^clk(buf_memory|tap)_} [[$iterm getInst] getName]]} continue
+        lassign [pin_center $iterm] x y
+        if {[route_distance $driver_x $driver_y $x $y] == abs($driver_x - $x) + abs($driver_y - $y)} continue
+        set band [lsearch -index 0 -integer -exact $bands [lindex [lmap entry $bands {
+            if {$y >= [lindex $entry 0] && $y < [lindex $entry 1]} { lindex $entry 0 } else continue
+        }] 0]]
+        dict lappend band_loads [list [$net getName] $band] $iterm
+    }
+}
+set added 0
+dict for {key iterms} $band_loads {
+    lassign $key net_name band
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [pin_center $iterm] 1 }]] / double([llength $iterms])}]
+    lassign [lindex $bands $band] bottom top
+    set y [expr {min(max($mean_y, $bottom + 5 * $dbu), $top - 5 * $dbu) / double($dbu)}]
+    set x [expr {($column_east - 20 * $dbu) / double($dbu)}]
+    set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+        -buffer_name clkbuf_band -net_name clknet_band
+    puts [format "band buffer for %d loads of %s at %.1f %.1f um" [llength $iterms] $net_name $x $y]
+    incr added
+}
+puts "band buffers: $added"
+
 # GATE OUTPUTS
 # The kit has one size of clock gate. A lone first buffer behind it moves beside the gate, so the
 # gate's output wire is a few microns long; legal placement after the repairs finds it a site.
