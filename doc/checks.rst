@@ -459,42 +459,17 @@ flattened copy.
 Checks of a metal-only change
 -----------------------------
 
-Release 1.3 (doc/plan.rst, Operand B holds between operations) is built
-beside release 1.2, and ``make signoff`` runs release 1.2's own checks on
-its layout (scan, reset, TopMetal2, routed floorplan, clock, views, LEF,
-netlist bench, fill timing and isolation, memories in the GDS) beside these,
-each with a broken input that must fail it:
-
-- ``make mask-xor`` compares the change's filled GDS with release 1.2's,
-  layer by layer, each merged, by XOR. Any difference on a base layer
-  (wells, implants, Activ, GatPoly, Cont, their fill) fails it; it prints
-  the layers that differ with their area, and the masks that change.
-  ``mask-xor-fault`` moves one Activ shape of a copy, which must fail it.
-- ``make change-operand-trace`` holds each lane's ``b`` to the change's
-  rule in every core cycle of a bench run in four states (mk/trace.mk);
-  ``change-operand-trace-fault`` runs it on release 1.2's RTL, which must
-  fail in the first kernel pass.
-- ``make change-equivalence-final`` proves the change's final netlist equal
-  to the patched RTL, as ``make equivalence-final`` does for release 1.2;
-  its fault copy turns a register-port gate into an OR.
-- ``make change-release-proof`` states the change's claim, its final
-  netlist against release 1.2's from reset with registers free, at every
-  output and memory pin; its fault copy is a change whose lane 0 never
-  loads ``b``. The checker ends without an answer on the claim, which is
-  listed in signoff/pending. ``make change-release-cosim`` stands in: both
-  netlists run the bench's 12 runs side by side and every output and
-  memory input pin is compared at each clock edge after reset in four
-  states; ``change-release-cosim-fault`` must find the lane 0 copy
-  different at a memory address pin. That is simulation on the bench's
-  stimulus, not a proof.
-- ``make change-floorplan-routed`` holds the change's layout to release
-  1.2's floorplan and spare plan with the used spares listed: a used spare
-  takes at least one signal and drives a load, and keeps an input on a tie
-  only as a low constant of a multiplexer (A0 for an AND, S and A1 for a
-  buffer) or an OR2 (B for a buffer); every other spare stays on its ties
-  with its output open. Its fault run has three broken copies: a floating
-  spare input, a used spare left out of the list, and an unused spare
-  added to it.
+Release 1.3 was a metal-only change on release 1.2's base layers. Its own
+checks (the mask XOR, the change's operand trace and its fault run, the
+final netlist proof against the patched RTL, the release proof and its
+co-simulation, release 1.2's checks on the change's layout) are in
+``mk/change*.mk``, ``mk/masks.mk`` and ``mk/cosim.mk`` and run at commit
+``e4ae5a3``. Release 1.4 builds the operand B load from ``rtl/`` in a new
+layout, so ``make`` no longer includes them. The operand trace now runs on
+``rtl/`` (``make operand-trace``), and ``make operand-trace-mutant`` plants
+the sign-off command's surviving mutant of the load logic (mutant 106, the
+backward runner's ``cycle[0]`` stuck at 1 in its operand load) in a copy,
+which the rule must catch.
 
 
 Testbench runs and mutants
@@ -502,16 +477,19 @@ Testbench runs and mutants
 
 The top-level testbench (``tb/suleja_cas_tb.sv``) runs once for each entry of
 the bench in ``design.json``, and the sign-off command's bench, coverage and
-mutant checks repeat the same twelve runs. A run checks the order and flags
-of every symbol, its value against the model's vectors in ``tests/cases`` or
-against the first run of the same burst where the run has one, and every
-register value, count and handshake against the interface notes. The figures below are from ``signoff run signoff/suleja_cas.toml
---only bench,coverage,mutants`` at commit dcd8fe4. CPU time is the
-simulator's own, 7.2 s for all twelve runs.
+mutant checks repeat the same twelve runs. Four entries take a second or
+third run after a reset of both domains (``+then``), since the command
+allows twelve entries. A run checks the order and flags of every symbol, its
+value against the model's vectors in ``tests/cases`` or against the first
+run of the same burst where the run has one, and every register value, count
+and handshake against the interface notes. ``tests/run_bench.sh`` runs each
+of the 17 runs alone. The figures below are from the whole sign-off run at
+commit ``b2e90af``. CPU time is the simulator's own, 13.2 s for all twelve
+entries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 63 12 12
+   :widths: 17 59 12 12
 
    * - run
      - covers
@@ -520,72 +498,85 @@ simulator's own, 7.2 s for all twelve runs.
    * - workload
      - case workload, two 512-symbol bursts at full rate, and the iteration
        figure
-     - 83,603
-     - 0.94
+     - 83,591
+     - 1.65
    * - stalls
      - cases stalls and small, with every stream stalling at random
-     - 20,394
-     - 0.33
+     - 20,306
+     - 0.53
    * - carriers
-     - case carriers, carriers 7 and 0, bursts of one word and of 520 words,
-       a burst that finds no free buffer
-     - 30,754
-     - 0.34
+     - case carriers, carriers 7 and 0, bursts of one word and of 520 words, a
+       burst that finds no free buffer
+     - 30,595
+     - 0.86
    * - resets
-     - each reset alone, both together and overlapping, in mid-traffic. A
-       core reset in each of five edges around an LLR time-out and in each of
+     - each reset alone, both together and overlapping, in mid-traffic. A core
+       reset in each of five edges around an LLR time-out and in each of
        twelve edges of a forward pass, each followed at once by reads of the
        status, counters and ``OWED``
-     - 32,470
-     - 0.36
+     - 32,504
+     - 0.79
    * - reset_cut
      - register reads and writes cut by each reset in each cfg_clk and
        core_clk edge of the access
-     - 52,344
-     - 0.68
-   * - registers
+     - 52,343
+     - 1.31
+   * - registers, then status_events
      - reset values, read-back, read-only and unlisted addresses, the
-       iteration copy, sticky bits, counters and ``OWED``
-     - 44,164
-     - 0.74
+       iteration copy, sticky bits, counters and ``OWED``; then ``STATUS`` and
+       ``BURST_COUNT`` read at each edge around a load that completes while
+       nothing iterates, a burst's end with one burst loaded and a count
+       error, each read one of the values before or after the event
+     - 65,932
+     - 1.70
    * - phase_wrap
      - cases dr1 and dr1_negative (phase near +0.49 and -0.49 turn)
-     - 43,253
-     - 0.71
+     - 43,243
+     - 0.98
    * - wide_prior
      - cases dr2 (the wide phase prior of the design review) and
        noiseless_phase (RP and QP0 at zero)
-     - 28,116
-     - 0.58
+     - 28,101
+     - 0.60
    * - soft_reset
      - soft resets in an output pass, a load, a forward pass and a wait that
        never ends
-     - 22,851
-     - 0.45
-   * - decoder
+     - 22,808
+     - 0.52
+   * - decoder, then burst_end_buffer
      - LLR replies one pair short or long, cut short, late, missing or stale,
-       and a reply that ends before its output pass
-     - 38,501
-     - 0.86
-   * - capture
-     - ``CAPTURE`` and ``CARRIER`` written during and between bursts
-     - 38,752
-     - 0.87
-   * - owed
-     - replies owed after time-outs and soft resets, ``OWED`` at 15
-     - 28,275
-     - 0.35
+       and a reply that ends before its output pass; then a first word of the
+       next burst from 3 edges before to 8 after a burst's end by its last
+       symbol, a count error and a time-out, dropped before the end and taken
+       from the edge after
+     - 84,320
+     - 1.84
+   * - capture, then carrier_last_word
+     - ``CAPTURE`` and ``CARRIER`` written during and between bursts; then
+       ``CARRIER`` written with its own value so that the core takes it from 5
+       edges before to 4 after a load's last word, with two bursts after it
+     - 54,314
+     - 1.32
+   * - owed, then llr_timeout_write and soft_reset_end
+     - replies owed after time-outs and soft resets, ``OWED`` at 15; then
+       ``LLR_TIMEOUT`` written during a wait in four cases (the deadline
+       stays), and a soft reset taken from 3 edges before to 7 after a time-
+       out and around a count error
+     - 47,218
+     - 1.11
 
-Coverage in the same run is 97.3% of lines and 92.3% of branches. The twelve
-runs also pass on the synthesized and the final netlist, from three random
-starts and from all ones (``--only gatesim`` at the same commit, 24 of 24).
+Coverage in the same run is 98.1% of lines and 93.9% of branches. The twelve
+entries also pass on the synthesized and the final netlist, from three
+random starts and from all ones (gatesim, 24 of 24).
 
 Mutants
 ~~~~~~~
 
-The mutant check caught 29 of the 30 mutants drawn over all modules and 18 of
-the 20 drawn in control logic, against 28 and 17 before the case
-noiseless_phase and the early reply were added. The bars are 85% and 70%.
+In the same run the mutant check caught 29 of the 30 mutants drawn over all
+modules and 16 of the 20 drawn in control logic, where it also proved three
+more equivalent and replaced them. The bars are 85% and 70%. Five mutants
+survive. None is seen at a port, and one of them is caught by a check of our
+own.
 
 .. list-table::
    :header-rows: 1
@@ -594,51 +585,51 @@ noiseless_phase and the early reply were added. The bars are 85% and 70%.
    * - number
      - mutant
      - verdict
-     - test
-   * - 29
-     - lane 1 of the float adders normalizes a sum whose top bit is bit 16
-       with a shift count one short
-     - caught
-     - wide_prior, case noiseless_phase
-   * - 103
-     - ``state == WAIT`` stuck at 1 in ``u_sequencer.iteration_start``
-     - caught
-     - decoder, reply ended before its output pass
-   * - 23
-     - ``u_llr_store.wait_timeout`` loses its reset
+     - reached in
+   * - 20
+     - ``cut || ends`` stuck at 0 in ``u_llr_store.count_full``
      - survives, equivalent at the ports
-     - resets, time-out sweep
+     - every run with an LLR wait
    * - 97
      - ``u_rotator.rotated_valid`` loses its reset
      - survives, equivalent at the ports
      - resets, forward sweep
+   * - 104
+     - ``!burst_loaded`` stuck at 1 in ``u_burst_buffer.start_loading``
+     - survives, equivalent at the ports
+     - status_events, burst_end_buffer, carriers
+   * - 106
+     - ``cycle[0]`` stuck at 1 in the backward runner's ``operand_load``
+     - survives the bench, caught by ``make operand-trace-mutant``
+     - every run
    * - 108
      - ``slope_pair`` stuck at 1 in ``u_interpolator.pair_valid``
      - survives, equivalent at the ports
      - every run
 
-Mutant 29 changes the result only when the sum on lane 1 is one or two steps
-of the larger operand's mantissa. It then returns a negative value of about
-twice the size. We searched the model for such sums on the operations that
-the schedule places on lane 1 and found none in 6,000 random settings inside
-the supported variance ranges. With RP and QP0 at zero the predicted phase
-covariance after the first symbol has a = b = PP11 and c = PP11 + q1. At the
-second symbol ``cf`` = c - b\ :sup:`2`/a and ``b_next`` = c + b(r - b)/a with
-r = 0 then cancel to one or two mantissa steps, both on lane 1. PP11 = 0x6C09
-makes the result exactly one positive step in every iteration. The case
-noiseless_phase (two bursts of 40 and 24 symbols) is written by
-``model/gen_cases.py`` with these registers, and under the mutant all 256 of
-its symbols differ from the model.
+Two cases of the bench were written for mutants of an earlier draw (commit
+``dcd8fe4``). One is a lane 1 float adder that normalizes a sum whose top
+bit is bit 16 with a shift count one short. It changes the result only when
+the sum on lane 1 is one or two steps of the larger operand's mantissa, and
+then returns a negative value of about twice the size. We searched the model
+for such sums on the operations that the schedule places on lane 1 and
+found none in 6,000 random settings inside the supported variance ranges.
+With RP and QP0 at zero the predicted phase covariance after the first
+symbol has a = b = PP11 and c = PP11 + q1. At the second symbol ``cf`` = c -
+b\ :sup:`2`/a and ``b_next`` = c + b(r - b)/a with r = 0 then cancel to one
+or two mantissa steps, both on lane 1. PP11 = 0x6C09 makes the result exactly
+one positive step in every iteration. The case noiseless_phase (two bursts
+of 40 and 24 symbols) is written by ``model/gen_cases.py`` with these
+registers, and under that mutant all 256 of its symbols differ from the
+model.
 
-The interface notes let an LLR reply end before the output pass of its
-iteration, and the next iteration still waits for the pass. In that case the
-sequencer's ``reply_seen`` stays set for the rest of the output pass and
-through the next forward and backward passes, and mutant 103 raises
-``iteration_start`` in all those cycles. The decoder run now sends the whole
-reply of iteration 1, taken from the burst's first run, from the edge after
-symbol 0, so it ends after 40 edges of an 80-edge pass. Under the mutant the
-forward pass restarts beneath the output pass, and symbol 30 of iteration 1
-is already wrong.
+The other is an LLR reply that ends before the output pass of its
+iteration, which the interface notes allow, while the next iteration still
+waits for the pass. The decoder run sends the whole reply of iteration 1,
+taken from the burst's first run, from the edge after symbol 0, so it ends
+after 40 edges of an 80-edge pass. A sequencer that starts the next
+iteration on the reply alone restarts the forward pass beneath the output
+pass, and symbol 30 of iteration 1 is already wrong.
 
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -651,14 +642,15 @@ after ``core_rst_n`` rises. Let e1 be the first rising edge after ta.
 Whatever the length of the reset, ``rst_n`` is low at e1 and stays low until
 after e1.
 
-- Mutant 23. ``wait_timeout`` loads ``wait_active && wait_cut &&
-  !soft_reset`` at every edge, and ``wait_active`` is cleared at ta, so it
-  loads 0 at e1. It can differ only from ta to e1, if ta falls in the cycle
-  after a time-out. Its only reader is the ``LLR_TIMEOUT`` sticky bit, which
-  ``rst_n`` holds at 0 until after e1. From e1 on both designs are in the
-  same state.
+- Mutant 20. ``count_full`` is read only through ``wait_count_error``, at a
+  pair that ``keep`` takes, so only while ``wait_active`` is high. A cut has
+  ``keep`` low and holds ``count_full`` in both designs. At the edge a wait
+  ends by its last pair the mutant loads a new count instead of holding, and
+  the same edge clears ``wait_active``. Only ``wait_open`` sets
+  ``wait_active`` again, and it loads ``count_full`` from ``wait_length`` in
+  both designs at that edge, so the changed value is never read.
 - Mutant 97. ``rotated_valid`` loads ``pair_valid``, which is 0 from ta
-  because ``c_valid`` and ``d_valid`` are cleared, so it too loads 0 at e1.
+  because ``c_valid`` and ``d_valid`` are cleared, so it loads 0 at e1.
   At e1 itself the mutant can still open the gates of registers without
   reset: the detector's ``slope_i``, ``slope_q``, ``error_timing`` and
   ``error_phase``, and entry 0 of the output queue. Each is written again
@@ -667,6 +659,19 @@ after e1.
   the forward step of a symbol, after that symbol's value pair has loaded
   them. Entry 0 is read only once the write pointer, cleared by the reset,
   has passed it, which takes a new write of that entry.
+- Mutant 104. A buffer becomes LOADED only at ``load_done`` while the other
+  buffer iterates and is not released, and leaves it at the edge where that
+  burst is released. In that state no buffer is free, and the feed port
+  raises ``load_start`` only one edge after a first word that found a free
+  buffer, so at most one buffer is LOADING and none is while
+  ``burst_loaded`` is high. The term ``state[load_index] == LOADING`` is
+  then 0, and ``start_loading`` never changes.
+- Mutant 106. The backward runner loads a lane's ``b`` in the first cycle of
+  each operation as well as in its own cycle. No operation reads ``b`` in a
+  cycle it did not load, so no output changes, but ``b`` then changes
+  outside an operation of a symbol. ``make operand-trace-mutant`` plants it
+  in a copy of the RTL, and the operand trace fails it in the first
+  backward pass.
 - Mutant 108. ``pair_valid`` is high in every cycle. Where neither pair is
   present, ``pair_slope`` is 1, so the rotator passes a slope pair that no
   one asked for. The output pass takes only pairs with ``rotated_slope`` low,
@@ -679,18 +684,19 @@ after e1.
   pair overwrites it. A soft reset clears ``c_valid``, ``d_valid`` and
   ``rotated_valid`` in the same edge, so it cannot separate the two pairs.
 
-The lost resets can be seen only by a reset during which ``rst_n`` meets no
-core_clk edge. That needs ``test_mode`` high and a pulse shorter than one
-core_clk cycle, or a stopped clock, while the interface notes require 100 ns
-with both clocks running. We ran it once on a scratch copy of the bench. With
-``test_mode`` high and a 2 ns pulse in the cycle after a time-out, mutant 23
-reads ``STATUS`` as 0x0002 after the reset and the RTL reads 0x0000.
+The lost reset of mutant 97 can be seen only by a reset during which
+``rst_n`` meets no core_clk edge. That needs ``test_mode`` high and a pulse
+shorter than one core_clk cycle, or a stopped clock, while the interface
+notes require 100 ns with both clocks running.
 
-For the evidence in simulation we applied the five mutants by hand to copies
-of the RTL. Mutants 29 and 103 fail wide_prior and decoder (256 and 81
-errors) and the RTL passes. For mutants 23, 97 and 108 we recorded every
-output port at every falling edge of both clocks in all twelve runs,
-664,964 samples, and they match the RTL sample for sample. In the resets
-run the time-out sweep asserts the reset while ``wait_timeout`` is high and
-the forward sweep while ``rotated_valid`` is high, which we confirmed through
-the hierarchy in the scratch copy only.
+For the evidence in simulation we applied the mutants by hand to copies of
+the RTL. For mutants 20 and 104 we recorded every output port at every
+falling edge of both clocks in the twelve entries at commit ``b2e90af``,
+811,032 samples, and they match the RTL sample for sample. In the scratch
+copy the term of mutant 20 took effect in 670 cycles (638 wait ends, 32
+cuts), and its ``count_full`` differed in 361,757 cycles, none with
+``wait_active`` high. ``burst_loaded`` was high in 117,288 cycles, 136 of
+them at a start, and never with ``load_done``. Mutants 97 and 108 were
+recorded the same way on the RTL of commit ``dcd8fe4``, 664,964 samples that
+match sample for sample; the rotator and the interpolator have not changed
+since.
