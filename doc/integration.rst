@@ -586,59 +586,23 @@ timing models count them as they stand. A change is made as follows:
 
 One spare level, with the weakest spare and its wires, costs up to about
 0.66 ns at the slow corner at the full 150 um, so a patch of one or two
-levels fits on most paths. The next planned change, holding the operand B
-registers of the multiplier lanes, needs 105 gates; the clusters next to
-those registers hold twice that.
+levels fits on most paths.
 
-Release 1.3
+Release 1.4
 ~~~~~~~~~~~
 
-Release 1.3 makes the operand B register of each multiplier lane load only
-for an operation of a symbol (doc/plan.rst, Operand B holds between
-operations). The chip team takes release 1.2's base layers with release
-1.3's metal masks. No cell is added, removed, moved or resized, and the
-clock tree, the scan chains, the pins, the LEF's outline and pins and the
-power grid are release 1.2's.
+Release 1.4 is a new layout on every mask, from RTL that holds each
+multiplier lane's operand B register between operations and ends a burst at
+one edge for every observer (doc/release_notes.rst). The outline, the pins
+and their layers, the macro placement and the power grid's plan are release
+1.2's, and the DEF's pins are identical to release 1.2's, so the LEF
+abstract keeps release 1.2's pins. The cells, the clock tree, the scan
+chains and the spares are new, and the Liberty models are re-extracted. A
+chip built on release 1.2's views takes release 1.4's netlist, LEF, Liberty,
+SPEF and GDS together.
 
-- **Masks.** Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and
-  Via4 change; every base layer (wells, implants, Activ, GatPoly, Cont, and
-  the Activ and GatPoly fill), TopVia1, TopMetal1 and TopMetal2 are release
-  1.2's. ``make mask-xor`` compares the two GDS files layer by layer and
-  prints this list with the area of each difference (runs/25_change.rst,
-  Masks). Metal5 and Via4 change only where three operand nets and one
-  spare tie lose their release 1.2 wiring there (ten vias onto Metal5 and
-  46 um2 of Metal5); nothing is added on Metal5, and no strap changes.
-- **Spares used.** 164 of the 947: 99 MUX2, 43 OR2, 18 BUF, 2 NOR2 and 2
-  inverters, in 18 clusters, most in clusters 34, 41 and 43 beside the
-  operand B registers (runs/25_change.rst, Spares used). 783 stay on their
-  ties for a later change: 54 NAND2, 52 NOR2, 52 inverters, 54 AOI21, 54
-  OAI21, 11 OR2, 117 MUX2, 54 XOR2, 42 buffers and 58 flops, with their tie
-  cells.
-- **Spare map.** ``make views`` writes the change's views into
-  ``build/change/views``; their spare map ``suleja_cas_spares.txt`` has a
-  used column that gives each used spare's purpose in the change and marks
-  the rest free, and it fails to build when the list of used spares and
-  the DEF disagree. Release 1.2's map in ``build/views`` stays as it was.
-- **Views.** Netlist, SPEF and Liberty for both modes at three corners, LEF,
-  GDS, constraints and scan description, as for release 1.2. The LEF has
-  the same pins, shapes and obstructions as release 1.2's, in another
-  order of its PIN entries (supply pins first), so it is not byte-identical;
-  a chip that reads release 1.2's LEF sees the same abstract.
-- **Timing arcs that moved.** ``make views-compare`` lists every port arc
-  that moved by 1 ps or more. ``scan_out[3]``'s clock-to-output grows by
-  213 ps at the slow corner (120 typical, 70 fast), since chain 3's last
-  flop, ``u_smoother.u_runner.cycle[5]``, drives one more load, and
-  ``scan_out[4]``'s by 35 ps; ``scan_in[6]`` moves by under 4 ps, and
-  ``sym_out_data[22]`` and ``sym_out_valid`` by 1 ps. Every other arc moved
-  by less than 1 ps. These figures are of the layout of commit ``8d4275d``;
-  the layout of ``f159b68`` moves a few changed nets off the tracks beside
-  the clock gates' outputs, and its arcs have not been compared yet. A chip
-  timed with release 1.2's views re-times the scan outputs with release
-  1.3's.
-- **Sign-off.** The change has its own configuration,
-  ``signoff/suleja_cas_eco.toml``, held to the same locked limits, with a
-  ``[frozen]`` table against release 1.2's routed database and the
-  change's targets (no cell added, removed, moved or resized).
+Release 1.3, a metal-only change on release 1.2's base layers, was built but
+not released. Release 1.4 carries its change in the RTL.
 
 
 Netlist simulation

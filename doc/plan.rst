@@ -416,8 +416,8 @@ the sender would have offered the same word again. Both paths still end at a
 flop within the cycle, and no path runs from an input to an output.
 
 
-Operand B holds between operations (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Operand B holds between operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Up to release 1.2 the operand B register ``b`` of each multiplier lane loads
 in every cycle. In the first kernel pass of every forward pass, operations of
@@ -427,7 +427,7 @@ values, but they carry power-up state into registers that the rtl check
 compares, which made its verdict vary between runs, and they toggle 72 flops
 for nothing (runs/15_rtl_check.rst).
 
-From release 1.3, ``b`` loads only for an operation of a symbol and holds
+From release 1.3 on, ``b`` loads only for an operation of a symbol and holds
 otherwise. An operation is of a symbol when its stage is valid in the runner
 that issues it. The load of lane N is the OR, over the selects of port
 3N + 1 in both runners' tables, of ``cycle[c] & stage_valid[k]``, where c is
@@ -439,9 +439,8 @@ therefore name the stage of every select, not only of those with a condition.
   outputs do not change, and the model stays as it is.
 - ``b`` has no reset. It holds its power-up content until the lane's first
   load, and no operation of a symbol reads it before then.
-- The change is a patch under ``eco/`` to the frozen RTL, built beside
-  release 1.2 on release 1.2's base layers. Release 1.2 keeps its RTL, layout
-  and figures.
+- Release 1.3 made the change as a metal-only patch on release 1.2's base
+  layers. Release 1.4 has it in ``rtl/`` and a layout of its own.
 
 The specification
 -----------------

@@ -1,42 +1,90 @@
 Release notes
 =============
 
-Suleja-CAS has five releases, each a commit of main that was cloned into a
-fresh folder with an empty build/ and taken through ``make signoff``. The
-chip team takes release 1.2. Release 1.3, release 1.2's base layers with
-new metal masks, is built and checked in the working folder but has had no
-release runs yet. Only a SIGNOFF PASS of the sign-off command
-is signed off, and the last one, with the release bars, is release 1.0.1's.
-The closed and open items of all releases are listed at the end.
+Suleja-CAS has six releases, each a commit of main that was cloned into a
+fresh folder with an empty build/ and taken through ``make signoff``, and a
+seventh, release 1.3, that was built but not released. Only a SIGNOFF PASS
+of the sign-off command is signed off, and the last one, with the release
+bars, is release 1.0.1's. The closed and open items of all releases are
+listed at the end.
 
 
-Release 1.3 (built, not yet released)
--------------------------------------
+Release 1.4
+-----------
 
-Release 1.3 is release 1.2's base layers with new metal masks, Metal1 to
-Metal5 and Via1 to Via4; its layout is that of commit ``f159b68``. Each multiplier lane's
-operand B register now loads only for an operation of a symbol and holds
-otherwise (doc/plan.rst, Operand B holds between operations), a change
-made as a chip team makes one after tape-out: a patch to a copy of the
-frozen RTL, resynthesized with the same script, and in the layout on 164
-spare cells by their pins and new wiring alone (runs/25_change.rst). No
-cell is added, removed, moved or resized; the clock tree, the scan chains,
-the pins, the grid and the top routing stay. Release 1.2 is still built and
-signed off from the same commit, and its files do not change.
-
-Two fresh-clone runs of ``make signoff`` were started at commit
-``048b2d5`` and stopped, since the change's clock check had found the
-tree's slowest pin at 0.1496 ns against release 1.2's 0.1465 ns: an operand
-net ran on the track beside a clock gate's output. The layout of
-``f159b68`` keeps new wiring a track away from every clock gate's
-output, and its figures come from the working folder
-(runs/25_change.rst). The release runs are still to be made. The change's
-configuration ends in SIGNOFF OPEN on two ``tool:`` rows, TopMetal2's
-chip-wide minimum and the equivalence check of lane 2's products, so it
-would not meet the release bar of TopMetal2's row alone.
+Release 1.4 is a new layout on every mask. Its RTL holds each multiplier
+lane's operand B register between operations, the change that release 1.3
+made on spare cells, and it mends five faults found against the interface
+notes (doc/interface.rst), so that a burst's end, an ``LLR_TIMEOUT`` write
+and a ``CARRIER`` write meet the rules. The outline, the pins, the memory
+places and the power grid's plan are release 1.2's, and the DEF's pins are
+identical to release 1.2's. The layout is that of commit ``9db7b5e``
+(runs/26_relayout.rst). Its whole sign-off run ends in **SIGNOFF OPEN** on
+TopMetal2's chip-wide minimum alone (``tool:``), as release 1.2's did, and
+every own check passes.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Operand B.** Each lane's ``b`` loads only for an operation of a symbol
+  and holds otherwise (doc/plan.rst, Operand B holds between operations).
+  ``make operand-trace`` holds it to that rule in every core cycle of a bench
+  run in four states, and ``make operand-trace-mutant`` must fail on the
+  sign-off command's surviving mutant of the load logic.
+- **A burst's end at one edge.** The end of a burst by its last symbol, by a
+  count error or by a time-out frees its buffer, sets ``BURST_DONE`` or the
+  error bit, counts in ``BURST_COUNT``, closes the wait and starts a loaded
+  burst at the first edge after the transfer, or at t + 16T + 2 by time-out.
+  A first feed word one edge after the end finds its buffer free, a STATUS
+  read shows each event's bits all before or all after it, a load that
+  completes while nothing iterates starts at once, and a soft reset at the
+  end edge either abandons the burst or lets it end and count.
+- **LLR_TIMEOUT taken once.** The time-out of a wait uses ``LLR_TIMEOUT`` as
+  it stands at the last symbol's transfer, so a later write does not move
+  the deadline.
+- **CARRIER and CAPTURE writes come first.** A feed word at the edge that a
+  write takes effect is judged after it, and a last word of the carrier as
+  written ends the skip that the write starts, so a burst is no longer lost
+  with the one after it.
+- **Own checks and pending rows.** Each own check keys at most one row of
+  signoff/pending and a fault run keys none, so a fault run that passes or a
+  check that never ran always fails ``make signoff``.
+- **Bench.** Five runs from the interface rules (``llr_timeout_write``,
+  ``burst_end_buffer``, ``status_events``, ``soft_reset_end``,
+  ``carrier_last_word``) fail on release 1.2's RTL and pass on 1.4's.
+  Sign-off's twelve entries take them after a reset (``+then``).
+- **Spares.** 786 cells in 65 clusters, 1.88% of the logic, without the
+  sizing for the operand B change. Every register lies within 135.8 um of a
+  cluster.
+- **Clock tree.** Loads that a tree net reaches only round a memory get a
+  buffer at the east end of their band. Insertion is 1.899 ns, skew
+  0.400 ns and the slowest tree pin 0.145 ns (slow, with the fill), against
+  1.666, 0.257 and 0.146 ns in release 1.2.
+- **Timing and power.** Setup +0.970 ns and hold +0.064 ns at sign-off,
+  against +0.974 and +0.073 ns; 30.99 mW against 30.75 mW.
+
+Release 1.3 (built, not released)
+---------------------------------
+
+Release 1.3 was release 1.2's base layers with new metal masks, Metal1 to
+Metal5 and Via1 to Via4, on the layout of commit ``f159b68``. Release 1.4
+carries its change in the RTL. Its scripts stay in the tree outside ``make``
+and CI (``eco/``, ``mk/change*.mk``, ``mk/masks.mk``, ``mk/cosim.mk``,
+``flow/change_*.tcl``, ``signoff/suleja_cas_eco.toml``) and run at commit
+``e4ae5a3``. Each multiplier lane's operand B register loaded only for an
+operation of a symbol and held otherwise, a change made as a chip team makes
+one after tape-out: a patch to a copy of the frozen RTL, resynthesized with
+the same script, and in the layout on 164 spare cells by their pins and new
+wiring alone (runs/25_change.rst). No cell was added, removed, moved or
+resized.
+
+Its release runs were never made. Its configuration ended in SIGNOFF OPEN
+on two ``tool:`` rows, TopMetal2's chip-wide minimum and the equivalence
+check of lane 2's products, its proof against release 1.2 ended without an
+answer, and its slowest clock tree pin was 0.1 ps slower than release 1.2's.
+
+What it changed
+~~~~~~~~~~~~~~~
 
 - **The change.** ``eco/10_operand_b_load.patch`` adds each runner's
   ``operand_load`` (a select in its cycle with its operation's stage
@@ -467,28 +515,41 @@ Closed items
   floorplan check with two broken copies, on the clock tree and the scan
   chains, and listed in the spare map of the views (release 1.2,
   runs/23_spares.rst, runs/24_release.rst).
+- The operand B registers of the multiplier lanes hold between operations
+  (release 1.3 on spares, release 1.4 in the RTL), held to that rule in
+  every core cycle by ``make operand-trace``.
+- The five interface faults of burst ends, ``LLR_TIMEOUT`` writes and
+  ``CARRIER`` writes, each with a bench run that fails before the repair
+  (release 1.4, runs/26_relayout.rst).
+- Own checks whose failures a pending row could excuse beyond the miss it
+  names: each check keys at most one row, and fault runs none (release
+  1.4).
 
 
 Open items and known weaknesses
 -------------------------------
 
 - ``MUL_COUNT`` 2 cannot meet its 13,000-cycle allowance (DR-13), and the
-  design at 3 has 37,576 cells against the estimate of about 32,000.
-- Three mutants survive within the bars: lost resets of
-  ``u_llr_store.wait_timeout`` and ``u_rotator.rotated_valid``, and the
-  slope term of ``u_interpolator.pair_valid`` stuck at 1. No port sequence
-  that the specification allows tells them from the design, as
-  doc/checks.rst argues and shows in simulation. A bounded proof of the
-  third did not finish, so the argument rests on reasoning and port traces,
-  not on a proof.
+  design at 3 has 37,510 cells in release 1.4 against the estimate of about
+  32,000.
+- Five mutants survive the bench in release 1.4, within the bars: the
+  ``count_full`` update at a wait's end and the start term of a completed
+  load while a burst is loaded (both in the repaired burst-end logic), the
+  lost reset of ``u_rotator.rotated_valid``, the slope term of
+  ``u_interpolator.pair_valid`` stuck at 1, and the backward runner's
+  operand load in its first cycle. No port sequence that the specification
+  allows tells the first four from the design, as doc/checks.rst argues and
+  shows in simulation, and ``make operand-trace-mutant`` catches the fifth.
+  The argument for the first four rests on reasoning and port traces, not
+  on a proof.
 - The tree's sizing rule works on global-route wires. With the fill
-  counted, 4 ps of the 0.15 ns transition limit remain at the slowest pin
-  in 1.2 (5 ps in 1.1.1, 7 ps in 1.0). At the 1.1.1 threshold of 0.12 ns
-  one pin of the 1.2 layout reached 0.154 ns, and the threshold is now
-  0.11 ns.
-- Global routing ends 1,854 tracks over the adjusted capacity at the
-  channel mouths (188 before the change), all within the free tracks. The
-  detailed route is clean.
+  counted, 5 ps of the 0.15 ns transition limit remain at the slowest pin
+  in 1.4 (4 ps in 1.2, 5 ps in 1.1.1, 7 ps in 1.0). At the 1.1.1 threshold
+  of 0.12 ns one pin of the 1.2 layout reached 0.154 ns, and the threshold
+  is now 0.11 ns.
+- Global routing ends 1,170 tracks over the adjusted capacity in release
+  1.4 (1,854 in 1.2), all within the free tracks. The detailed route is
+  clean.
 - The wire corners of the sign-off timing, the clock check and the views
   scale one nominal extraction's capacitance by 1.12 and 0.88, since the
   PDK has no reference extraction rules per corner.
@@ -526,34 +587,17 @@ Open items and known weaknesses
   many times over, and the sign-off command's LVS step outgrew the machine
   on it (runs/19_release.rst, corrected by runs/20_lvs_memory.rst). Release
   1.1.1 replaces it.
-- Release 1.3's equivalence check (the change's final netlist against its
-  resynthesized netlist) leaves the 27 product registers of multiplier
-  lane 2 undecided and fails: the final netlist keeps release 1.2's gates
-  for that multiplier while the resynthesis builds the product another
-  way. It is a ``tool:`` row of signoff/pending; ``make
-  change-equivalence-final`` proves the final netlist equal to the patched
-  RTL at every output and memory pin, and the rtl check passes.
-- The claim that no port sees release 1.3's change, the change's final
-  netlist against release 1.2's from reset, ends without an answer in the
-  equivalence checker; the co-simulation of both netlists on the bench's 12
-  runs stands in, which is simulation, not a proof.
-- Release 1.3 keeps less margin than release 1.2: setup +0.109 ns
-  (+0.038 ns with the fill) against +0.974 ns, Metal2 density 35.71% over
-  the outline (0.71 points over the minimum, 0.95 in release 1.2) and its
-  lowest window 27.36% (27.75%). Three operand nets and a spare tie change
-  Metal5 and Via4 where release 1.2 routed them there, and
-  ``scan_out[3]``'s clock-to-output grows by 213 ps at the slow corner.
-- The spares' sizing: release 1.3 used 164 of the 947, in 18 clusters,
-  against 105 gates counted for the change, since the load is built as the
-  RTL's own function for every register state and runner registers take
-  buffers. They are 2.27% of the logic's cells against an aim of 1.5 to
-  2%, the 0.71% sized for that change on top of the clusters' own 1.56%.
+- Release 1.3 was not released. Its equivalence check left lane 2's 27
+  product registers undecided (``tool:``), its proof against release 1.2
+  ended without an answer, and it kept less margin than release 1.2
+  (runs/25_change.rst). Release 1.4 builds its change from the RTL.
 - The sign-off command runs under a 40 GB address-space limit in ``make
   signoff``, and a step that needs more fails its check as an error instead
   of stopping the run. That was seen on probes under 20 GB, not on a whole
   run, and no step of the 1.1.1 runs came near it.
-- The rtl check rests on random simulation for 245 of its 15,959 compare
-  points in release 1.2's runs, and for 246
+- The rtl check rests on random simulation for 246 of its 15,929 compare
+  points in release 1.4's recorded run, 245 of 15,959 in release 1.2's runs,
+  and for 246
   points (multiplier and reciprocal products, the detector's errors, the
   rotator and seven interpolator terms, in release 1.0.1's run, and 247 of
   15,998 in its recorded repeat). Its whole-run model varies from run to

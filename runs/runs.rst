@@ -266,10 +266,22 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0 after the changed nets' route
      - 0 markers (main deck, filler rules); density: TM2.c (chip)
      - 1,222,744
+   * - 26_relayout (1.4, layout of 9db7b5e, working build)
+     - 37,510, and 786 spare cells in layout
+     - new layout of the repaired RTL, whole sign-off with --record: SIGNOFF OPEN, TM2.c (tool:) the only open item; every own check passes
+     - +0.970 (+0.776 with fill)
+     - 0
+     - +0.064 (+0.073 with fill)
+     - 0 after detailed route
+     - 0 markers (main deck, filler rules); density: TM2.c (chip)
+     - 1,216,512
 
+``relayout.png`` shows the spare cells of the release 1.4 layout, each
+drawn 4 um larger, made by ``make final`` (``build/flow/spares.png``).
 ``change.png`` shows release 1.3's changed nets alone, their whole wiring
 on Metal2 to Metal5, and each spare that the change uses as a box 4 um
-larger all round (the darker squares), made by ``make change-final``. The pictures of the current run are ``spares.png`` (the spare cells of the
+larger all round (the darker squares), made by ``make change-final`` at
+``e4ae5a3``. The other pictures are ``spares.png`` (the spare cells of the
 release 1.2 layout, each drawn 4 um larger, made by ``make final``),
 ``fill.png`` and ``fill_zoom.png`` (the
 filled layout of run 17, made by ``make fill-pictures``), ``route.png`` (the
