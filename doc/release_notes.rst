@@ -12,7 +12,7 @@ listed at the end.
 Release 1.4
 -----------
 
-Release 1.4 is a new layout on every mask. Its RTL holds each multiplier
+Release 1.4 is commit ``a02f59b``, a new layout on every mask. Its RTL holds each multiplier
 lane's operand B register between operations, the change that release 1.3
 made on spare cells, and it mends five faults found against the interface
 notes (doc/interface.rst), so that a burst's end, an ``LLR_TIMEOUT`` write
@@ -62,6 +62,20 @@ Changes from release 1.2
   1.666, 0.257 and 0.146 ns in release 1.2.
 - **Timing and power.** Setup +0.970 ns and hold +0.064 ns at sign-off,
   against +0.974 and +0.073 ns; 30.99 mW against 30.75 mW.
+
+Release runs
+~~~~~~~~~~~~
+
+Main was cloned twice into a fresh folder with an empty build/, at
+``a02f59b``, and ``make signoff SIGNOFF_CORES=6`` ran in each, without the
+release bars since one row is pending (runs/27_release.rst). Each run
+rebuilt the netlist, layout and GDS byte for byte alike (DEF
+``bcd2c838...``, GDS ``a526e7d5...``), took 35 and 38 minutes, and ended in
+**SIGNOFF OPEN**: 29 groups passed, ``drc`` was open on TopMetal2's global
+minimum alone (``tool:``), and every own check passed. The record check
+found all 17 main figures equal to runs/signoff.csv. The kit's extra DRC
+rules, outside sign-off, found no error in 292 rule checks on the same GDS.
+The chip team takes release 1.4.
 
 Release 1.3 (built, not released)
 ---------------------------------

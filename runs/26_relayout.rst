@@ -61,6 +61,35 @@ Runs on the way
   band, as the channel taps do for the clock port. Six were placed, each for
   one load.
 
+Own checks and pending rows
+---------------------------
+
+``make signoff`` counts an own check as open when it fails and
+signoff/pending has a row under its key. Release 1.3's clock check and its
+fault run shared one key, as did its release proof and that fault run, so
+one row excused every failure of both. Each own check now keys at most one
+row and a fault run none. The macro was run once on two stand-in targets
+that fail, a clock check that never ran and a fault run that passed its bad
+input, with a row under the clock check's old key in a scratch copy of
+signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - entry
+     - before (``e4ae5a3``)
+     - after
+   * - clock check, never ran
+     - OPEN (listed as ``clock_skew``)
+     - FAIL
+   * - its fault run, passed
+     - OPEN (listed as ``clock_skew``)
+     - FAIL
+   * - own checks that fail outside signoff/pending
+     - 0, exit 0
+     - 2, exit 1
+
 Result
 ------
 
@@ -125,8 +154,20 @@ Own checks on the same layout:
 - ``make views-check``: every port arc within 0.157% of the layout's own
   timing (``scan_out[6]``, fast).
 - ``make netlist-bench``: 17 of 17 bench runs on the final netlist.
+- ``make fill-timing``: setup +0.776 ns and hold +0.073 ns with the fill
+  (+0.970 and +0.064 ns without), at the slow and fast corners.
+- ``make density``: Metal2 at 36.67% over the outline and 27.97% in its
+  lowest 800 um window (35.95% and 27.75% in release 1.2), every other layer
+  within the kit's limits but TopMetal2.
+- ``make fill-power``: 30.948 mW without and 31.247 mW with the fill
+  (+0.299 mW, 0.96%) at the typical corner.
 - ``make equivalence-final``, ``make operand-trace`` and every fault run
   pass.
+
+The kit's extra rules (``sg13g2_maximal``, deep mode, two threads), outside
+sign-off, ran on the same GDS (``a526e7d5...``) in 2,676 s at 2.4 GB: 292
+rule checks, 0 errors. On the GDS of ``b2e90af`` they had also found 0 errors
+in 3,474 s.
 
 Not run
 -------

@@ -275,6 +275,15 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0 after detailed route
      - 0 markers (main deck, filler rules); density: TM2.c (chip)
      - 1,216,512
+   * - 27_release (1.4, commit a02f59b, two clean checkouts)
+     - 37,510, and 786 spare cells in layout
+     - whole sign-off twice without the release bars: SIGNOFF OPEN, TM2.c (tool:) the only open item; every own check passes; netlist, DEF and GDS alike
+     - +0.970 (+0.776 with fill)
+     - 0
+     - +0.064 (+0.073 with fill)
+     - 0 after detailed route
+     - 0 markers (main deck, filler rules); density: TM2.c (chip); extra rules 0
+     - 1,216,512
 
 ``relayout.png`` shows the spare cells of the release 1.4 layout, each
 drawn 4 um larger, made by ``make final`` (``build/flow/spares.png``).
