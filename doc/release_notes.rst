@@ -47,8 +47,9 @@ Changes from release 1.2
   written ends the skip that the write starts, so a burst is no longer lost
   with the one after it.
 - **Own checks and pending rows.** Each own check keys at most one row of
-  signoff/pending and a fault run keys none, so a fault run that passes or a
-  check that never ran always fails ``make signoff``.
+  signoff/pending and a fault run keys none, so a row excuses only the
+  check it names, and a fault run that passes always fails ``make
+  signoff``.
 - **Bench.** Five runs from the interface rules (``llr_timeout_write``,
   ``burst_end_buffer``, ``status_events``, ``soft_reset_end``,
   ``carrier_last_word``) fail on release 1.2's RTL and pass on 1.4's.

@@ -15,7 +15,7 @@ FINAL_NETLIST = build/flow/final.v
 # OWN CHECKS
 # A check with a key may be listed under that key in signoff/pending, with its figure, and then
 # reads OPEN when it fails. Each key names one check. A fault run has no key, so a fault run that
-# no longer fails is always a failure, and so is a check that did not run.
+# no longer fails is always a failure.
 SIGNOFF_OWN_CHECKS = scan-check:scan_check scan-check-fault reset-check:reset_check reset-check-fault \
 	topmetal2-check:topmetal2_check topmetal2-check-fault check-floorplan:floorplan_check \
 	check-floorplan-routed:floorplan_routed_check check-floorplan-routed-fault clock-check:clock_check clock-check-fault \

@@ -46,8 +46,8 @@ Closed in release 1.4:
 - a feed word that meets a `CARRIER` or `CAPTURE` write is judged after it, so the write no longer
   loses two bursts;
 - five bench runs from those rules, each failing on the RTL before the repair;
-- each own check keys at most one row of signoff/pending and fault runs none, so a fault run that
-  passes or a check that never ran always fails `make signoff`;
+- each own check keys at most one row of signoff/pending and fault runs none, so a row excuses only
+  the check it names and a fault run that passes always fails `make signoff`;
 - the operand B load in the RTL, with its rule checked in every core cycle (`make operand-trace`)
   and its surviving mutant caught (`make operand-trace-mutant`).
 
