@@ -170,3 +170,4 @@ committed files.
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs, run records, pictures |
 | tools/ | tool-specific scripts and make include |
+| eco/ | release 1.3's patches, outside `make` since; they run at commit `e4ae5a3` |
