@@ -147,8 +147,8 @@ reset opens the same gate through its test enable and drops
 ``started`` is high in the cycle after ``start``. ``done`` is high in the
 cycle after the edge at which the decoder took the word marked last. It is
 the AND of two flops, so that a burst can end at the next edge. The sequencer
-opens the LLR wait on ``started`` for iterations 0 to 2 and starts the
-time-out on ``done``.
+opens the LLR wait for iterations 0 to 2 at the decoder's transfer of symbol
+0 (the word with ``first`` set) and starts the time-out on ``done``.
 
 
 Ports
@@ -405,9 +405,10 @@ Wiring in the top
 - ``prime_valid``, ``predict_*`` come from the update engine, which takes
   ``error_valid``, ``error_timing`` and ``error_phase``. The detector also
   takes ``predict_valid`` and ``predict_symbol``.
-- ``symbol_count``, ``iteration``, ``start``, ``started`` and ``done`` connect
-  to the sequencer's ``symbol_count``, ``iteration``, ``output_start``,
-  ``output_started`` and ``output_done``. ``soft_reset`` is
+- ``symbol_count``, ``iteration``, ``start`` and ``done`` connect to the
+  sequencer's ``symbol_count``, ``iteration``, ``output_start`` and
+  ``output_done``. The sequencer's ``output_started`` is the transfer of
+  symbol 0 at the ``sym_out`` port. ``soft_reset`` is
   ``CONTROL.SOFT_RESET`` for all four units.
 - ``sym_out_*`` are the block's ports.
 
