@@ -399,9 +399,10 @@ wait.
   N-th are counted but not stored.
 - The wait ends normally at the transfer of its pair marked last, if it has
   exactly N pairs.
-- If the pair marked last makes a count other than N, the wait ends with
-  ``STATUS.LLR_COUNT`` set and the burst ends. If the output pass is still
-  running at that point, it completes first.
+- If the pair marked last makes a count other than N, the wait ends, and the
+  burst ends with ``STATUS.LLR_COUNT`` set. If the output pass is still
+  running at that point, it completes first, and the bit is set as the burst
+  ends.
 - Let t be the edge at which the last symbol of the iteration is transferred,
   and T the value of ``LLR_TIMEOUT`` at that edge. A pair marked last
   transferred at or before edge t + 16T ends the wait as above. If none has
