@@ -42,6 +42,19 @@ The kit's extra rules ran outside sign-off on the working build's copy of
 the same GDS: 292 rule checks, 0 errors, in 2,676 s on two threads
 (runs/26_relayout.rst).
 
+TopMetal2 row tried again
+-------------------------
+
+``signoff run signoff/suleja_cas.toml --only drc -j 4`` at ``b5afc29``, with
+``signoff 1.6d``, on the same GDS (``a526e7d5...``), took 448 s::
+
+    OPEN  drc          3 of 4 items passed, 448 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (638.40, 829.92) in suleja_cas
+
+The deck still judges the chip-wide TopMetal2 minimum over this block alone,
+so the ``tool:`` row in signoff/pending stays, and ``make topmetal2-check``
+still stands in.
+
 Not run
 -------
 
