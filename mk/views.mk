@@ -30,7 +30,7 @@ VIEWS_FIGURES = $(foreach pair,$(VIEWS_PAIRS),$(lastword $(subst :, ,$(pair))))
 VIEWS_CHECK_FLAGS = $(foreach port,$(VIEWS_UNTIMED),--untimed $(port))
 views_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) FLOW_BUILD_DIR=$(VIEWS_FLOW_DIR)
 
-.PHONY: views views-check views-check-fault views-set views-set-check views-set-check-fault
+.PHONY: views views-check views-check-fault views-set views-set-check views-set-check-fault feed-hop views-compare
 
 # ROUTED LAYOUT
 # The views read the routed files as they stand and never start a layout stage, so make final comes
@@ -148,3 +148,34 @@ views: views-set
 views-check: views-set-check
 
 views-check-fault: views-set-check-fault
+
+# FEED HOP
+# The hop between two abutted copies, timed from the models alone as the chip reads them: setup and
+# hold slack of the feed words, the valid and the ready going back, on one clock arrival at both
+# copies, for each model. A report, not a check: it fails only when a model or a path is missing.
+# HOP_VIEWS_DIR may name the views of another build of the same ports.
+HOP_VIEWS_DIR = $(VIEWS_DIR)
+HOP_WORK = $(VIEWS_WORK)/hop
+
+feed-hop: $(if $(filter $(VIEWS_DIR),$(HOP_VIEWS_DIR)),$(FUNC_LIBS) $(SHIFT_LIBS)) scripts/feed_hop.tcl
+	@mkdir -p $(HOP_WORK)
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		library=$(HOP_VIEWS_DIR)/$$(case $$mode in func) echo $(VIEWS_LIBRARY_func) ;; *) echo $(VIEWS_LIBRARY_shift) ;; esac)$$corner.lib; \
+		HOP_LIBERTY=$$library HOP_MODE=$$mode HOP_CORNER=$$corner HOP_WORK=$(HOP_WORK) \
+			HOP_OUTPUT=$(HOP_WORK)/hop_$${mode}_$$corner.txt \
+			sta -no_init -no_splash -exit scripts/feed_hop.tcl > $(HOP_WORK)/hop_$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(HOP_WORK)/hop_$${mode}_$$corner.log; exit 1; }; \
+		! grep -q "^Error" $(HOP_WORK)/hop_$${mode}_$$corner.log || { grep "^Error" $(HOP_WORK)/hop_$${mode}_$$corner.log; exit 1; }; \
+		[ $$(grep -c "^[a-z]* *\(setup\|hold\) " $(HOP_WORK)/hop_$${mode}_$$corner.txt) -eq 6 ] \
+			|| { echo "feed-hop: $(HOP_WORK)/hop_$${mode}_$$corner.txt lacks a path"; exit 1; }; \
+		cat $(HOP_WORK)/hop_$${mode}_$$corner.txt; \
+	done; done
+
+# ARCS AGAINST ANOTHER BUILD
+# Lists the port arcs of each model that moved against the same model in BEFORE_VIEWS, the views
+# folder of another build, at one operating point (scripts/compare_views.py).
+views-compare: $(FUNC_LIBS) $(SHIFT_LIBS)
+	@[ -n "$(BEFORE_VIEWS)" ] || { echo "views-compare: give BEFORE_VIEWS, the views folder of the other build"; exit 1; }
+	@for library in $(notdir $(FUNC_LIBS) $(SHIFT_LIBS)); do \
+		python3 scripts/compare_views.py $(BEFORE_VIEWS)/$$library $(VIEWS_DIR)/$$library --threshold 1 || exit 1; \
+	done
