@@ -42,36 +42,57 @@ Both halves of an abutted hop are budgeted at 4.5 ns outside. As the
 is what the chip may spend on the difference in core_clk arrival between the
 clock pins of neighbouring copies.
 Hold across the hop depends on the minimum delays of both halves, which the
-chip checks with the Liberty arcs. The models of the run 11 layout (the
-release layout) give these figures for the hop between two copies on one
-clock arrival:
+chip checks with the Liberty models. ``make feed-hop`` times a row of two
+copies from the models alone, one model a session, with the pins abutted and
+no wire between them, the clock reaching both copies' clock pins at the same
+moment, and the block's own uncertainties (0.26 ns setup, 50 ps hold) and 5%
+derates. Each output then drives the other copy's pin capacitance from the
+model. On release 1.4's functional models (the layout of commit
+``9db7b5e``) it gives these slacks:
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
 
-   * - corner
-     - earliest ``feed_out`` clock-to-output
-     - largest ``feed_in`` hold
-     - latest ``feed_out`` clock-to-output
-     - largest ``feed_in`` setup
-   * - fast
-     - 0.960 ns (``feed_out_data[19]``)
-     - 0.425 ns (``feed_in_data[34]``)
-     - 1.250 ns
-     - -0.204 ns
-   * - slow
-     - 2.394 ns
-     - 1.040 ns
-     - 3.306 ns (``feed_out_data[4]``)
-     - -0.492 ns (``feed_in_data[30]``)
+   * - path
+     - setup, slow
+     - hold, slow
+     - setup, typical
+     - hold, typical
+     - setup, fast
+     - hold, fast
+   * - ``feed_out_data`` to ``feed_in_data``
+     - 5.297 ns
+     - 1.536 ns
+     - 6.569 ns
+     - 0.885 ns
+     - 7.274 ns
+     - 0.528 ns
+   * - ``feed_out_valid`` to ``feed_in_valid``
+     - 6.140 ns
+     - 1.610 ns
+     - 7.070 ns
+     - 0.935 ns
+     - 7.581 ns
+     - 0.564 ns
+   * - ``feed_in_ready`` back to ``feed_out_ready``
+     - 4.629 ns
+     - 1.636 ns
+     - 6.201 ns
+     - 0.943 ns
+     - 7.048 ns
+     - 0.579 ns
 
-At the fast corner, with the 5% early derate on the clock-to-output and the
-50 ps hold uncertainty, the hop holds with about 0.44 ns, and the ready
-going back (``feed_in_ready`` to ``feed_out_ready``) with about 0.46 ns. This
-is how much later core_clk may reach the receiving copy than the sending one,
-wire delay between the pins included on the favourable side. At the slow
-corner the hop uses about 2.8 ns of the 8.435 ns left after the setup
-uncertainty, so the 4.5 ns budgets of the two halves are conservative.
+The worst data bit is ``feed_in_data[34]`` for hold and ``feed_in_data[9]``
+for setup. A hold slack is how much later core_clk may reach the receiving
+copy than the sending one, wire delay between the pins included on the
+favourable side; the receiving copy is the east one for the words and the
+west one for the ready. The clock arrivals of neighbouring copies may
+therefore differ by up to 0.528 ns either way at the fast corner, which is
+close to the 0.565 ns that the budgets leave. At the slow corner the words'
+hop uses 3.138 ns of the 8.435 ns left after the setup uncertainty, so the
+4.5 ns budgets of the two halves are conservative. The shift models give the
+same hold slacks within 1 ps, and setup slacks larger by the longer period.
 
 
 Resets
@@ -131,7 +152,8 @@ pins as ordinary sinks.
 
 Both mode constraints limit the transition on every clock path inside the
 copy to 0.15 ns, and the routed tree meets it at every pin and corner
-(0.143 ns at the slow corner). Sign-off drives every input, the clock pins
+(0.145 ns at the slow corner with the fill, ``clkbuf_0__00399_/A``, on the
+release 1.4 layout, by ``make clock-check``). Sign-off drives every input, the clock pins
 included, from an ``sg13g2_buf_4``, so the chip's edge at a clock pin should
 be no slower than that cell's into the pin's load.
 
@@ -212,13 +234,14 @@ Antennas
 Every signal pin of ``suleja_cas.lef`` carries its antenna figures, as the
 router writes them into the abstract. They let the chip's router check the
 nets that cross the macro edge and add its own diodes to them. The supply
-pins carry none.
+pins carry none. The figures below are those of release 1.4's LEF (the
+layout of commit ``9db7b5e``).
 
 - Each input gives the gate area that its net reaches inside the macro
   (``ANTENNAGATEAREA``, model ``OXIDE1``). The value is given for the layer at
-  which the gates join the pin, and where they join on two layers the
-  values are cumulative (``test_mode``: 0.4069 um2 at Metal2, 0.8138 um2 at
-  Metal3).
+  which the gates join the pin (``test_mode``: 0.8138 um2 at Metal5). Where
+  gates join on two layers the values are cumulative; in release 1.4 every
+  input's gates join on one layer.
 - Each output gives the diffusion area of its driver (``ANTENNADIFFAREA``).
 - Every pin gives the metal area that joins it inside the macro per layer
   (``ANTENNAPARTIALMETALAREA``), and the cut area where it has vias
@@ -235,8 +258,8 @@ pins carry none.
      - range
    * - gate area, inputs
      - 93
-     - 0.1092 um2 (35 pins, for example ``feed_in_data[0]`` and
-       ``llr_in_valid``) to 1.4508 um2 (``core_clk``)
+     - 0.1092 um2 (60 pins, for example ``feed_in_data[0]`` and
+       ``reg_addr[0]``) to 1.4508 um2 (``core_clk``)
    * - diffusion area, outputs
      - 89
      - 0.7086 um2 on every output
@@ -270,7 +293,7 @@ minimum width of 0.2 um on Metal2 to Metal5, this allows the chip:
      - gate area
      - metal allowed
      - wire length at 0.2 um
-   * - smallest (``feed_in_data[0]`` and 34 more)
+   * - smallest (``feed_in_data[0]`` and 59 more)
      - 0.1092 um2
      - 21.8 um2
      - 109 um
@@ -279,10 +302,16 @@ minimum width of 0.2 um on Metal2 to Metal5, this allows the chip:
      - 290 um2
      - 1,451 um
 
-Inside the macro, some inputs have already spent most of this. The largest
-ratios are 171.2 on ``feed_in_data[10]`` and 165.7 on ``feed_in_data[13]``
-at Metal3, and 165.2 on ``llr_in_data[9]`` at Metal4, which leaves about 16
-to 19 um of minimum-width wire on or above those layers. Every input is driven at the
+Inside the macro, some inputs have already spent most of this. In release
+1.4 the largest ratio is 197.7 on ``feed_in_data[14]`` at Metal3, its pin's
+layer, which leaves 0.25 um2 of metal, about 1.3 um of minimum-width wire,
+that the chip's route may add to the net before it joins a driver or a
+diode. The next are 184.1 on ``sym_out_ready`` at Metal5, 169.6 on
+``feed_in_data[9]`` at Metal3 and 167.2 on ``llr_in_data[12]`` at Metal4,
+which leave about 17, 17 and 30 um. In the row, ``feed_in_data[14]`` of
+every copy but the first abuts its neighbour's output and needs nothing; on
+the first copy the chip's route should reach its driver within that wire,
+or the chip's router puts a diode beside the pin. Every input is driven at the
 chip by a cell output whose diffusion protects the net once the route joins
 it (0.39 um2 for the kit's tie-high cell, 0.7086 um2 for the macro's own
 outputs). The feed pins abut the outputs of the neighbouring copy, and the
@@ -302,8 +331,7 @@ TopMetal2 stays empty. The abstract still blocks Metal1 to TopMetal1 over the
 whole outline, so the chip adds no fill inside the macro. ``make density``
 measures the filled GDS, with the memories' layout merged, against the kit's
 density rules (its rule values, windows of 800 um stepped by 400 um, the last
-ending on the outline). On the release 1.2 layout, with the spare cells
-(runs/23_spares.rst):
+ending on the outline). On the release 1.4 layout (runs/26_relayout.rst):
 
 .. list-table::
    :header-rows: 1
@@ -317,12 +345,12 @@ ending on the outline). On the release 1.2 layout, with the spare cells
    * - Activ
      - 37.5%
      - 35 to 55%
-     - 35.7 to 38.9%
+     - 35.7 to 38.8%
      - 25 to 65%
    * - GatPoly
-     - 22.8%
+     - 22.9%
      - at least 15%
-     - 19.6 to 23.8%
+     - 19.6 to 23.6%
      - none
    * - Metal1
      - 38.4%
@@ -330,29 +358,29 @@ ending on the outline). On the release 1.2 layout, with the spare cells
      - 37.6 to 38.7%
      - 25 to 75%
    * - Metal2
-     - 36.0%
+     - 36.7%
      - 35 to 60%
-     - 27.8 to 37.7%
+     - 28.0 to 38.1%
      - 25 to 75%
    * - Metal3
-     - 37.8%
+     - 38.1%
      - 35 to 60%
-     - 30.1 to 39.4%
+     - 29.6 to 39.9%
      - 25 to 75%
    * - Metal4
-     - 41.3%
+     - 42.0%
      - 35 to 60%
-     - 33.1 to 45.0%
+     - 33.2 to 45.5%
      - 25 to 75%
    * - Metal5
-     - 49.0%
+     - 48.4%
      - 35 to 60%
-     - 36.9 to 58.3%
+     - 34.7 to 58.5%
      - 25 to 75%
    * - TopMetal1
      - 34.8%
      - 25 to 70%
-     - 31.0 to 35.9%
+     - 30.5 to 36.1%
      - none
    * - TopMetal2
      - 0%
@@ -367,8 +395,8 @@ and the deck's figures over the outline equal the table's to the hundredth.
 (On release 1.1 the deck read Metal1 at 89.97% and GatPoly at 125%: the GDS
 stream had placed each memory's array 97 to 200 times over, and the deck
 added up the copies; runs/20_lvs_memory.rst.) The table is ``make
-density``'s, on the merged layout. The thinnest margin is Metal2, 0.95 points over
-its minimum of 35%: its fill is limited by the pin access and short jogs of
+density``'s, on the merged layout. The thinnest margin is Metal2, 1.67 points over
+its minimum of 35%, with its lowest window at 27.97%: its fill is limited by the pin access and short jogs of
 the routing in the logic column, and the windows that take in the memory
 column are the highest on Metal2 to Metal4, since the memories draw those
 layers at about 41% of their area. TopMetal2 is empty by the hand-off
@@ -399,26 +427,21 @@ round the changed wires (``scripts/fill.py``); no fill from the earlier
 layout is kept. The chip's own fill round the macro is not touched.
 
 Power and IR drop of the filled layout. Sign-off extracts the routed
-database, which holds the decoupling cells but not the fill. On release 1.2
-(runs/23_spares.rst) it measures 30.75 mW at the typical corner (release
-1.1.1: 30.18), of which leakage 0.042 mW with the decoupling cells, and a
-static drop of 0.036% on VDD (0.430 mV) and 0.030% on VSS (0.358 mV). The
-0.57 mW over release 1.1.1 is 0.285 mW in the spare flops' clock pins,
-0.07 mW in the clock tree and the rest in the buffers and larger drivers of
-the routed repair. ``make fill-power`` measures what the fill adds, with
-the sign-off workload's activity, on one extraction of the layout without
-fill and one that counts the fill as grounded wiring: on release 1.1.1,
-30.142 mW without and 30.413 mW with the fill (+0.270 mW, +0.90%), all of
-it switching power; the 536 pins of memory read data get no activity there
-and are left out of both. On release 1.2 the same measure gives 30.713 mW
-without and 30.982 mW with the fill (+0.269 mW, 0.88%), so the filled macro
-takes about 31.0 mW. The static drop follows the current, so with the fill
-it is about 0.036% on VDD: scaled from the power, not run.
+database, which holds the decoupling cells but not the fill. On release 1.4
+(runs/26_relayout.rst) it measures 30.99 mW at the typical corner, of which
+leakage 0.042 mW with the decoupling cells, and a static drop of 0.041% on
+VDD (0.492 mV) and 0.036% on VSS (0.432 mV). ``make fill-power`` measures
+what the fill adds, with the sign-off workload's activity, on one extraction
+of the layout without fill and one that counts the fill as grounded wiring:
+30.948 mW without and 31.247 mW with the fill (+0.299 mW, 0.96%), all of it
+switching power. The 536 pins of memory read data get no activity there and
+are left out of both, so the filled macro takes about 31.25 mW. The static
+drop follows the current, so with the fill it is about 0.042% on VDD: scaled
+from the power, not run.
 
-The rows take 40,814 decoupling cells, all ``sg13g2_decap_8`` (45,019 with
-``sg13g2_decap_4`` on the first filled layout, runs/18_release.rst), and
-Metal1 fill keeps 1.0 um from the memories, as the other layers do (4.0 um
-in release 1.1; doc/floorplan.rst, Fill).
+The rows take 40,918 decoupling cells, all ``sg13g2_decap_8``, and Metal1
+fill keeps 1.0 um from the memories, as the other layers do
+(doc/floorplan.rst, Fill).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -426,20 +449,20 @@ Static IR drop
 The static IR drop limit of 3% per rail holds from the macro's supply
 pins inward. The chip's drop up to those pins adds to it, so the chip's grid
 must keep its share within whatever the chip allows in total less the
-macro's measured drop. On the run 11 layout sign-off measures 0.043% on VDD
-(0.51 mV) and 0.032% on VSS (0.38 mV), with both rails fed at their 21
-TopMetal1 pins (runs/12_recorded_signoff.rst). The chip may therefore spend
-nearly all of its allowance outside the macro.
+macro's measured drop. On the release 1.4 layout sign-off measures 0.041% on
+VDD (0.492 mV) and 0.036% on VSS (0.432 mV), with both rails fed at their 21
+TopMetal1 pins (runs/26_relayout.rst). The chip may therefore spend nearly
+all of its allowance outside the macro.
 
 Power
 ~~~~~
 
-One copy takes 30.75 mW at the typical corner (1.2 V, 25 C) on the bench's
+One copy takes 30.99 mW at the typical corner (1.2 V, 25 C) on the bench's
 workload run, which loads a burst, runs its four iterations and returns its
-LLRs (83,603 core_clk cycles), with core_clk at 115 MHz and cfg_clk at
-50 MHz, on the release 1.2 layout without fill (runs/23_spares.rst). The
+LLRs (83,592 core_clk cycles), with core_clk at 115 MHz and cfg_clk at
+50 MHz, on the release 1.4 layout without fill (runs/26_relayout.rst). The
 activity comes from that simulation without cell delays, so glitch power is
-not counted. Eight copies take about 246 mW, and about 248 mW with the
+not counted. Eight copies take about 248 mW, and about 250 mW with the
 fill.
 
 .. list-table::
@@ -449,17 +472,17 @@ fill.
    * - part
      - mW
    * - internal
-     - 21.32
+     - 21.50
    * - switching
-     - 9.39
+     - 9.44
    * - leakage
      - 0.04
    * - of which the clock network
-     - 5.26
+     - 5.66
    * - of which registers, spare flops included
-     - 13.19
+     - 13.17
    * - of which logic
-     - 8.18
+     - 8.05
    * - of which the five memories
      - 4.12
 
@@ -510,7 +533,8 @@ Scan test
 those of the netlist. The text file contains three header lines (design,
 netlist, shift period of 40 ns), a table of the pins that must be held during
 shift, and a table of the chains. Columns are separated by spaces, and no
-name contains a space.
+name contains a space. The figures below are release 1.4's (the layout of
+commit ``9db7b5e``).
 
 .. list-table::
    :header-rows: 1
@@ -521,13 +545,13 @@ name contains a space.
      - flops that depend on it
    * - ``scan_en``
      - 1
-     - 4,948, every scan enable
+     - 4,951, every scan enable
    * - ``test_mode``
      - 1
-     - 909, whose reset it takes straight from the pin
+     - 899, whose reset it takes straight from the pin
    * - ``core_rst_n``
      - 1
-     - 904
+     - 894
    * - ``cfg_rst_n``
      - 1
      - 9
@@ -541,8 +565,8 @@ Each chain row gives the chain number, its ``scan_in`` and ``scan_out`` bits,
 its clock and edge, its length in flops, whether it inverts, and its first
 flop (next to ``scan_in``) and last flop (next to ``scan_out``). A bit driven
 on ``scan_in`` appears on ``scan_out`` after as many rising clock edges as the
-chain has flops. Chains 0 to 6 are on core_clk (696 flops each, 693 on chain
-6), and chain 7 is on cfg_clk (79 flops). The 58 spare flops are on the
+chain has flops. Chains 0 to 6 are on core_clk (696 flops each, 694 on chain
+6), and chain 7 is on cfg_clk (81 flops). The 71 spare flops are on the
 chains like every other flop (doc/floorplan.rst, Spare cells). The scan shift check shifts the
 core_clk chains with cfg_clk stopped and then chain 7 with core_clk stopped.
 
@@ -572,7 +596,8 @@ timing models count them as they stand. A change is made as follows:
 
 - Synthesize the changed RTL and list the gates the change needs. Take the
   spares of those kinds from the map, from the clusters nearest the
-  registers concerned; every register lies within 150 um of a cluster.
+  registers concerned; every register lies within 150 um of a cluster
+  (135.8 um at most in release 1.4).
 - In a copy of the routed database, disconnect each chosen spare's inputs
   from its tie net, connect them and its output to the functional nets, and
   leave the unused spares as they are. A spare flop keeps its clock, scan
@@ -601,6 +626,18 @@ chains and the spares are new, and the Liberty models are re-extracted. A
 chip built on release 1.2's views takes release 1.4's netlist, LEF, Liberty,
 SPEF and GDS together.
 
+The models of the two releases have the same 706 functional and 711 shift
+arcs, and most of them moved (runs/28_views_against_1_2.rst, from ``make
+views-compare`` on release 1.2's views rebuilt from its commit). At the slow
+corner the clock-to-output delays of ``sym_out_data`` and ``sym_out_valid``
+are up to 0.82 ns shorter, those of ``feed_out_data`` up to 0.61 ns shorter,
+and those of ``scan_out``, ``llr_in_ready``, ``reg_rdata`` and ``reg_ack``
+0.28 to 0.56 ns longer; input setup and hold arcs moved by up to 0.28 ns.
+At the fast corner the moves are about a third of these. The feed hop's
+hold slack at the fast corner is 0.528 ns, against 0.596 ns with release
+1.2's models. A chip timed with release 1.2's models must therefore be timed
+again with release 1.4's.
+
 Release 1.3, a metal-only change on release 1.2's base layers, was built but
 not released. Release 1.4 carries its change in the RTL.
 
@@ -611,8 +648,8 @@ Netlist simulation
 The final netlist simulates with the kit's Verilog cell and memory models
 at zero delay in the simulator of tools/README.rst, from an unknown start.
 ``make netlist-bench`` runs every run of the top-level testbench on it, and
-all 12 pass on the run 11 netlist in about 30 s; they pass on the
-synthesized netlist as well. ``make netlist-bench-fault`` ties the data input
+all 17 pass on the release 1.4 final netlist in about 29 s; they pass on
+the synthesized netlist as well. ``make netlist-bench-fault`` ties the data input
 of the core reset synchronizer's first flop low in a copy, and the bench
 must then fail.
 
@@ -712,10 +749,10 @@ The chip reads ``suleja_cas_<corner>.lib`` (library ``suleja_cas_<corner>``)
 when it times the functional mode, and ``suleja_cas_shift_<corner>.lib``
 (library ``suleja_cas_shift_<corner>``) when it times scan shift at 25 MHz
 with ``scan_en`` and ``test_mode`` high. The cell is ``suleja_cas`` in both.
-The shift models agree with the functional ones to within 0.3 ps except at
+The shift models agree with the functional ones to within 0.33 ps except at
 the reset pins: with ``test_mode`` high the resets reach the clear pins
-directly, so their recovery arcs change (``core_rst_n`` from -0.94 ns to
-+3.98 ns at the slow corner) and five reset arcs appear only in shift. The
+directly, so their recovery arcs change (``core_rst_n`` from -0.73 ns to
++5.36 ns at the slow corner) and five reset arcs appear only in shift. The
 functional inputs keep their setup and hold arcs in shift, since the cells'
 checks at the D pin do not depend on the scan enable.
 
@@ -773,7 +810,7 @@ one of the two, a file that cannot be read, or no arcs at all fail the check.
 The minimum pulse width, minimum period and clock tree path groups of the
 clock pins are not compared.
 
-Run 11 layout (the release layout), commit ``3b8f237``:
+Release 1.4 layout, commit ``9db7b5e``:
 
 .. list-table::
    :header-rows: 1
@@ -788,42 +825,45 @@ Run 11 layout (the release layout), commit ``3b8f237``:
    * - func
      - slow
      - 706
-     - 0.103%
-     - ``feed_out_data[29]`` clock-to-output, late, rise
-     - +3.28 ps
+     - 0.100%
+     - ``feed_out_data[35]`` clock-to-output, late, fall
+     - +2.88 ps
    * - func
      - typical
      - 706
-     - 0.100%
-     - ``scan_out[1]`` clock-to-output, early, rise
-     - -1.57 ps
+     - 0.107%
+     - ``reg_rdata[12]`` clock-to-output, late, rise
+     - -1.92 ps
    * - func
      - fast
      - 706
-     - 0.120%
-     - ``reg_rdata[14]`` clock-to-output, late, fall
-     - -0.88 ps
+     - 0.157%
+     - ``scan_out[6]`` clock-to-output, late, rise
+     - +2.23 ps
    * - shift
      - slow
      - 711
-     - 0.103%
-     - ``feed_out_data[29]`` clock-to-output, late, rise
-     - +3.32 ps
+     - 0.100%
+     - ``feed_out_data[35]`` clock-to-output, late, fall
+     - +2.89 ps
    * - shift
      - typical
      - 711
-     - 0.095%
-     - ``scan_out[1]`` clock-to-output, early, rise
-     - -1.50 ps
+     - 0.107%
+     - ``reg_rdata[12]`` clock-to-output, late, rise
+     - -1.92 ps
    * - shift
      - fast
      - 711
-     - 0.120%
-     - ``reg_rdata[14]`` clock-to-output, late, fall
-     - +0.87 ps
+     - 0.157%
+     - ``scan_out[6]`` clock-to-output, late, rise
+     - +2.22 ps
 
 Each functional model has 176 setup, 174 hold and 356 clock-to-output
 values, and each shift model 181 setup, 174 hold and 356 clock-to-output.
+The worst arc is the one with the largest difference as a share of its
+figure; the last column gives the largest difference in picoseconds, at any
+arc.
 Every model passes. A port other than the clocks, ``scan_en`` and
 ``test_mode`` that has no setup or delay arc in either view fails the check,
 and so do a missing mode or corner and figures of another mode or corner.

@@ -60,5 +60,6 @@ Not run
 
 - The release bars (``--release``), since TM2.c stays open for the chip.
 - A comparison of release 1.4's timing models with release 1.2's, arc by
-  arc. Release 1.2's views were not rebuilt on this machine.
+  arc. Release 1.2's views were not rebuilt on this machine. (Done later:
+  runs/28_views_against_1_2.rst.)
 - The machine's memory in use was not sampled during these runs.

@@ -284,6 +284,15 @@ do not, so runs 10, 12 and 14 cannot show which version judged them.
      - 0 after detailed route
      - 0 markers (main deck, filler rules); density: TM2.c (chip); extra rules 0
      - 1,216,512
+   * - 28_views_against_1_2 (1.2 rebuilt at 7f9c341 beside 1.4)
+     - 37,581, and 947 spare cells in layout
+     - final layout and views of release 1.2 rebuilt, DEF and GDS equal to release 1.2's; models of 1.2 and 1.4 compared arc by arc; feed hop timed from both
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,222,744
 
 ``relayout.png`` shows the spare cells of the release 1.4 layout, each
 drawn 4 um larger, made by ``make final`` (``build/flow/spares.png``).

@@ -51,6 +51,15 @@ Closed in release 1.4:
 - the operand B load in the RTL, with its rule checked in every core cycle (`make operand-trace`)
   and its surviving mutant caught (`make operand-trace-mutant`).
 
+Closed since release 1.4, in documents and reports only (the layout is release 1.4's):
+
+- the interface notes say that a count error sets `STATUS.LLR_COUNT` as the burst ends, after the
+  output pass if it is still running (doc/interface.rst, LLR wait);
+- release 1.4's timing models compared with release 1.2's arc by arc, and the feed hop timed from
+  both (`make views-compare`, `make feed-hop`; runs/28_views_against_1_2.rst);
+- the integration notes give release 1.4's figures for the feed hop, clock transition, antennas,
+  density, power, IR drop, scan and views, where some were still release 1.2's or older.
+
 ## Targets
 
 The figures come from the whole sign-off run with --record of the layout of commit `9db7b5e` with
@@ -123,8 +132,10 @@ These stand outside the sign-off command's verdict, except the first, which is i
 - **Thin margins.** With the fill counted, 5 ps of the 0.15 ns clock-path transition limit remain
   at the slowest tree pin (`clkbuf_0__00399_/A`). Metal2 density is 36.67%, 1.67 points over the kit's
   minimum, with its lowest 800 um window at 27.97%.
-- **Views against release 1.2.** Release 1.4's timing models are re-extracted from its own layout,
-  and its arcs have not been compared with release 1.2's arc by arc.
+- **Antenna allowance of `feed_in_data[14]`.** Its net reaches a ratio of 197.7 of the kit's 200
+  at Metal3 inside the macro, which leaves the chip 0.25 um2 of metal (about 1.3 um of
+  minimum-width wire) before the net joins a driver or a diode. Abutted copies join it at the neighbour's
+  output; the first copy of the row needs the chip's care (doc/integration.rst, Antennas).
 
 ## Using the repository
 
@@ -140,6 +151,7 @@ command is `make test`, which CI runs through .ci/run.
 | `make netlist-bench` | every bench run on the final netlist with the kit's cell models; the sign-off's own gate-level simulation (gatesim) builds its cells from Liberty instead |
 | `make signoff` | every stage to GDS, the whole sign-off run (under a 40 GB address-space limit, `SIGNOFF_MEMORY_GB`) and the own checks; fails on any verdict but PASS or OPEN, on an own check that signoff/pending does not list under the check's key, and on any fault run that does not fail; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars. A whole run from a clean clone took 35 to 38 minutes on six cores (runs/27_release.rst) |
 | `make views`, `make views-check` | the hand-off views under build/views, the spare map among them, and their port arcs against the layout's own timing |
+| `make feed-hop`, `make views-compare BEFORE_VIEWS=DIR` | the feed hop between two abutted copies timed from the models alone, each mode and corner; the port arcs that moved against another build's views |
 | `make check-floorplan`, `make check-floorplan-fault` | the placed design against the floorplan, the scan chains and the spare plan (mix, regions, distance rule, ties, open outputs), with the cell count and the spares apart; three broken copies must fail it; `make check-floorplan-routed` holds the routed layout to the same plan |
 | `make lef-check`, `make scan-description` | the delivered LEF's antenna figures and mirrored feed pins; the scan chain description |
 | `make clock-check` | insertion delay, skew and the slew at every clock tree pin, each corner and mode |
