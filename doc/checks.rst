@@ -230,19 +230,17 @@ session writes every tree pin's slew, slowest first, to
 the check would hold only the clock pins, to sign-off's 150 ps at typical.
 
 The fault run removes, with awk, the driver of the first leaf net of core_clk
-that clocks flops (``clknet_leaf_100_core_clk``, six flops). The check must
+that clocks flops (``clknet_leaf_100_core_clk``, eight clock pins in
+release 1.4). The check must
 fail there on unreached clock pins.
 
 Results
 ~~~~~~~
 
-The figures below are from ``make clock-check`` on the layout of run 11
-(runs/11_clock_tree.rst). The release 1.2 layout, with 54 more core_clk and
-4 more cfg_clk sinks for the spare flops, gives 1.666 ns of insertion,
-0.257 ns of skew and 0.146 ns at the slowest tree pin at the slow corner
-with fill (runs/23_spares.rst). Func and shift gave the same figures at every
-corner, since their case analysis changes no clock path. Arrivals are in ns
-(earliest, latest and mean), slews in ps.
+The figures below are from ``make clock-check`` on the release 1.4 layout
+(commit ``9db7b5e``, runs/26_relayout.rst), with the fill. Func and shift
+gave the same figures at every corner, since their case analysis changes no
+clock path. Arrivals are in ns (earliest, latest and mean), slews in ps.
 
 .. list-table::
    :header-rows: 1
@@ -250,40 +248,41 @@ corner, since their case analysis changes no clock path. Arrivals are in ns
 
    * - corner
      - modes
-     - core_clk, 4,820 sinks
+     - core_clk, 4,875 sinks
      - skew
-     - cfg_clk, 75 sinks
+     - cfg_clk, 81 sinks
      - tree slew
      - clock pins
      - result
    * - slow
      - func, shift
-     - 1.476, 1.735, 1.629
-     - 0.259
-     - 0.711, 0.753, 0.727 (0.042)
-     - 143
-     - 112
+     - 1.499, 1.899, 1.648
+     - 0.400
+     - 0.661, 0.684, 0.673 (0.023)
+     - 145
+     - 117
      - pass
    * - typical
      - func, shift
-     - 0.938, 1.105, 1.037
-     - 0.167
-     - 0.441, 0.466, 0.451 (0.024)
-     - 109
-     - 74
+     - 0.952, 1.222, 1.051
+     - 0.270
+     - 0.415, 0.433, 0.423 (0.018)
+     - 97
+     - 77
      - pass
    * - fast
      - func, shift
-     - 0.634, 0.757, 0.702
-     - 0.123
-     - 0.289, 0.303, 0.296 (0.014)
-     - 88
-     - 59
+     - 0.648, 0.840, 0.718
+     - 0.192
+     - 0.276, 0.296, 0.284 (0.020)
+     - 72
+     - 62
      - pass
 
 Insertion delay is well inside 2.7 ns and skew inside 0.6 ns everywhere, and
 no tree pin is over 150 ps at any corner. The slowest is the input of the
-first buffer behind ``u_interpolator.u_input_gate`` at slow (143 ps).
+root buffer behind ``u_interpolator.u_store_gate`` at slow
+(``clkbuf_0__00399_/A``, 145 ps).
 
 The layout of run 7 passed the check as it then was, with 11 tree pins over
 150 ps at slow; measured as now, with the scaled capacitance and the limit
@@ -294,9 +293,10 @@ last, at 2.061 ns. Sign-off times the port registers against their mean
 arrival and leaves the memories out of its clock figures, so it did not see
 this miss.
 
-The fault runs failed as they must: the detached leaf left six flop clock
-pins unreached and its output without parasitics, and the limit lowered to
-0.10 ns failed at 0.143 ns on ``clkbuf_0__00393_/A``.
+The fault runs failed as they must. On the release 1.4 layout the limit
+lowered to 0.10 ns failed at 0.145 ns on ``clkbuf_0__00399_/A``, and the
+detached leaf left eight register clock pins unreached and its driver
+without parasitics.
 
 Open points
 ~~~~~~~~~~~
@@ -345,10 +345,10 @@ the density report, which only measures.
        from the final GDS; the script must fail on a missing top cell, a
        missing layer map and an empty GDS
 
-On the run 11 layout ``lef-check`` passes on 182 signal pins and 38 feed
-pairs, and each broken copy fails on its own fault; ``netlist-bench`` passes
-all 12 runs in 30 s, and its fault run fails from the core never leaving
-reset. The integration notes give the figures.
+On the release 1.4 layout ``lef-check`` passes on 182 signal pins and 38
+feed pairs, and each broken copy fails on its own fault; ``netlist-bench``
+passes all 17 runs in 29 s, and its fault run fails from the core never
+leaving reset. The integration notes give the figures.
 
 
 Equivalence of the final netlist

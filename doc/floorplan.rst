@@ -225,10 +225,11 @@ allow. The tree nets are then sized on global-route parasitics, which see the
 detours: every buffer whose loads see more than 0.12 ns is raised a size,
 until none is.
 
-On the routed design of run 11, core_clk reaches its 4,820 sinks at 1.476 to
-1.735 ns and cfg_clk its 75 sinks at 0.711 to 0.753 ns at the slow corner,
-inside the limits of 2.7 ns of insertion delay and 0.6 ns of skew, and the
-slowest tree pin sees 0.143 ns (``make clock-check``, runs/11_clock_tree.rst).
+On the routed design of release 1.4 (commit ``9db7b5e``), with the fill,
+core_clk reaches its 4,875 sinks at 1.499 to 1.899 ns and cfg_clk its 81
+sinks at 0.661 to 0.684 ns at the slow corner, inside the limits of 2.7 ns
+of insertion delay and 0.6 ns of skew, and the slowest tree pin sees
+0.145 ns (``make clock-check``, runs/26_relayout.rst).
 
 Fill
 ----
