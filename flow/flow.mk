@@ -23,6 +23,14 @@ endif
 stamp = mkdir -p $(dir $(1)) && new=$$(cat $(2) | sha256sum | cut -c1-64) && \
 	{ [ -f $(1) ] && [ "$$(cat $(1))" = "$$new" ] || echo $$new > $(1); }
 
+# A step outside the layout stages names each committed file that it reads as $(call src,FILE),
+# whose stamp follows the file's contents, so that a new checkout of the same files redoes nothing.
+SRC_STAMPS = build/stamps
+src = $(patsubst %,$(SRC_STAMPS)/%.hash,$(1))
+$(SRC_STAMPS)/%.hash: % FORCE
+	@$(call stamp,$@,$*)
+.PRECIOUS: $(SRC_STAMPS)/%.hash
+
 .PHONY: synth floorplan place groute cts route final ci-flow checks equivalence equivalence-final equivalence-final-fault prove-netlist check-floorplan check-floorplan-fault check-floorplan-routed check-floorplan-routed-fault pictures FORCE
 FORCE:
 
@@ -197,16 +205,16 @@ prove-release:
 # PICTURES
 pictures: $(FLOW_DIR)/place.png $(FLOW_DIR)/congestion.png
 
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb $(call src,flow/picture.tcl)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$@ \
 		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/place_picture.log 2>&1
 
-$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/groute.odb flow/picture.tcl
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/groute.odb $(call src,flow/picture.tcl)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/groute.def \
 		PICTURE_CONGESTION=$(FLOW_DIR)/congestion.rpt PICTURE_PNG=$@ \
 		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb $(call src,flow/picture.tcl)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_ROUTED=1 PICTURE_WIDTH=500 PICTURE_PNG=$@ \
 		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
 
@@ -220,13 +228,15 @@ route: $(FLOW_DIR)/route.odb
 
 # ROUTED REPAIR ON SIGN-OFF PARASITICS
 # The routed design is extracted per corner as sign-off extracts it, and the stage repairs setup to
-# a margin that covers what the fill costs (flow/eco.tcl).
+# a margin that covers what the fill costs (flow/eco.tcl). The extraction's date line is blanked, so
+# that the stage's stamp follows the parasitics alone.
 
-$(FLOW_DIR)/eco_slow.spef $(FLOW_DIR)/eco_fast.spef &: $(FLOW_DIR)/route.odb scripts/extract_spef.tcl
+$(FLOW_DIR)/eco_slow.spef $(FLOW_DIR)/eco_fast.spef &: $(FLOW_DIR)/route.odb $(call src,scripts/extract_spef.tcl)
 	@for corner in slow:1.12 fast:0.88; do \
 		SPEF_DEF=$(FLOW_DIR)/route.def SPEF_CAPACITANCE=$${corner#*:} SPEF_OUT=$(FLOW_DIR)/eco_$${corner%%:*}.spef \
 			openroad -exit -no_init -threads 8 scripts/extract_spef.tcl > $(FLOW_DIR)/logs/eco_spef_$${corner%%:*}.log 2>&1 || \
 			{ tail -20 $(FLOW_DIR)/logs/eco_spef_$${corner%%:*}.log; exit 1; }; \
+		sed -i 's/^\*DATE .*/*DATE ""/' $(FLOW_DIR)/eco_$${corner%%:*}.spef; \
 	done
 
 $(FLOW_DIR)/stamps/eco.hash: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco_slow.spef $(FLOW_DIR)/eco_fast.spef FORCE
@@ -240,7 +250,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco.hash
 
 # FILL, DECOUPLING CELLS
 # The fillers that a decoupling cell may replace are listed from the routed DEF; the stage swaps them.
-$(FLOW_DIR)/decap_sites.txt: $(FLOW_DIR)/eco.odb scripts/decap_sites.py
+$(FLOW_DIR)/decap_sites.txt: $(FLOW_DIR)/eco.odb $(call src,scripts/decap_sites.py)
 	@python3 scripts/decap_sites.py $(FLOW_DIR)/eco.def > $@.part 2> $(FLOW_DIR)/logs/decap_sites.log || \
 		{ cat $(FLOW_DIR)/logs/decap_sites.log; rm -f $@.part; false; }
 	@mv $@.part $@
@@ -300,7 +310,7 @@ $(FLOW_DIR)/filled.odb: $(FLOW_DIR)/stamps/filled.hash
 	@FLOW_BUILD_DIR=$(FLOW_DIR) $(LAYOUT) flow/fill_net.tcl > $(FLOW_DIR)/logs/filled.log 2>&1 || \
 		{ tail -20 $(FLOW_DIR)/logs/filled.log; false; }
 
-$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.odb $(call src,flow/picture.tcl)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_SPARES=1 PICTURE_WIDTH=700 PICTURE_PNG=$@ \
 		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/spares_picture.log 2>&1
 

@@ -10,7 +10,7 @@ LEF_FAULT_FEED_PIN = feed_out_data[3]
 # ANTENNA AREAS FROM THE LAYOUT
 # Gate and diffusion area on the net of every signal pin, summed in the router session from the
 # routed database, for comparison with the figures that the abstract carries.
-$(ANTENNA_TABLE): $(VIEWS_WORK)/layout.hash flow/antenna_pins.tcl flow/config.tcl
+$(ANTENNA_TABLE): $(VIEWS_WORK)/layout.hash $(call src,flow/antenna_pins.tcl flow/config.tcl)
 	@mkdir -p $(VIEWS_WORK)/logs
 	@echo "lef-check: antenna areas of the routed layout"
 	@FLOW_BUILD_DIR=$(ANTENNA_FLOW_DIR) VIEWS_THREADS=$(ANTENNA_THREADS) ANTENNA_TABLE=$@.part $(LAYOUT) flow/antenna_pins.tcl \
@@ -41,7 +41,7 @@ lef-check-fault: $(VIEWS_DIR)/suleja_cas.lef $(ANTENNA_TABLE)
 
 # SCAN DESCRIPTION
 # Written from the walk of the delivered netlist, so that its names are the chip's.
-$(VIEWS_DIR)/suleja_cas_scan.txt $(VIEWS_DIR)/suleja_cas_scan.def &: $(VIEWS_DIR)/suleja_cas.v scripts/scan_chains.py
+$(VIEWS_DIR)/suleja_cas_scan.txt $(VIEWS_DIR)/suleja_cas_scan.def &: $(VIEWS_DIR)/suleja_cas.v $(call src,scripts/scan_chains.py)
 	@mkdir -p $(VIEWS_WORK)/logs
 	@python3 scripts/scan_chains.py $(VIEWS_DIR)/suleja_cas.v --describe $(VIEWS_DIR)/suleja_cas_scan.txt \
 		--def $(VIEWS_DIR)/suleja_cas_scan.def > $(VIEWS_WORK)/logs/scan.log 2>&1 || \

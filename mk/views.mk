@@ -47,7 +47,7 @@ $(VIEWS_DIR)/suleja_cas.gds: $(VIEWS_WORK)/layout.hash
 
 # ABSTRACT, NETLIST, EXTRACTION
 $(VIEWS_DIR)/suleja_cas.lef $(VIEWS_DIR)/suleja_cas.v $(VIEWS_WORK)/nominal.spef &: $(VIEWS_WORK)/layout.hash \
-		flow/views_layout.tcl flow/fill_wiring.tcl flow/config.tcl
+		$(call src,flow/views_layout.tcl flow/fill_wiring.tcl flow/config.tcl)
 	@mkdir -p $(VIEWS_WORK)/logs
 	@echo "views: abstract, netlist and extraction"
 	@$(views_session) VIEWS_NOMINAL_SPEF=$(VIEWS_WORK)/nominal.spef $(LAYOUT) flow/views_layout.tcl \
@@ -66,7 +66,7 @@ $(VIEWS_DIR)/suleja_cas_%.spef: $(VIEWS_WORK)/nominal.spef
 # SPARE MAP
 # Each spare cell's instance name, kind, master, cluster and place, for a metal-only change. After a
 # change, the spares that it used carry their purpose, and its list must agree with the DEF.
-$(VIEWS_DIR)/suleja_cas_spares.txt: $(VIEWS_WORK)/layout.hash scripts/spare_map.py flow/spare_plan.tcl $(VIEWS_SPARES_USED)
+$(VIEWS_DIR)/suleja_cas_spares.txt: $(VIEWS_WORK)/layout.hash $(call src,scripts/spare_map.py flow/spare_plan.tcl) $(VIEWS_SPARES_USED)
 	@python3 scripts/spare_map.py $(VIEWS_FLOW_DIR)/final.def --plan flow/spare_plan.tcl --out $@.part \
 		$(if $(VIEWS_SPARES_USED),--used $(VIEWS_SPARES_USED) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef) || { rm -f $@.part; false; }
 	@mv $@.part $@
@@ -80,16 +80,17 @@ define views_model
 endef
 
 $(FUNC_LIBS): $(VIEWS_DIR)/$(VIEWS_LIBRARY_func)%.lib: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash \
-		flow/views_timing.tcl flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC)
+		$(call src,flow/views_timing.tcl flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC))
 	$(call views_model,func)
 
 $(SHIFT_LIBS): $(VIEWS_DIR)/$(VIEWS_LIBRARY_shift)%.lib: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash \
-		flow/views_timing.tcl flow/config.tcl constraints/suleja_cas_views.sdc $(SHIFT_SDC)
+		$(call src,flow/views_timing.tcl flow/config.tcl constraints/suleja_cas_views.sdc $(SHIFT_SDC))
 	$(call views_model,shift)
 
 # CONSTRAINTS
-$(VIEWS_DIR)/suleja_cas_%.sdc: $(VIEWS_DIR)/suleja_cas_slow.spef $(VIEWS_WORK)/layout.hash flow/views_constraints.tcl \
-		flow/config.tcl constraints/suleja_cas_views.sdc constraints/suleja_cas_%.sdc
+$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/suleja_cas_$(mode).sdc): $(VIEWS_DIR)/suleja_cas_%.sdc: \
+		$(VIEWS_DIR)/suleja_cas_slow.spef $(VIEWS_WORK)/layout.hash \
+		$(call src,flow/views_constraints.tcl flow/config.tcl constraints/suleja_cas_views.sdc constraints/suleja_cas_%.sdc)
 	@echo "views: constraints, $* mode"
 	@$(views_session) VIEWS_MODE=$* $(LAYOUT) flow/views_constraints.tcl \
 		> $(VIEWS_WORK)/logs/constraints_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/constraints_$*.log; false; }
@@ -110,12 +111,12 @@ define views_timer
 	@mv $@.part $@
 endef
 
-$(VIEWS_WORK)/timer_func_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash scripts/check_views_sta.tcl \
-		flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC)
+$(VIEWS_WORK)/timer_func_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash \
+		$(call src,scripts/check_views_sta.tcl flow/config.tcl constraints/suleja_cas_views.sdc $(FUNC_SDC))
 	$(call views_timer,func)
 
-$(VIEWS_WORK)/timer_shift_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash scripts/check_views_sta.tcl \
-		flow/config.tcl constraints/suleja_cas_views.sdc $(SHIFT_SDC)
+$(VIEWS_WORK)/timer_shift_%.txt: $(VIEWS_DIR)/suleja_cas_%.spef $(VIEWS_WORK)/layout.hash \
+		$(call src,scripts/check_views_sta.tcl flow/config.tcl constraints/suleja_cas_views.sdc $(SHIFT_SDC))
 	$(call views_timer,shift)
 
 views-set-check: $(VIEWS_FILES) $(VIEWS_FIGURES)
@@ -157,7 +158,7 @@ views-check-fault: views-set-check-fault
 HOP_VIEWS_DIR = $(VIEWS_DIR)
 HOP_WORK = $(VIEWS_WORK)/hop
 
-feed-hop: $(if $(filter $(VIEWS_DIR),$(HOP_VIEWS_DIR)),$(FUNC_LIBS) $(SHIFT_LIBS)) scripts/feed_hop.tcl
+feed-hop: $(if $(filter $(VIEWS_DIR),$(HOP_VIEWS_DIR)),$(FUNC_LIBS) $(SHIFT_LIBS))
 	@mkdir -p $(HOP_WORK)
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 		library=$(HOP_VIEWS_DIR)/$$(case $$mode in func) echo $(VIEWS_LIBRARY_func) ;; *) echo $(VIEWS_LIBRARY_shift) ;; esac)$$corner.lib; \
