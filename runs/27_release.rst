@@ -55,6 +55,15 @@ The deck still judges the chip-wide TopMetal2 minimum over this block alone,
 so the ``tool:`` row in signoff/pending stays, and ``make topmetal2-check``
 still stands in.
 
+Clean rebuild with content stamps
+---------------------------------
+
+At ``19c82bb``, whose make rules name the committed files of the views,
+the pictures, the repair's extraction and the decoupling sites through
+content stamps, a fresh clone with an empty build/ ran ``make final views``
+in 278 s. It built the same synthesis netlist, final DEF, final netlist,
+filled GDS, LEF, spare map and six Liberty models as above, byte for byte.
+
 Not run
 -------
 
